@@ -1,0 +1,641 @@
+Lanesboro-HLC specification
+===========================
+
+Lanesboro-HLC is a dual-band hopping link receiver controller in IHP SG13G2. It takes
+interleaved I/Q samples from two RF front ends (band A at 900 MHz, band B at 2.4 GHz),
+demodulates chirp spread-spectrum and FSK packets with one shared dechirp and FFT engine,
+steers each front end's synthesizer along its own hop sequence, and passes packets,
+configuration and link-quality decisions over a 4-bit source-synchronous host link.
+
+The chip is one flat level, ``lanesboro``, holding the pad ring, seal ring and fill around
+the core ``lanesboro_core``. What is seen at the pins and registers is specified in the
+Lanesboro-HLC interface specification. This document covers the structure, the processing
+that the reference model reproduces bit for bit, the floorplan and clocking, and the
+derivation of the main sizes and margins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``clk``
+     - port ``clk``, south pad
+     - 8.547 ns (117 MHz), 40 ns in shift
+     - core clock
+   * - ``host_rx_clk``
+     - port ``host_rx_clk``, west pad
+     - 40 ns (25 MHz)
+     - asynchronous to ``clk``
+   * - ``band_a_sample_clk``, ``band_b_sample_clk``
+     - generated on the output ports, ``clk`` divided by 18
+     - 153.846 ns (6.5 MHz)
+     - forwarded
+   * - ``band_a_ctl_clk``, ``band_b_ctl_clk``
+     - generated on the output ports, ``clk`` divided by 6
+     - 51.282 ns (19.5 MHz)
+     - forwarded, gated
+   * - ``host_tx_clk``
+     - generated on the output port from ``host_rx_clk``
+     - 40 ns
+     - forwarded
+
+Every register in the core is clocked by ``clk`` or ``host_rx_clk``. The divided clocks
+exist only as registers driving their pads. One divider count, ``phase``, runs from 0 to 17
+and advances on every ``clk`` edge while the core is out of reset. The control-clock phase
+is ``phase`` modulo 6.
+
+* The sample-clock registers are high while ``phase`` is 0 to 8, so the sample clock rises
+  at the ``clk`` edge where ``phase`` becomes 0.
+* The sample-port capture registers load at the ``clk`` edge where ``phase`` becomes 12,
+  which is 12 ``clk`` periods (102.6 ns) after the sample clock edge that launched the word.
+  The input budget is 69 ns, so the timing exception is a multicycle path of 12 for setup
+  and 11 for hold.
+* The control-clock registers are high for control phase 0 to 2 while a word is shifted and
+  low otherwise. Control data and load registers change only at the ``clk`` edge where the
+  control phase becomes 1, which is 5 ``clk`` periods (42.7 ns) ahead of the next rising
+  control-clock edge. The output budget is 23 ns, so the exception is a multicycle path of 5
+  for setup and 4 for hold, counted on the launching clock.
+* ``bist_done`` and ``bist_fail`` change once per BIST run and then hold. They are timed in
+  ``bist`` mode with a two-cycle multicycle path against their 1.0 ns output budget.
+
+Assertions in the RTL and checks in the testbench prove each of these phase relations.
+
+Three modes are timed. ``func`` holds ``scan_mode``, ``scan_enable`` and ``bist_enable`` at 0.
+``shift`` holds ``scan_mode`` and ``scan_enable`` at 1 and runs ``clk`` and ``host_rx_clk``
+at 40 ns with no divided clock. ``bist`` holds ``bist_enable`` at 1 and the scan pins at 0
+with the functional clocks. Setup is timed at slow_1p08V_125C with maximum RC, hold at slow
+and at fast_1p32V_m40C with minimum RC, with 5% OCV on cells and nets. Setup uncertainty is
+250 ps on ``clk`` and its divided clocks and 1.0 ns on the host clocks, hold uncertainty
+50 ps.
+
+Resets
+------
+
+``rst_n`` is asynchronous and active low and resets both domains. Each domain releases its
+reset through its own two-stage synchronizer (``sync_reset``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Held until
+     - Domain affected
+   * - power-on
+     - ``rst_n`` low
+     - ``rst_n`` high, then two ``clk`` and two ``host_rx_clk`` edges
+     - both
+   * - core reset
+     - link packet ``core reset``
+     - link packet ``core release`` or ``rst_n``
+     - core (``clk``)
+   * - link reset
+     - link packet ``link reset``
+     - 4 ``host_rx_clk`` cycles after the packet's last nibble, then the synchronizer
+     - host (``host_rx_clk``)
+
+The core-reset request is a host-domain register that only ``rst_n`` clears, so a link reset
+leaves a held core in reset. The link-reset stretch counter is also cleared only by
+``rst_n``. While ``scan_mode`` is high every asynchronous reset pin follows ``rst_n``
+directly, bypassing the synchronizers and the command resets.
+
+The run bit (``CONTROL.run``) is cleared by every core reset and by BIST. SRAM contents are
+undefined after any core reset and after BIST, because an asynchronous reset can land inside
+an SRAM access window. The host must reload both sine tables before it sets the run bit
+again.
+
+The behaviour of each port during and after each reset is given in the interface
+specification.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (instances)
+     - Function
+     - Memories
+   * - ``cond`` (``u_cond_a``, ``u_cond_b``)
+     - sample capture, I/Q pairing, DC removal, 2:1 decimation, capture ring, window posting
+     - ``u_capture`` 512x32
+   * - ``engine`` (``u_engine``)
+     - window scheduler, dechirp load, radix-2 transforms, peak search
+     - ``u_work0`` to ``u_work3`` 512x32, ``u_sine_chirp``, ``u_sine_twiddle`` 256x32
+   * - ``demod`` (``u_demod_a``, ``u_demod_b``)
+     - acquisition, symbol timing, sync, Gray decoding, deinterleaving, Hamming FEC,
+       dewhitening, CRC-16, packet framing
+     - none
+   * - ``hop`` (``u_hop_a``, ``u_hop_b``)
+     - hop sequence, control word shifting, retune pulse
+     - none
+   * - ``lqe`` (``u_lqe``)
+     - per-band SNR and packet results, band and rate decisions
+     - none
+   * - ``host`` (``u_host``)
+     - nibble receiver and transmitter, asynchronous FIFOs, command parser, register file,
+       table loading, packet buffer
+     - ``u_packet_buffer`` 256x32
+   * - ``mbist`` (``u_mbist``)
+     - March sequencer and one collar for each memory
+     - none
+   * - ``clock_reset`` (``u_clock_reset``)
+     - divider, clock outputs, reset synchronizers and command resets
+     - none
+
+Every memory sits behind ``sram_512x32`` or ``sram_256x32``, which registers the read data
+beside the macro with no logic ahead of the register. A read therefore returns its data two
+cycles after the address is presented. A_DLY is tied high and the bit masks are all ones.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Samples and transform data are complex words of two 16-bit two's-complement parts, I (or
+real) in bits 31:16 and Q (or imaginary) in bits 15:0. ``>>>`` is an arithmetic shift right,
+which rounds toward minus infinity. ``sat16`` clamps a value to -32768 .. 32767.
+
+Conditioning
+~~~~~~~~~~~~
+
+Each front end delivers one 12-bit word per sample-clock period, I and Q alternately, with
+``band_x_sample_iq`` high during the I word. A word with ``iq`` high is held as I. The next
+word with ``iq`` low completes a complex sample with it. A Q word without a held I is
+dropped, and an I word that follows another I word replaces it.
+
+DC removal runs on each part separately, once per complex sample, with a 24-bit accumulator
+``acc`` that every core reset clears::
+
+    y   = x - (acc >>> 12)          13 bits
+    acc = acc + y
+
+Decimation adds two consecutive outputs of DC removal and scales the sum to 16 bits::
+
+    word = (y[2k + p] + y[2k + 1 + p]) << 2
+
+The decimation phase ``p`` is 0 after reset. When the demodulator requests a phase change,
+the conditioning unit skips one complex sample, so every later chip word is built from
+samples half a chip later than before. The capture ring is written with one word per chip,
+72 ``clk`` cycles apart, at address ``chip mod 512``, where ``chip`` is a 24-bit count of
+words written since the core reset.
+
+A window is named by its end ``E`` (the chip count after its newest word is written) and
+its size ``N``. It holds the words ``E - N`` to ``E - 1``, oldest first. The oldest word of
+a complete window is overwritten ``(513 - N) x 72`` cycles after the window completes.
+
+Window posting
+~~~~~~~~~~~~~~
+
+The demodulator tells its conditioning unit how to post windows.
+
+* In acquisition the unit posts a window of the ``N`` most recent words whenever the engine
+  reports that it holds no window of that band. Windows are therefore not aligned to
+  symbols.
+* In tracking the demodulator hands over one window command at a time: end ``E``, size
+  ``N``, whether the load dechirps, and an 8-bit tag. The unit posts the window when its
+  chip count reaches ``E``. The demodulator hands over the next command as soon as the
+  previous one is taken, so one command is always waiting.
+
+Posted windows wait in a queue of four in the conditioning unit and are loaded in
+completion order. The unit reports to the engine, for its band, the number of cycles left
+until the latest load start of its earliest window, pending or commanded: the time at which
+the oldest word is overwritten, less 8 cycles.
+
+Engine
+~~~~~~
+
+The engine serves both bands with one datapath. It is busy while it loads or transforms.
+
+Memory layout. Each working bank holds two slots of 256 words, band A in addresses 0 to 255
+and band B in 256 to 511. A point with index ``n`` (0 to N - 1) is stored in bank
+``parity(n)`` of the pair in use, at word ``n >> 1`` of the band's slot, where ``parity`` is
+the exclusive OR of all bits of ``n``. The two points of every butterfly differ in one bit
+of their index, so they always lie in different banks of a pair.
+
+Load. A load reads the window from the capture ring, oldest word first, and writes points
+``n = 0 .. N - 1`` into bank pair (0, 1). A capture write takes the ring's port for one
+cycle in 72, and the load waits for it. For chirp windows each word is multiplied by the
+conjugate reference chirp::
+
+    a(n) = (512 * n * n / N - 512 * n) mod 1024
+    c, s = cos and sin of table angle a(n)
+    re   = sat16((x.re * c + x.im * s) >>> 15)
+    im   = sat16((x.im * c - x.re * s) >>> 15)
+
+FSK windows are stored unchanged. When both bands have a window ready to load, the two
+loads interleave cycle by cycle. A band's slot holds one window, so a band's next load waits
+until its previous window has been transformed.
+
+Sine table. Both sine memories hold the same quarter wave of a 1024-point circle: word ``k``
+(0 to 255) holds ``round(32767 cos(2 pi k / 1024))`` in bits 31:16 and
+``round(32767 sin(2 pi k / 1024))`` in bits 15:0. An angle ``a`` of 10 bits is looked up at
+``r = a[7:0]`` and turned by its quadrant ``a[9:8]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - cos
+     - sin
+   * - 0
+     - C[r]
+     - S[r]
+   * - 1
+     - -S[r]
+     - C[r]
+   * - 2
+     - -C[r]
+     - -S[r]
+   * - 3
+     - S[r]
+     - -C[r]
+
+The chirp table serves the load (and the second butterfly's twiddles when ``BUTTERFLIES``
+is 2), the twiddle table serves the butterfly.
+
+Transform. An N-point transform (N = 16, 32, 128, 256 or 512) runs ``log2 N`` radix-2
+decimation-in-frequency stages. Stage ``s`` (0 first) reads bank pair (0, 1) when ``s`` is
+even and (2, 3) when it is odd, and writes the other pair. Its span is ``h = N >> (s + 1)``.
+For every ``i`` with ``i & h = 0``, in increasing order, the butterfly reads points ``i``
+and ``i + h`` and computes::
+
+    j  = i mod h
+    a  = j * 2^s * (1024 / N)            twiddle angle
+    sum.re = (p.re + q.re) >>> 1         sum.im likewise
+    d.re   = (p.re - q.re) >>> 1         d.im likewise
+    out.re = sat16((d.re * c + d.im * s) >>> 15)
+    out.im = sat16((d.im * c - d.re * s) >>> 15)
+
+``sum`` is written to point ``i`` and ``out`` to point ``i + h``. Each stage halves the
+data, so the result is the DFT divided by N. A stage starts only once the previous stage's
+writes have left the pipeline, because both use the same bank pair. The complex multiply is
+a three-stage pipeline of four 16x16 multipliers and serves the load too.
+
+The last stage writes nothing. Its two outputs stream into the peak search each cycle,
+point ``n`` standing for bin ``bitreverse(n)`` over ``log2 N`` bits. With one butterfly a
+512-point transform takes ``9 x 256`` butterfly cycles, the stage gaps and the pipeline
+drain, at most 2,600 cycles.
+
+``BUTTERFLIES`` (1 or 2) is a parameter of the engine. With 2 the engine fuses stage pairs
+(radix-2 squared) and the transform takes about half the time. The results are bit for bit
+those given above.
+
+Peak search. For each bin::
+
+    mag = max(|re|, |im|) + (min(|re|, |im|) >> 1)        16 bits, unsigned
+
+The two bins of a cycle are compared in the magnitude pipeline, and the larger enters a
+running maximum, which is a one-cycle recurrence. On equal magnitudes the lower bin wins.
+The magnitudes are also summed (26 bits) for the noise estimate. The result (bin, peak,
+noise) goes to the band's demodulator with the window's tag.
+
+Scheduler. The engine keeps at most one loaded window per band. It takes windows in
+completion order and applies three rules before it starts a transform.
+
+1. The previous result has been taken by its demodulator, so that any timing correction it
+   caused is already in the window command of the conditioning unit.
+2. For the other band, the cycles left to its latest load start must be at least the
+   transform's bound ``log2 N x (N / 2 + 8) + 16``. Otherwise that band's window is loaded
+   first, once it completes.
+3. Both loads, when both bands have a window ready, finish before the transform starts.
+
+A correction therefore reaches every window that completes after the transform in progress
+began, and no window is overwritten before it is loaded. The engine never interrupts a
+transform.
+
+Table writes. Writes to the sine tables are accepted only while the run bit is 0 and the
+engine has no load or transform pending or in progress. The host unit holds a table write
+until then.
+
+Counters. The engine counts its busy cycles and records the largest cycle count of a
+512-point transform, from its first butterfly read to its last result. Both are readable
+through the register file.
+
+Demodulation
+~~~~~~~~~~~~
+
+Frame. A frame is one hop dwell of ``F`` symbols (``BAND_x_FRAME.length``, at least 16) and
+carries at most one packet. Its first ten symbols form the preamble, at the preamble rate:
+SF of the frame's rate for chirp rates, and SF7 for FSK rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbols
+     - Content
+   * - 0 to 7
+     - unmodulated up-chirps (bin 0)
+   * - 8
+     - sync word, bin ``BAND_x_FRAME.sync``
+   * - 9
+     - hop index of the frame, bin 0 to 127
+   * - 10 to F - 1
+     - packet at the payload rate, then idle symbols to the end of the frame
+
+Rates. The rate code selects the payload modulation: 0 is SF9, 1 SF8, 2 SF7, 3 FSK with 32
+tones and 4 FSK with 16 tones. An FSK symbol is a 32- or 16-point transform of that many
+chip words with no dechirp, and its bin is the tone.
+
+Acquisition. While a band has no sync, its windows are not aligned. A window ending at ``E``
+over a preamble whose symbols start at chip ``T0`` shows its peak at bin
+``d = (E - T0) mod N``. The demodulator accepts a result as a preamble candidate when
+``peak_q - noise_q`` is at least ``BAND_x_FRAME.threshold`` (``q`` is the quarter-step
+logarithm defined under link quality, and ``noise_q`` is taken of the mean magnitude
+``noise >> log2 N``). Three candidates in a row whose values of ``(E - bin) mod N`` agree
+within one chip detect the preamble. The demodulator then moves to tracking with windows
+aligned to ``T0 + kN``, the first one ending at least ``N`` chips after the last candidate's
+end.
+
+Decimation phase. When the preamble is detected, the demodulator measures one aligned
+preamble symbol at the present decimation phase, requests the other phase, skips one symbol
+so that the ring holds only words of the new phase, and measures the next aligned symbol.
+It keeps the phase with the larger peak, which leaves at most a quarter of a chip of timing
+error. Changing the phase moves every later chip word half a chip later, so the demodulator
+keeps its window ends unchanged for the new phase and requests the first phase back, with
+one more symbol skipped, if that phase was the better one. This uses four preamble symbols.
+
+Tracking. Each aligned preamble symbol whose bin is 1 (or N - 1) moves the next window end
+one chip earlier (or later). A bin equal to the sync word is symbol 8. The next symbol's bin
+is the frame's hop index. A bin other than 0, 1, N - 1 or the sync word before symbol 8
+returns the band to acquisition. After the first sync the demodulator keeps aligned windows
+running for every symbol of every frame, extrapolating the timing, so every frame has a last
+symbol whether it carries a packet or not. A frame in which no sync is found still ends on
+its symbol count. After four frames in a row without sync the band returns to acquisition.
+
+Payload. Payload symbol values are the Gray-decoded bins, ``SF`` bits each (4 bits for FSK
+with 16 tones, 5 for 32 tones). Symbols form blocks of eight. Codeword ``j`` of a block
+(``j = 0 .. SF - 1``) takes bit ``j`` of symbol ``i`` as its bit ``i``. Each codeword is an
+extended Hamming (8,4) word::
+
+    bits 3:0  data d3..d0
+    bit 4     d0 ^ d1 ^ d3
+    bit 5     d0 ^ d2 ^ d3
+    bit 6     d1 ^ d2 ^ d3
+    bit 7     parity of bits 6:0
+
+The decoder forms the syndrome ``s = e4 | e5 << 1 | e6 << 2`` from the three check bits and
+the overall parity. A non-zero syndrome with odd overall parity flips the data bit of
+syndrome 3 (d0), 5 (d1), 6 (d2) or 7 (d3), or a check bit. A non-zero syndrome with even
+overall parity is a double error, which is left uncorrected. The decoded nibbles
+of a block, codeword 0 first, are paired into bytes low nibble first.
+
+Dewhitening XORs byte ``k`` of the packet with the low byte of a 9-bit register that starts
+at 0x1FF and then advances eight times per byte (``feedback = b0 ^ b5``, shift right,
+feedback into b8).
+
+The dewhitened packet is a length byte ``L`` (0 to 32), ``L`` payload bytes and a CRC-16
+(polynomial 0x1021, initial value 0xFFFF, no reflection, high byte first) over the length
+and payload. The packet takes ``8 x ceil(2 (L + 3) / SF)`` symbols. Nibbles after the CRC
+are ignored. A packet whose CRC matches is written to the packet buffer. Both outcomes go to
+the link-quality estimator.
+
+Hopping
+~~~~~~~
+
+Each band follows its own sequence. The channel of hop index ``i`` (7 bits) is::
+
+    channel = (i * step + offset) mod count        count = 16, 32, 64 or 128
+    word    = (base + channel * spacing) mod 2^24
+
+``step``, ``offset``, ``count``, ``base`` and ``spacing`` come from the band's registers.
+The 24-bit word is shifted most significant bit first, one bit per control-clock period,
+and committed by a load pulse one control period long, issued while the control clock is
+idle.
+
+* When the run bit is set, the tracker shifts the word of the band's start index and loads
+  it. The tracker then waits on that channel until the first sync.
+* At sync, the tracker takes the frame's hop index ``i`` and shifts the word of ``i + 1``
+  into the synthesizer's shadow register.
+* When the last bin of a frame's last symbol enters the peak search, the tracker issues the
+  load pulse, advances the index and shifts the next word straight after the load.
+
+From that last bin entering the peak search to ``band_x_ctl_load`` rising in its pad
+register takes at most 32 cycles. The tracker records the largest count, readable through
+the register file.
+
+Link quality
+~~~~~~~~~~~~
+
+The estimator keeps, per band, an SNR average and the outcomes of the last eight packets.
+Logarithms are taken in quarter steps: for ``x > 0`` with its leading one at bit ``m``,
+``q(x) = 4m + x[m-1:m-2]`` (missing bits read as 0), and ``q(0) = 0``. For each payload
+symbol::
+
+    snr = q(peak) - q(noise >> log2 N)
+    avg = avg + ((snr - avg) >>> 3)              8-bit signed, cleared by core reset
+
+When a packet ends (CRC good or bad), the estimator decides for that band:
+
+* a CRC failure, or ``avg`` below ``LQE_CONFIG.down``: one rate slower (code - 1, not below 0);
+* otherwise ``avg`` at least ``LQE_CONFIG.up`` and the last four packets good: one rate
+  faster (code + 1, not above 4);
+* otherwise the rate stays.
+
+The preferred band changes to the other band when the other band's ``avg`` exceeds the
+present band's by more than ``LQE_CONFIG.hysteresis`` and the other band's last packet was
+good. A decision made during a frame applies from the next frame of that band. Each
+decision that changes a rate or the preferred band is sent to the host as a link-quality
+packet. While ``LQE_CONFIG.enable`` is 0 the rates stay as configured.
+
+Host link
+~~~~~~~~~
+
+The receiver, the transmitter and the host sides of both asynchronous FIFOs run on
+``host_rx_clk``, the rest of the host unit on ``clk``. Link-control packets are decoded in
+the receiver, ahead of the receive FIFO. Other packets pass through the receive FIFO (64
+bytes) to the command parser, which executes them in order. Replies, received packets and
+link-quality packets pass through the transmit FIFO (64 bytes) to the transmitter. Each
+FIFO crosses with Gray-coded pointers through two-stage synchronizers. A FIFO whose one side
+is reset is flushed on both sides, and the side not in reset sees the flush as an event.
+
+Memory BIST
+~~~~~~~~~~~
+
+While ``bist_enable`` is high, the sequencer runs March C- on all nine memories at once,
+through the memories' BIST ports, with backgrounds of all zeros and all ones::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+Each collar holds an address counter, the data pattern and a comparator for its memory, and
+compares read data two cycles after the read. ``bist_done`` rises when every collar has
+finished, and ``bist_fail`` with it if any comparison failed. Both hold until
+``bist_enable`` falls. BIST clears the run bit. A run over the 512-word memories takes about
+10,300 cycles.
+
+Unit interfaces
+---------------
+
+Units talk over the signals below, all on ``clk`` unless noted. A pulse is high for one
+cycle. Sizes travel as ``log2 N`` in 4 bits.
+
+Conditioning and demodulator. ``acquire`` high puts the conditioning unit in acquisition,
+where it posts a window of ``2^acquire_size`` words (with dechirp, tag 0) in every cycle in
+which ``band_empty`` from the engine is high and no window of the band is queued.
+``command_valid``, ``command_end``, ``command_size``, ``command_dechirp`` and
+``command_tag`` hand over one tracking window command. The unit takes it when
+``command_ready`` is high, which it is while its command register is empty, and posts the
+window when ``chip_count`` reaches ``command_end``. ``decimation_toggle`` is a pulse that
+changes the decimation phase. ``chip_count`` is the 24-bit count of words written.
+
+Conditioning and engine. ``window_valid`` shows the head of the queue (``window_end``,
+``window_size``, ``window_dechirp``, ``window_tag``), and ``window_take`` pops it when its load
+begins. ``deadline`` is the number of cycles left to the latest load start of the earliest
+window, pending or commanded (saturating at all ones when there is none). The engine reads
+the ring with ``capture_read`` and ``capture_address``. A read is accepted in a cycle in which
+``capture_grant`` is high and its data appears on ``capture_data`` two cycles later.
+``band_empty`` is high while the engine holds no window of that band, loaded or in a
+transform, and no result of the band is waiting.
+
+Engine and demodulator. ``result_valid`` holds ``result_bin``, ``result_peak``,
+``result_noise`` (26 bits), ``result_end``, ``result_size`` and ``result_tag`` until the
+demodulator pulses ``result_taken``. The demodulator takes a result within 16 cycles, and
+hands over the window command that the result calls for before it pulses ``result_taken``.
+
+Engine and hop tracker. ``last_bin_a`` or ``last_bin_b`` pulses in the cycle in which the
+last bin of a transform of that band enters the peak search, with the window's tag on
+``last_bin_tag``. Tag bit 7 marks the last symbol of a frame, bit 6 a tracking window. The
+other bits are the demodulator's own.
+
+Demodulator and hop tracker. ``tracking`` is high from the first sync until the band returns
+to acquisition. ``sync_valid`` pulses at each sync with the frame's hop index on
+``sync_index``.
+
+Demodulator and link-quality estimator. ``symbol_valid`` pulses for each payload symbol
+with its ``symbol_peak``, ``symbol_noise`` and ``symbol_size``. ``packet_done`` pulses at the
+end of each packet, with ``packet_good`` high when its CRC matched. The estimator presents
+``rate_a`` and ``rate_b``, which each demodulator takes at the start of every frame and on
+entering acquisition, and pulses ``decision_event`` when a decision changes a rate or the
+preferred band.
+
+Demodulator and host. ``rx_write`` writes ``rx_data``, one payload byte, into the packet
+buffer, with ``rx_start`` high on the first byte of a packet. The packet is kept when
+``packet_done`` comes with ``packet_good`` and discarded otherwise.
+
+Host and engine. ``table_valid``, ``table_select`` (bit 0 chirp, bit 1 twiddle),
+``table_address`` and ``table_data`` offer one table word, which the engine takes in a cycle
+in which ``table_ready`` is high. ``table_ready`` is high only while ``run`` is 0 and the
+engine is idle. ``busy``, ``idle`` and ``transform_cycles`` feed the register file.
+
+Hop tracker and clock outputs. ``ctl_shift`` is high while a word is shifted and changes only
+at the edge where the control phase becomes 1. The control-clock register is high when
+``ctl_shift`` is high and the control phase is 0 to 2.
+
+Host and clock_reset. ``core_reset_command``, ``core_release_command`` and
+``link_reset_command`` are ``host_rx_clk`` pulses from the receiver.
+
+Memory BIST. Each memory has a control bus (``bist_select``, ``bist_access``,
+``bist_write``, address and write data, packed in that order from the most significant bit,
+44 bits for a 512-word memory and 43 for a 256-word one) and returns its registered read
+data. ``bist_active`` is high while ``bist_enable`` is high.
+
+Scan
+----
+
+Eight chains share functional pins. Chains 0 to 6 shift on ``clk``, chain 7 holds the
+host-domain registers and shifts on ``host_rx_clk``. The scan-out pins are functional outputs
+behind a multiplexer that ``scan_mode`` selects. The RTL connects each scan input to its
+scan output through that multiplexer, and scan insertion places the chain between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+   * - 0
+     - ``band_a_sample[0]``
+     - ``band_a_ctl_data``
+   * - 1
+     - ``band_a_sample[1]``
+     - ``band_a_ctl_load``
+   * - 2
+     - ``band_a_sample[2]``
+     - ``band_b_ctl_data``
+   * - 3
+     - ``band_b_sample[0]``
+     - ``band_b_ctl_load``
+   * - 4
+     - ``band_b_sample[1]``
+     - ``bist_done``
+   * - 5
+     - ``band_b_sample[2]``
+     - ``bist_fail``
+   * - 6
+     - ``host_rx_data[1]``
+     - ``host_tx_data[1]``
+   * - 7
+     - ``host_rx_data[0]``
+     - ``host_tx_data[0]``
+
+Sizes and margins
+-----------------
+
+Transform time. With one butterfly a 512-point transform needs ``9 x 256 = 2,304``
+butterfly cycles. Each of the eight stage boundaries waits for the pipeline (read, register,
+three multiply stages, write, at most 8 cycles), and the last stage drains into the peak
+search in at most 16 cycles. The bound is ``2,304 + 9 x 8 + 16 = 2,392`` cycles, under the
+2,600 allowed.
+
+Window deadline. A 512-word window's oldest word is overwritten 72 cycles after the window
+completes, so its load must start within 64 cycles (8 cycles of margin for the capture
+port and the scheduler). A load reads one word a cycle and stays ahead of the writer, which
+advances one word every 72 cycles.
+
+Engine load. With both bands acquiring at SF9, each round is two interleaved loads (1,024
+cycles plus capture stalls) and two transforms (2 x 2,392), about 5,830 cycles, so each band
+gets a window about every 6,000 cycles and the engine is busy for more than 95% of the time.
+
+Retune path. From the last bin entering the peak search: peak-search pipeline (4 cycles),
+frame-end flag to the hop tracker (2), wait for control phase 0 (at most 6), load register
+(1). The total is at most 13 cycles against the bound of 32.
+
+SRAM read budget. The macros give read data 6.4 ns after the clock at the slow corner, which
+leaves 2.1 ns of the 8.547 ns period for the wire and the setup of the register beside the
+macro, less 250 ps of uncertainty and the OCV derate. No logic may stand in that path.
+
+Port budgets. Sample inputs have 102.6 ns (12 periods) for a 69 ns budget, the pad and the
+wire. Control outputs have 42.7 ns for a 23 ns budget, clock-to-output, the output pad (about
+3.4 ns into 5 pF) and the wire. Host inputs have 16 ns of a 40 ns period, host outputs 20 ns.
+
+Die. The core box is 1,725 um square. With 40 um of core ring, 180 um pads, a 70 um bond
+pad and 70 um to the seal ring on each side, the die is about 2.45 mm. Each pad row stands
+140 um inside the die edge and leaves 1,805 um between corner cells, room for 22 pads of
+80 um. The fullest side carries 21 pads.
+
+L area. The northeast 35% by 40% of the core box is outside the core, so the L covers 86%
+of the box: 2.56 mm2 of 2.98 mm2. With about 0.70 mm2 of cells after scan and repair and
+0.63 mm2 of SRAM, utilization over the L is about 52%.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north arm, east end
+     - ``u_cond_a`` with its capture memory against the north edge, ``u_hop_a`` under band
+       A's control pads, ``u_demod_a``
+   * - east arm, north end
+     - ``u_cond_b`` with its capture memory at the east end of the lower macro row,
+       ``u_hop_b`` beside band B's control pads, ``u_demod_b``
+   * - inside corner
+     - the engine's butterfly, multiplier and peak search, between an upper row of two working
+       banks (pins down) and a lower row of two working banks (pins up) that runs into the east
+       arm, with the two sine tables turned R90 at its west end, pins facing east
+   * - west
+     - ``host``, the packet buffer near the host pads, the register file, ``lqe``
+   * - south
+     - ``clock_reset``, the ``mbist`` sequencer, the clock root beside the ``clk`` pad
+
+Band A's sample pads are the north pads nearest the empty corner, band B's the east pads
+nearest it. Channels between macros are at least 80 um. The clock trunk runs from the south
+``clk`` pad to a distribution point near the inside corner, with matched branches to both
+arm ends. The core ring on TopMetal1 and TopMetal2 follows the six edges of the L, straps on
+TopMetal1 (vertical) and TopMetal2 (horizontal) cover it, and signals route on Metal1 to
+Metal5.
