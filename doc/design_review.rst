@@ -1,0 +1,141 @@
+Lanesboro-HLC design review
+===========================
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. A second reading of the plan added cases R1 to R6. Each row gives the
+failing case, its severity, the fix or the reason for none, and the testbench run or flow
+run that covers it. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``core reset`` lowered ``host_rx_ready``, so the host could never send the packet
+       that released the core. Only ``rst_n`` recovered the chip.
+     - high
+     - Link-control packets are decoded ahead of the receive FIFO and accepted whatever
+       ``host_rx_ready`` shows.
+     - ``reset_core``
+   * - 2
+     - A free-running control clock shifted idle bits into the synthesizer for the rest of
+       the frame, so every load committed garbage.
+     - high
+     - The control clock toggles once per bit while a word is shifted and is low otherwise.
+     - ``frames``, every committed word checked
+   * - 3
+     - Loading every window that completes during a transform first starved a 512-point
+       transform while the other band ran FSK (a 16-word window every 1,152 cycles).
+     - high
+     - Deadline rule: only a window whose latest load start falls before the transform's
+       end is loaded first.
+     - ``fsk_sf9``
+   * - 4
+     - Windows came once per symbol, so the engine was 13 to 17% busy and the power
+       workload had no mechanism.
+     - high
+     - A band without sync requests a window whenever the engine is free.
+     - ``workload`` (``FIGURE engine_busy_pct``)
+   * - 5
+     - The butterfly made two bins a cycle but the peak search took one.
+     - high
+     - The peak search compares the pair and keeps a one-cycle running maximum.
+     - ``chirp_both`` (``FIGURE transform_cycles``), peak bins against the model
+   * - 6
+     - Pad rows sit 140 um inside the die edge, so a 2.2 mm die held 19 pads a side.
+     - high
+     - Die of about 2.45 mm, rows of 1,805 um for 22 pads.
+     - floorplan stage and the floorplan check
+   * - 7
+     - Six engine macros with pins on one edge could not all face the engine unrotated,
+       and 40 um channels fail global routing on this kit.
+     - high
+     - Two rows of working banks facing each other, sine tables turned R90, channels of at
+       least 80 um.
+     - placement run and the floorplan check
+   * - 8
+     - The 1.0 ns BIST output budget missed by 0.25 to 0.45 ns once the pad, the clock
+       insertion and OCV were counted.
+     - medium
+     - ``bist_done`` and ``bist_fail`` change once per run, so they carry a two-cycle
+       multicycle path, proven by an assertion.
+     - ``bist``, timing in ``bist`` mode
+   * - 9
+     - Picking the butterfly count nearest 31,000 cells always chose two.
+     - medium
+     - Two only if nearer 31,000 and the floorplan still meets 52% over the L.
+     - first synthesis, both counts in the run records
+   * - 10
+     - Flushing an asynchronous FIFO when one side was reset cut packets, and the rest was
+       framed as a new packet.
+     - medium
+     - The flush reaches the other side as an event, and every packet carries its length
+       and a CRC-16.
+     - ``reset_link``, ``reset_core``
+   * - 11
+     - During scan shift, pattern bits asserted asynchronous resets and cleared the chains.
+     - high
+     - In scan mode every asynchronous reset pin follows ``rst_n``.
+     - scan shift simulation (with scan insertion)
+   * - 12
+     - The engine ran on unloaded sine tables after boot, and table writes met engine
+       reads.
+     - medium
+     - A run bit holds the datapath off, and table writes need run at 0.
+     - ``boot``
+   * - 13
+     - A ``link reset`` seen early in its packet left the rest to be parsed as a new one.
+     - medium
+     - After a host-domain reset the receiver waits for ``host_rx_valid`` low.
+     - ``reset_link``
+   * - 14
+     - ``host_rx_ready`` ignored the bytes still in the receiver, so a second back-to-back
+       packet of the largest length overflowed the FIFO.
+     - medium
+     - Ready counts the free bytes less those in flight against the largest packet.
+     - ``host_link``
+   * - R1
+     - Fixed 2:1 decimation leaves a packet half a chip off the decimation instant with its
+       tone between two bins, and whole-chip timing cannot correct it.
+     - high
+     - The decimation phase is selectable, and the demodulator keeps the phase with the
+       larger preamble peak.
+     - ``review``: half-chip and half-bin packets
+   * - R2
+     - A sync correction made after a transform began could create a window whose load
+       deadline fell inside that transform.
+     - high
+     - No transform starts until the demodulator has taken the previous result, so the
+       deadline check always sees corrected window times.
+     - ``review``: both bands at SF9, sync during the other band's transform
+   * - R3
+     - A frame with no sync had no last symbol, so nothing triggered its retune.
+     - medium
+     - Before the first sync the tracker waits on one channel. After it, windows run for
+       every symbol of every frame, so each frame ends on its symbol count.
+     - ``frames``: frame without a packet while tracking
+   * - R4
+     - Clearing the run bit did not stop a transform, so a table write could meet a
+       twiddle read.
+     - medium
+     - Table writes wait until run is 0 and the engine is idle.
+     - ``review``: run cleared during a transform, then a table write
+   * - R5
+     - ``core release`` sent soon after ``link reset`` began while the receiver was in
+       reset and was lost.
+     - medium
+     - The interface specification gives the spacing after a ``link reset`` (8 cycles with
+       ``host_rx_valid`` low).
+     - ``reset_link``: release at exactly that spacing
+   * - R6
+     - An asynchronous core reset can disturb SRAM contents, and the sine tables were loaded
+       only at boot.
+     - medium
+     - SRAM contents are undefined after any core reset, and the host reloads both tables
+       before it sets run.
+     - ``reset_core``: tables reloaded before run
