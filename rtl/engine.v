@@ -73,7 +73,7 @@ module engine #(
     wire        transform_start;
     wire        transform_band;
     wire [3:0]  transform_size;
-    wire [3:0]  start_size;
+    reg         transform_begin;
     wire [23:0] end_a;
     wire [3:0]  size_a;
     wire [7:0]  tag_a;
@@ -181,8 +181,7 @@ module engine #(
     // datapath
     wire [31:0] bank_data0;
     wire [31:0] bank_data1;
-    wire [31:0] point_p;
-    wire [31:0] point_q;
+    wire [31:0] load_data;
     wire [31:0] table_word;
     wire [31:0] product;
     wire [31:0] first;
@@ -211,13 +210,13 @@ module engine #(
         .band_empty_b     (band_empty_b),
         .load_done_a      (load_done_a),
         .load_done_b      (load_done_b),
-        .generator_active (generator_active),
+        .generator_active (generator_active || transform_begin),
+        .read_valid       (read_valid),
         .pipeline_empty   (pipeline_empty),
         .peak_done        (peak_done),
         .transform_start  (transform_start),
         .transform_band   (transform_band),
         .transform_size   (transform_size),
-        .start_size       (start_size),
         .result_valid_a   (result_valid_a),
         .end_a            (end_a),
         .size_a           (size_a),
@@ -293,12 +292,20 @@ module engine #(
     wire       issue_parity  = ^issue_point;
     wire       chirp_read    = issue_a || issue_b;
 
+    // the start fans out widely, so the transform begins a cycle after the decision
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            transform_begin <= 1'b0;
+        else
+            transform_begin <= transform_start;
+    end
+
     // butterfly addresses
     engine_address u_address (
         .clk           (clk),
         .rst_n         (rst_n),
-        .start         (transform_start),
-        .log_size      (start_size),
+        .start         (transform_begin),
+        .log_size      (transform_size),
         .active        (generator_active),
         .read_valid    (read_valid),
         .read_pair     (read_pair),
@@ -459,16 +466,16 @@ module engine #(
     assign bank_data0 = stage2_read_pair ? work_data2 : work_data0;
     assign bank_data1 = stage2_read_pair ? work_data3 : work_data1;
 
-    assign point_p    = stage2_load ? (stage2_band ? capture_data_b : capture_data_a)
-                                    : (stage2_swap ? bank_data1 : bank_data0);
-    assign point_q    = stage2_swap ? bank_data0 : bank_data1;
+    assign load_data  = stage2_band ? capture_data_b : capture_data_a;
     assign table_word = stage2_load ? chirp_data : twiddle_data;
 
     engine_butterfly u_butterfly (
         .clk        (clk),
         .pass       (stage2_load),
-        .point_p    (point_p),
-        .point_q    (point_q),
+        .swap       (stage2_swap),
+        .point_p    (bank_data0),
+        .point_q    (bank_data1),
+        .load_data  (load_data),
         .table_word (table_word),
         .quadrant   (stage2_quadrant),
         .product    (product),
@@ -482,7 +489,7 @@ module engine #(
     engine_peak u_peak (
         .clk        (clk),
         .rst_n      (rst_n),
-        .start      (transform_start),
+        .start      (transform_begin),
         .log_size   (transform_size),
         .valid      (write_valid && write_peak),
         .last_pair      (write_last_pair),

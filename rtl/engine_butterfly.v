@@ -1,21 +1,26 @@
 module engine_butterfly (
     input  wire        clk,
     input  wire        pass,
+    input  wire        swap,
     input  wire [31:0] point_p,
     input  wire [31:0] point_q,
+    input  wire [31:0] load_data,
     input  wire [31:0] table_word,
     input  wire [1:0]  quadrant,
     output wire [31:0] product,
     output reg  [31:0] first
 );
 
-    wire [16:0] sum_real  = {point_p[31], point_p[31:16]} + {point_q[31], point_q[31:16]};
-    wire [16:0] sum_imag  = {point_p[15], point_p[15:0]} + {point_q[15], point_q[15:0]};
-    wire [16:0] diff_real = {point_p[31], point_p[31:16]} - {point_q[31], point_q[31:16]};
-    wire [16:0] diff_imag = {point_p[15], point_p[15:0]} - {point_q[15], point_q[15:0]};
+    // both differences are formed, so the swap selects after the subtractors
+    wire [16:0] sum_real      = {point_p[31], point_p[31:16]} + {point_q[31], point_q[31:16]};
+    wire [16:0] sum_imag      = {point_p[15], point_p[15:0]} + {point_q[15], point_q[15:0]};
+    wire [16:0] diff_real     = {point_p[31], point_p[31:16]} - {point_q[31], point_q[31:16]};
+    wire [16:0] diff_imag     = {point_p[15], point_p[15:0]} - {point_q[15], point_q[15:0]};
+    wire [16:0] reverse_real  = {point_q[31], point_q[31:16]} - {point_p[31], point_p[31:16]};
+    wire [16:0] reverse_imag  = {point_q[15], point_q[15:0]} - {point_p[15], point_p[15:0]};
 
-    wire [31:0] half_sum  = {sum_real[16:1], sum_imag[16:1]};
-    wire [31:0] half_diff = {diff_real[16:1], diff_imag[16:1]};
+    wire [31:0] half_sum      = {sum_real[16:1], sum_imag[16:1]};
+    wire [31:0] half_diff     = swap ? {reverse_real[16:1], reverse_imag[16:1]} : {diff_real[16:1], diff_imag[16:1]};
 
     wire [15:0] table_cosine = table_word[31:16];
     wire [15:0] table_sine   = table_word[15:0];
@@ -49,7 +54,7 @@ module engine_butterfly (
 
     engine_multiply u_multiply (
         .clk     (clk),
-        .data    (pass ? point_p : half_diff),
+        .data    (pass ? load_data : half_diff),
         .cosine  (cosine),
         .sine    (sine),
         .product (product)
@@ -57,7 +62,7 @@ module engine_butterfly (
 
     // sum path, aligned with the product
     always @(posedge clk) begin
-        first_delay1 <= pass ? point_p : half_sum;
+        first_delay1 <= pass ? load_data : half_sum;
         first_delay2 <= first_delay1;
         first        <= first_delay2;
     end

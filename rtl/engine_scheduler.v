@@ -23,13 +23,13 @@ module engine_scheduler (
     input  wire        load_done_a,
     input  wire        load_done_b,
     input  wire        generator_active,
+    input  wire        read_valid,
     input  wire        pipeline_empty,
     input  wire        peak_done,
 
     output wire        transform_start,
     output reg         transform_band,
     output wire [3:0]  transform_size,
-    output wire [3:0]  start_size,
 
     output wire        result_valid_a,
     output reg  [23:0] end_a,
@@ -61,6 +61,7 @@ module engine_scheduler (
     reg         first_b;
     reg         result_ready;
     reg  [11:0] cycle_count;
+    reg         counting;
 
     wire        ready_a = (slot_a == LOADED);
     wire        ready_b = (slot_b == LOADED);
@@ -89,7 +90,6 @@ module engine_scheduler (
                           && pipeline_empty;
 
     assign transform_size = transform_band ? size_b : size_a;
-    assign start_size     = pick_size;
 
     assign result_valid_a = result_ready && !transform_band && (slot_a == TRANSFORM);
     assign result_valid_b = result_ready && transform_band && (slot_b == TRANSFORM);
@@ -186,24 +186,32 @@ module engine_scheduler (
     end
 
     // cycles from the first butterfly read to the result
+    wire [11:0] measured = cycle_count + 12'd1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle_count      <= 12'd0;
+            counting         <= 1'b0;
             transform_cycles <= 12'd0;
         end else begin
-            if (transform_start)
+            if (transform_start) begin
                 cycle_count <= 12'd0;
-            else if (transforming && !result_ready && cycle_count != 12'hfff)
-                cycle_count <= cycle_count + 12'd1;
-            if (peak_done && transform_size == 4'd9 && cycle_count > transform_cycles)
-                transform_cycles <= cycle_count;
+                counting    <= 1'b0;
+            end else begin
+                if (read_valid)
+                    counting <= 1'b1;
+                if ((counting || read_valid) && !result_ready && cycle_count != 12'hffe)
+                    cycle_count <= cycle_count + 12'd1;
+            end
+            if (peak_done && transform_size == 4'd9 && measured > transform_cycles)
+                transform_cycles <= measured;
         end
     end
 
     always @(posedge clk) begin
         if (rst_n && peak_done)
-            assert (cycle_count <= current_bound)
-                else $error("transform of %0d points took %0d cycles, over its bound of %0d", 1 << transform_size, cycle_count, current_bound);
+            assert (measured <= current_bound)
+                else $error("transform of %0d points took %0d cycles, over its bound of %0d", 1 << transform_size, measured, current_bound);
         if (rst_n && window_take_a)
             assert (window_size_a >= 4'd4 && window_size_a <= 4'd9)
                 else $error("band A window of size code %0d", window_size_a);
