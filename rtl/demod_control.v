@@ -74,10 +74,11 @@ module demod_control (
     reg         pass;
     reg  [23:0] anchor;
 
-    // acquisition
+    // acquisition: residues of the last two candidates in a row
     reg  [1:0]  candidate_count;
-    reg  [8:0]  reference;
-    reg  [1:0]  second_delta;
+    reg  [8:0]  older_residue;
+    reg  [8:0]  newer_residue;
+    reg         pair_close;
 
     // hunt for the sync word
     reg  [3:0]  hunt_count;
@@ -102,10 +103,10 @@ module demod_control (
     wire        accepted;
     wire        stale;
     wire        candidate;
-    wire [8:0]  drift;
-    wire        agree;
-    wire [1:0]  drift_delta;
-    wire        consistent;
+    wire [8:0]  older_drift;
+    wire [8:0]  newer_drift;
+    wire        older_close;
+    wire        newer_close;
     wire        skipped;
     wire [2:0]  correction;
     wire        fresh;
@@ -144,11 +145,10 @@ module demod_control (
     assign stale         = result_tag[6];
     assign accepted      = result_tag[6] && (result_tag[5] == schedule_episode);
     assign candidate     = !result_tag[6] && (result_size == preamble_size) && pass;
-    assign drift         = (residue - reference) & bin_mask;
-    assign agree         = (drift == 9'd0) || (drift == 9'd1) || (drift == bin_mask);
-    assign drift_delta   = (drift == 9'd1) ? 2'b01 : (drift == bin_mask) ? 2'b11 : 2'b00;
-    assign consistent    = !((drift_delta == 2'b01) && (second_delta == 2'b11)) &&
-                           !((drift_delta == 2'b11) && (second_delta == 2'b01));
+    assign older_drift   = (residue - older_residue) & bin_mask;
+    assign newer_drift   = (residue - newer_residue) & bin_mask;
+    assign older_close   = (older_drift == 9'd0) || (older_drift == 9'd1) || (older_drift == bin_mask);
+    assign newer_close   = (newer_drift == 9'd0) || (newer_drift == 9'd1) || (newer_drift == bin_mask);
 
     assign skipped       = (phase_step == 3'd1) || (phase_step == 3'd3);
     // windows handed over before the last correction still show the error it removed
@@ -250,8 +250,9 @@ module demod_control (
             mode              <= MODE_IDLE;
             wait_schedule     <= 1'b0;
             candidate_count   <= 2'd0;
-            reference         <= 9'd0;
-            second_delta      <= 2'd0;
+            older_residue     <= 9'd0;
+            newer_residue     <= 9'd0;
+            pair_close        <= 1'b0;
             hunt_count        <= 4'd0;
             phase_step        <= 3'd0;
             first_peak        <= 16'd0;
@@ -313,15 +314,11 @@ module demod_control (
                             // a tracking window left from before
                         end else if (!candidate) begin
                             candidate_count <= 2'd0;
-                        end else if ((candidate_count == 2'd0) || !agree) begin
-                            candidate_count <= 2'd1;
-                            reference       <= residue;
-                        end else if (candidate_count == 2'd1) begin
-                            candidate_count <= 2'd2;
-                            second_delta    <= drift_delta;
-                        end else if (!consistent) begin
-                            candidate_count <= 2'd1;
-                            reference       <= residue;
+                        end else if ((candidate_count != 2'd2) || !pair_close || !older_close || !newer_close) begin
+                            candidate_count <= (candidate_count == 2'd2) ? 2'd2 : candidate_count + 2'd1;
+                            older_residue   <= newer_residue;
+                            newer_residue   <= residue;
+                            pair_close      <= (candidate_count != 2'd0) && newer_close;
                         end else begin
                             candidate_count <= 2'd0;
                             schedule_start  <= 1'b1;

@@ -180,6 +180,15 @@ module demod_schedule (
                 end
             endcase
 
+            // a frame takes the rate and length in force when its first window is handed over
+            if (known && (position == 8'd0) && (state != IDLE) && !transfer &&
+                ((rate != frame_rate) || (frame_length != frame_symbols))) begin
+                frame_rate    <= rate;
+                frame_symbols <= frame_length;
+                command_valid <= 1'b0;
+                state         <= FORM;
+            end
+
             // timing correction
             if (adjust && (state != IDLE)) begin
                 adjust_total     <= adjust_saturated;
