@@ -69,6 +69,26 @@ module engine #(
     output wire [63:0]  bist_sine_data
 );
 
+    // control word carried beside each item, one register per cycle after the read
+    localparam VALID      = 0;
+    localparam LOAD       = 1;
+    localparam BAND       = 2;
+    localparam READ_PAIR  = 3;
+    localparam SWAP       = 4;
+    localparam QUADRANT   = 5;
+    localparam SELECT     = 7;
+    localparam ENABLE     = 9;
+    localparam WRITE_PAIR = 11;
+    localparam ADDRESS0   = 12;
+    localparam ADDRESS1   = 20;
+    localparam PEAK       = 28;
+    localparam LAST_PAIR  = 29;
+    localparam FUSED      = 30;
+    localparam HALF       = 31;
+    localparam ANGLE      = 32;
+    localparam LAST_PASS  = 40;
+    localparam CONTROL    = 41;
+
     // scheduler
     wire        transform_start;
     wire        transform_band;
@@ -108,67 +128,18 @@ module engine #(
     wire [7:0]  read_address1;
     wire        read_swap;
     wire [8:0]  read_angle;
-    wire        read_last_stage;
+    wire        read_fused;
+    wire        read_second_half;
+    wire        read_last_pass;
     wire        read_last_pair;
 
-    // pipeline control, one register set per cycle after the read
-    reg         stage1_valid;
-    reg         stage1_load;
-    reg         stage1_band;
-    reg         stage1_read_pair;
-    reg         stage1_swap;
-    reg  [1:0]  stage1_quadrant;
-    reg  [1:0]  stage1_select;
-    reg  [1:0]  stage1_write_enable;
-    reg         stage1_write_pair;
-    reg  [7:0]  stage1_write_address0;
-    reg  [7:0]  stage1_write_address1;
-    reg         stage1_peak;
-    reg         stage1_last_pair;
-
-    reg         stage2_valid;
-    reg         stage2_load;
-    reg         stage2_band;
-    reg         stage2_read_pair;
-    reg         stage2_swap;
-    reg  [1:0]  stage2_quadrant;
-    reg  [1:0]  stage2_select;
-    reg  [1:0]  stage2_write_enable;
-    reg         stage2_write_pair;
-    reg  [7:0]  stage2_write_address0;
-    reg  [7:0]  stage2_write_address1;
-    reg         stage2_peak;
-    reg         stage2_last_pair;
-
-    reg         stage3_valid;
-    reg         stage3_band;
-    reg  [1:0]  stage3_select;
-    reg  [1:0]  stage3_write_enable;
-    reg         stage3_write_pair;
-    reg  [7:0]  stage3_write_address0;
-    reg  [7:0]  stage3_write_address1;
-    reg         stage3_peak;
-    reg         stage3_last_pair;
-
-    reg         stage4_valid;
-    reg         stage4_band;
-    reg  [1:0]  stage4_select;
-    reg  [1:0]  stage4_write_enable;
-    reg         stage4_write_pair;
-    reg  [7:0]  stage4_write_address0;
-    reg  [7:0]  stage4_write_address1;
-    reg         stage4_peak;
-    reg         stage4_last_pair;
-
-    reg         write_valid;
-    reg         write_band;
-    reg  [1:0]  write_select;
-    reg  [1:0]  write_enable;
-    reg         write_pair;
-    reg  [7:0]  write_address0;
-    reg  [7:0]  write_address1;
-    reg         write_peak;
-    reg         write_last_pair;
+    reg  [CONTROL-1:0] stage1;
+    reg  [CONTROL-1:0] stage2;
+    reg  [CONTROL-1:0] stage3;
+    reg  [CONTROL-1:0] stage4;
+    reg  [CONTROL-1:0] stage5;
+    wire [CONTROL-1:0] read_control;
+    wire [CONTROL-1:0] load_control;
 
     // memories
     wire [31:0] work_data0;
@@ -178,15 +149,46 @@ module engine #(
     wire [31:0] chirp_data;
     wire [31:0] twiddle_data;
 
-    // datapath
+    // first butterfly
     wire [31:0] bank_data0;
     wire [31:0] bank_data1;
     wire [31:0] load_data;
     wire [31:0] table_word;
     wire [31:0] product;
     wire [31:0] first;
-    wire [31:0] write_data0;
-    wire [31:0] write_data1;
+
+    // second butterfly, fused stage pairs only
+    wire        second_write;
+    wire        second_pair;
+    wire        second_band;
+    wire [1:0]  second_enable;
+    wire [7:0]  second_address0;
+    wire [7:0]  second_address1;
+    wire [1:0]  second_select;
+    wire [31:0] second_first;
+    wire [31:0] second_product;
+    wire        second_peak;
+    wire        second_last_pair;
+    wire        second_last_bin_a;
+    wire        second_last_bin_b;
+    wire        second_empty;
+    wire        second_chirp_read;
+    wire [7:0]  second_chirp_address;
+
+    // bank writes
+    wire        bank_write_valid;
+    wire        bank_write_pair;
+    wire [1:0]  bank_write_enable;
+    wire [8:0]  bank_write_word0;
+    wire [8:0]  bank_write_word1;
+    wire [31:0] bank_write_data0;
+    wire [31:0] bank_write_data1;
+
+    // peak search input
+    wire        peak_valid;
+    wire        peak_last_pair;
+    wire [31:0] peak_even;
+    wire [31:0] peak_odd;
 
     engine_scheduler u_scheduler (
         .clk              (clk),
@@ -290,7 +292,7 @@ module engine #(
     wire [9:0] issue_angle   = issue_b ? load_angle_b : load_angle_a;
     wire       issue_dechirp = issue_b ? dechirp_b : dechirp_a;
     wire       issue_parity  = ^issue_point;
-    wire       chirp_read    = issue_a || issue_b;
+    wire       load_read     = issue_a || issue_b;
 
     // the start fans out widely, so the transform begins a cycle after the decision
     always @(posedge clk or negedge rst_n) begin
@@ -301,7 +303,9 @@ module engine #(
     end
 
     // butterfly addresses
-    engine_address u_address (
+    engine_address #(
+        .BUTTERFLIES (BUTTERFLIES)
+    ) u_address (
         .clk           (clk),
         .rst_n         (rst_n),
         .start         (transform_begin),
@@ -313,188 +317,175 @@ module engine #(
         .read_address1 (read_address1),
         .swap          (read_swap),
         .angle         (read_angle),
-        .last_stage    (read_last_stage),
-        .last_pair         (read_last_pair)
+        .fused         (read_fused),
+        .second_half   (read_second_half),
+        .last_pass     (read_last_pass),
+        .last_pair     (read_last_pair)
     );
 
-    assign pipeline_empty = !(read_valid || stage1_valid || stage2_valid || stage3_valid || stage4_valid || write_valid);
+    // a fused item writes nothing from the first butterfly, its results go on to the second
+    assign read_control[VALID]                = 1'b1;
+    assign read_control[LOAD]                 = 1'b0;
+    assign read_control[BAND]                 = transform_band;
+    assign read_control[READ_PAIR]            = read_pair;
+    assign read_control[SWAP]                 = read_swap;
+    assign read_control[QUADRANT +: 2]        = {1'b0, read_angle[8]};
+    assign read_control[SELECT +: 2]          = {~read_swap, read_swap};
+    assign read_control[ENABLE +: 2]          = {2{~read_last_pass && ~read_fused}};
+    assign read_control[WRITE_PAIR]           = ~read_pair;
+    assign read_control[ADDRESS0 +: 8]        = read_address0;
+    assign read_control[ADDRESS1 +: 8]        = read_address1;
+    assign read_control[PEAK]                 = read_last_pass && ~read_fused;
+    assign read_control[LAST_PAIR]            = read_last_pair;
+    assign read_control[FUSED]                = read_fused;
+    assign read_control[HALF]                 = read_second_half;
+    assign read_control[ANGLE +: 8]           = read_angle[7:0];
+    assign read_control[LAST_PASS]            = read_last_pass;
 
-    // pipeline control
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1_valid          <= 1'b0;
-            stage1_load           <= 1'b0;
-            stage1_band           <= 1'b0;
-            stage1_read_pair      <= 1'b0;
-            stage1_swap           <= 1'b0;
-            stage1_quadrant       <= 2'd0;
-            stage1_select         <= 2'd0;
-            stage1_write_enable   <= 2'd0;
-            stage1_write_pair     <= 1'b0;
-            stage1_write_address0 <= 8'd0;
-            stage1_write_address1 <= 8'd0;
-            stage1_peak           <= 1'b0;
-            stage1_last_pair          <= 1'b0;
-        end else if (read_valid) begin
-            stage1_valid          <= 1'b1;
-            stage1_load           <= 1'b0;
-            stage1_band           <= transform_band;
-            stage1_read_pair      <= read_pair;
-            stage1_swap           <= read_swap;
-            stage1_quadrant       <= {1'b0, read_angle[8]};
-            stage1_select         <= {~read_swap, read_swap};
-            stage1_write_enable   <= {2{~read_last_stage}};
-            stage1_write_pair     <= ~read_pair;
-            stage1_write_address0 <= read_address0;
-            stage1_write_address1 <= read_address1;
-            stage1_peak           <= read_last_stage;
-            stage1_last_pair          <= read_last_pair;
-        end else begin
-            stage1_valid          <= accept_a || accept_b;
-            stage1_load           <= 1'b1;
-            stage1_band           <= issue_b;
-            stage1_read_pair      <= 1'b0;
-            stage1_swap           <= 1'b0;
-            stage1_quadrant       <= issue_angle[9:8];
-            stage1_select         <= {2{issue_dechirp}};
-            stage1_write_enable   <= {issue_parity, ~issue_parity};
-            stage1_write_pair     <= 1'b0;
-            stage1_write_address0 <= issue_point[8:1];
-            stage1_write_address1 <= issue_point[8:1];
-            stage1_peak           <= 1'b0;
-            stage1_last_pair          <= 1'b0;
-        end
-    end
+    assign load_control[VALID]                = accept_a || accept_b;
+    assign load_control[LOAD]                 = 1'b1;
+    assign load_control[BAND]                 = issue_b;
+    assign load_control[READ_PAIR]            = 1'b0;
+    assign load_control[SWAP]                 = 1'b0;
+    assign load_control[QUADRANT +: 2]        = issue_angle[9:8];
+    assign load_control[SELECT +: 2]          = {2{issue_dechirp}};
+    assign load_control[ENABLE +: 2]          = {issue_parity, ~issue_parity};
+    assign load_control[WRITE_PAIR]           = 1'b0;
+    assign load_control[ADDRESS0 +: 8]        = issue_point[8:1];
+    assign load_control[ADDRESS1 +: 8]        = issue_point[8:1];
+    assign load_control[PEAK]                 = 1'b0;
+    assign load_control[LAST_PAIR]            = 1'b0;
+    assign load_control[FUSED]                = 1'b0;
+    assign load_control[HALF]                 = 1'b0;
+    assign load_control[ANGLE +: 8]           = 8'd0;
+    assign load_control[LAST_PASS]            = 1'b0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage2_valid          <= 1'b0;
-            stage2_load           <= 1'b0;
-            stage2_band           <= 1'b0;
-            stage2_read_pair      <= 1'b0;
-            stage2_swap           <= 1'b0;
-            stage2_quadrant       <= 2'd0;
-            stage2_select         <= 2'd0;
-            stage2_write_enable   <= 2'd0;
-            stage2_write_pair     <= 1'b0;
-            stage2_write_address0 <= 8'd0;
-            stage2_write_address1 <= 8'd0;
-            stage2_peak           <= 1'b0;
-            stage2_last_pair          <= 1'b0;
-            stage3_valid          <= 1'b0;
-            stage3_band           <= 1'b0;
-            stage3_select         <= 2'd0;
-            stage3_write_enable   <= 2'd0;
-            stage3_write_pair     <= 1'b0;
-            stage3_write_address0 <= 8'd0;
-            stage3_write_address1 <= 8'd0;
-            stage3_peak           <= 1'b0;
-            stage3_last_pair          <= 1'b0;
-            stage4_valid          <= 1'b0;
-            stage4_band           <= 1'b0;
-            stage4_select         <= 2'd0;
-            stage4_write_enable   <= 2'd0;
-            stage4_write_pair     <= 1'b0;
-            stage4_write_address0 <= 8'd0;
-            stage4_write_address1 <= 8'd0;
-            stage4_peak           <= 1'b0;
-            stage4_last_pair          <= 1'b0;
-            write_valid           <= 1'b0;
-            write_band            <= 1'b0;
-            write_select          <= 2'd0;
-            write_enable          <= 2'd0;
-            write_pair            <= 1'b0;
-            write_address0        <= 8'd0;
-            write_address1        <= 8'd0;
-            write_peak            <= 1'b0;
-            write_last_pair           <= 1'b0;
-            last_bin_a            <= 1'b0;
-            last_bin_b            <= 1'b0;
+            stage1     <= {CONTROL{1'b0}};
+            stage2     <= {CONTROL{1'b0}};
+            stage3     <= {CONTROL{1'b0}};
+            stage4     <= {CONTROL{1'b0}};
+            stage5     <= {CONTROL{1'b0}};
+            last_bin_a <= 1'b0;
+            last_bin_b <= 1'b0;
         end else begin
-            stage2_valid          <= stage1_valid;
-            stage2_load           <= stage1_load;
-            stage2_band           <= stage1_band;
-            stage2_read_pair      <= stage1_read_pair;
-            stage2_swap           <= stage1_swap;
-            stage2_quadrant       <= stage1_quadrant;
-            stage2_select         <= stage1_select;
-            stage2_write_enable   <= stage1_write_enable;
-            stage2_write_pair     <= stage1_write_pair;
-            stage2_write_address0 <= stage1_write_address0;
-            stage2_write_address1 <= stage1_write_address1;
-            stage2_peak           <= stage1_peak;
-            stage2_last_pair          <= stage1_last_pair;
-
-            stage3_valid          <= stage2_valid;
-            stage3_band           <= stage2_band;
-            stage3_select         <= stage2_select;
-            stage3_write_enable   <= stage2_write_enable;
-            stage3_write_pair     <= stage2_write_pair;
-            stage3_write_address0 <= stage2_write_address0;
-            stage3_write_address1 <= stage2_write_address1;
-            stage3_peak           <= stage2_peak;
-            stage3_last_pair          <= stage2_last_pair;
-
-            stage4_valid          <= stage3_valid;
-            stage4_band           <= stage3_band;
-            stage4_select         <= stage3_select;
-            stage4_write_enable   <= stage3_write_enable;
-            stage4_write_pair     <= stage3_write_pair;
-            stage4_write_address0 <= stage3_write_address0;
-            stage4_write_address1 <= stage3_write_address1;
-            stage4_peak           <= stage3_peak;
-            stage4_last_pair          <= stage3_last_pair;
-
-            write_valid           <= stage4_valid;
-            write_band            <= stage4_band;
-            write_select          <= stage4_select;
-            write_enable          <= stage4_write_enable;
-            write_pair            <= stage4_write_pair;
-            write_address0        <= stage4_write_address0;
-            write_address1        <= stage4_write_address1;
-            write_peak            <= stage4_peak;
-            write_last_pair           <= stage4_last_pair;
-
-            last_bin_a            <= stage4_valid && stage4_last_pair && !stage4_band;
-            last_bin_b            <= stage4_valid && stage4_last_pair && stage4_band;
+            stage1     <= read_valid ? read_control : load_control;
+            stage2     <= stage1;
+            stage3     <= stage2;
+            stage4     <= stage3;
+            stage5     <= stage4;
+            last_bin_a <= (stage4[VALID] && stage4[LAST_PAIR] && !stage4[FUSED] && !stage4[BAND]) || second_last_bin_a;
+            last_bin_b <= (stage4[VALID] && stage4[LAST_PAIR] && !stage4[FUSED] && stage4[BAND]) || second_last_bin_b;
         end
     end
 
-    assign last_bin_tag = transform_band ? tag_b : tag_a;
+    assign pipeline_empty = !(read_valid || stage1[VALID] || stage2[VALID] || stage3[VALID] || stage4[VALID] || stage5[VALID]) && second_empty;
+    assign last_bin_tag   = transform_band ? tag_b : tag_a;
 
-    // butterfly and dechirp datapath
-    assign bank_data0 = stage2_read_pair ? work_data2 : work_data0;
-    assign bank_data1 = stage2_read_pair ? work_data3 : work_data1;
-
-    assign load_data  = stage2_band ? capture_data_b : capture_data_a;
-    assign table_word = stage2_load ? chirp_data : twiddle_data;
+    // first butterfly, which also dechirps the loads
+    assign bank_data0 = stage2[READ_PAIR] ? work_data2 : work_data0;
+    assign bank_data1 = stage2[READ_PAIR] ? work_data3 : work_data1;
+    assign load_data  = stage2[BAND] ? capture_data_b : capture_data_a;
+    assign table_word = stage2[LOAD] ? chirp_data : twiddle_data;
 
     engine_butterfly u_butterfly (
         .clk        (clk),
-        .pass       (stage2_load),
-        .swap       (stage2_swap),
+        .pass       (stage2[LOAD]),
+        .swap       (stage2[SWAP]),
         .point_p    (bank_data0),
         .point_q    (bank_data1),
         .load_data  (load_data),
         .table_word (table_word),
-        .quadrant   (stage2_quadrant),
+        .quadrant   (stage2[QUADRANT +: 2]),
         .product    (product),
         .first      (first)
     );
 
-    assign write_data0 = write_select[0] ? product : first;
-    assign write_data1 = write_select[1] ? product : first;
+    // second butterfly
+    generate
+        if (BUTTERFLIES == 2) begin : fused
+            engine_second u_second (
+                .clk            (clk),
+                .rst_n          (rst_n),
+                .valid          (stage5[VALID] && stage5[FUSED]),
+                .second_half    (stage5[HALF]),
+                .band           (stage5[BAND]),
+                .pair           (stage5[WRITE_PAIR]),
+                .parity         (stage5[SWAP]),
+                .address0       (stage5[ADDRESS0 +: 8]),
+                .address1       (stage5[ADDRESS1 +: 8]),
+                .angle          (stage5[ANGLE +: 8]),
+                .last_pass      (stage5[LAST_PASS]),
+                .last_pair      (stage5[LAST_PAIR]),
+                .first          (first),
+                .product        (product),
+                .chirp_read     (second_chirp_read),
+                .chirp_address  (second_chirp_address),
+                .angle_ahead    (stage4[ANGLE +: 8]),
+                .read_ahead     (stage4[VALID] && stage4[FUSED] && !stage4[HALF]),
+                .table_word     (chirp_data),
+                .write          (second_write),
+                .write_pair     (second_pair),
+                .write_band     (second_band),
+                .write_enable   (second_enable),
+                .write_address0 (second_address0),
+                .write_address1 (second_address1),
+                .write_select   (second_select),
+                .out_first      (second_first),
+                .out_product    (second_product),
+                .peak           (second_peak),
+                .peak_last_pair (second_last_pair),
+                .last_bin_a     (second_last_bin_a),
+                .last_bin_b     (second_last_bin_b),
+                .empty          (second_empty)
+            );
+        end else begin : single
+            assign second_write         = 1'b0;
+            assign second_pair          = 1'b0;
+            assign second_band          = 1'b0;
+            assign second_enable        = 2'd0;
+            assign second_address0      = 8'd0;
+            assign second_address1      = 8'd0;
+            assign second_select        = 2'd0;
+            assign second_first         = 32'd0;
+            assign second_product       = 32'd0;
+            assign second_peak          = 1'b0;
+            assign second_last_pair     = 1'b0;
+            assign second_last_bin_a    = 1'b0;
+            assign second_last_bin_b    = 1'b0;
+            assign second_empty         = 1'b1;
+            assign second_chirp_read    = 1'b0;
+            assign second_chirp_address = 8'd0;
+        end
+    endgenerate
+
+    // bank writes from either butterfly; they never meet
+    wire first_write = stage5[VALID] && (stage5[ENABLE +: 2] != 2'b00);
+
+    assign bank_write_valid  = first_write || second_write;
+    assign bank_write_pair   = second_write ? second_pair : stage5[WRITE_PAIR];
+    assign bank_write_enable = second_write ? second_enable : stage5[ENABLE +: 2];
+    assign bank_write_word0  = second_write ? {second_band, second_address0} : {stage5[BAND], stage5[ADDRESS0 +: 8]};
+    assign bank_write_word1  = second_write ? {second_band, second_address1} : {stage5[BAND], stage5[ADDRESS1 +: 8]};
+    assign bank_write_data0  = second_write ? (second_select[0] ? second_product : second_first) : (stage5[SELECT] ? product : first);
+    assign bank_write_data1  = second_write ? (second_select[1] ? second_product : second_first) : (stage5[SELECT + 1] ? product : first);
 
     // peak search
+    assign peak_valid     = (stage5[VALID] && stage5[PEAK]) || second_peak;
+    assign peak_last_pair = second_peak ? second_last_pair : stage5[LAST_PAIR];
+    assign peak_even      = second_peak ? second_first : first;
+    assign peak_odd       = second_peak ? second_product : product;
+
     engine_peak u_peak (
         .clk        (clk),
         .rst_n      (rst_n),
         .start      (transform_begin),
         .log_size   (transform_size),
-        .valid      (write_valid && write_peak),
-        .last_pair      (write_last_pair),
-        .point_even (first),
-        .point_odd  (product),
+        .valid      (peak_valid),
+        .last_pair  (peak_last_pair),
+        .point_even (peak_even),
+        .point_odd  (peak_odd),
         .done       (peak_done),
         .bin        (result_bin_a),
         .peak       (result_peak_a),
@@ -516,22 +507,20 @@ module engine #(
     wire read_bank1  = read_valid && !read_pair;
     wire read_bank2  = read_valid && read_pair;
     wire read_bank3  = read_valid && read_pair;
-    wire write_bank0 = write_valid && !write_pair && write_enable[0];
-    wire write_bank1 = write_valid && !write_pair && write_enable[1];
-    wire write_bank2 = write_valid && write_pair && write_enable[0];
-    wire write_bank3 = write_valid && write_pair && write_enable[1];
+    wire write_bank0 = bank_write_valid && !bank_write_pair && bank_write_enable[0];
+    wire write_bank1 = bank_write_valid && !bank_write_pair && bank_write_enable[1];
+    wire write_bank2 = bank_write_valid && bank_write_pair && bank_write_enable[0];
+    wire write_bank3 = bank_write_valid && bank_write_pair && bank_write_enable[1];
 
-    wire [8:0] read_word0  = {transform_band, read_address0};
-    wire [8:0] read_word1  = {transform_band, read_address1};
-    wire [8:0] write_word0 = {write_band, write_address0};
-    wire [8:0] write_word1 = {write_band, write_address1};
+    wire [8:0] read_word0 = {transform_band, read_address0};
+    wire [8:0] read_word1 = {transform_band, read_address1};
 
     sram_512x32 u_work0 (
         .clk             (clk),
         .access          (read_bank0 || write_bank0),
         .write           (write_bank0),
-        .address         (write_bank0 ? write_word0 : read_word0),
-        .write_data      (write_data0),
+        .address         (write_bank0 ? bank_write_word0 : read_word0),
+        .write_data      (bank_write_data0),
         .read_data       (work_data0),
         .bist_select     (bist_work_control[43]),
         .bist_access     (bist_work_control[42]),
@@ -544,8 +533,8 @@ module engine #(
         .clk             (clk),
         .access          (read_bank1 || write_bank1),
         .write           (write_bank1),
-        .address         (write_bank1 ? write_word1 : read_word1),
-        .write_data      (write_data1),
+        .address         (write_bank1 ? bank_write_word1 : read_word1),
+        .write_data      (bank_write_data1),
         .read_data       (work_data1),
         .bist_select     (bist_work_control[87]),
         .bist_access     (bist_work_control[86]),
@@ -558,8 +547,8 @@ module engine #(
         .clk             (clk),
         .access          (read_bank2 || write_bank2),
         .write           (write_bank2),
-        .address         (write_bank2 ? write_word0 : read_word0),
-        .write_data      (write_data0),
+        .address         (write_bank2 ? bank_write_word0 : read_word0),
+        .write_data      (bank_write_data0),
         .read_data       (work_data2),
         .bist_select     (bist_work_control[131]),
         .bist_access     (bist_work_control[130]),
@@ -572,8 +561,8 @@ module engine #(
         .clk             (clk),
         .access          (read_bank3 || write_bank3),
         .write           (write_bank3),
-        .address         (write_bank3 ? write_word1 : read_word1),
-        .write_data      (write_data1),
+        .address         (write_bank3 ? bank_write_word1 : read_word1),
+        .write_data      (bank_write_data1),
         .read_data       (work_data3),
         .bist_select     (bist_work_control[175]),
         .bist_access     (bist_work_control[174]),
@@ -587,13 +576,14 @@ module engine #(
     // sine tables, written by the host only while the engine is idle
     wire table_write   = table_valid && table_ready;
     wire chirp_write   = table_write && table_select[0];
+    wire chirp_read    = load_read || second_chirp_read;
     wire twiddle_write = table_write && table_select[1];
 
     sram_256x32 u_sine_chirp (
         .clk             (clk),
         .access          (chirp_write || chirp_read),
         .write           (chirp_write),
-        .address         (chirp_write ? table_address : issue_angle[7:0]),
+        .address         (chirp_write ? table_address : (load_read ? issue_angle[7:0] : second_chirp_address)),
         .write_data      (table_data),
         .read_data       (chirp_data),
         .bist_select     (bist_sine_control[42]),
@@ -625,6 +615,10 @@ module engine #(
                 else $error("working bank read and written in one cycle");
             assert (!(read_valid && (accept_a || accept_b)))
                 else $error("load issued beside a butterfly read");
+            assert (!(first_write && second_write))
+                else $error("both butterflies wrote in one cycle");
+            assert (!(load_read && second_chirp_read))
+                else $error("load and second butterfly met on the chirp table");
             assert (!(table_write && (chirp_read || read_valid)))
                 else $error("table write met an engine read");
         end
