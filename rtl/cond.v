@@ -110,7 +110,7 @@ module cond (
         end
     end
 
-    // 2:1 decimation; a sample whose index parity differs from the phase closes a chip
+    // 2:1 decimation, a sample whose index parity differs from the phase closing a chip
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_parity    <= 1'b0;

@@ -23,9 +23,9 @@ module cond_window (
     output reg  [17:0] deadline
 );
 
-    // an acquisition window is not fixed until its load starts, and until then it is
-    // always the most recent words; it is offered only while its oldest word is at least
-    // 64 cycles from being overwritten
+    // an acquisition window is not fixed until its load starts, and until then it is always
+    // the most recent words. At 512 words it is offered only for 56 cycles after its newest
+    // word, which leaves the engine 8 cycles to its first read before the latest load start.
     localparam FLOATING_AGE = 8'd56;
 
     // latest load start less 8 cycles, less the 4 cycles of this pipeline

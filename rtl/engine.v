@@ -460,7 +460,7 @@ module engine #(
         end
     endgenerate
 
-    // bank writes from either butterfly; they never meet
+    // bank writes from either butterfly, which never meet
     wire first_write = stage5[VALID] && (stage5[ENABLE +: 2] != 2'b00);
 
     assign bank_write_valid  = first_write || second_write;
