@@ -26,6 +26,7 @@ module cond_window (
     // an acquisition window is not fixed until its load starts, and until then it is always
     // the most recent words. At 512 words it is offered only for 56 cycles after its newest
     // word, which leaves the engine 8 cycles to its first read before the latest load start.
+    // It is withdrawn when the unit leaves acquisition or a tracking window is posted.
     localparam FLOATING_AGE = 8'd56;
 
     // latest load start less 8 cycles, less the 4 cycles of this pipeline
@@ -77,7 +78,7 @@ module cond_window (
     wire        queue_empty    = (count == 3'd0);
     wire        post_command   = held_valid && held_reached && !queue_full;
     wire        post_acquire   = acquire && band_empty && queue_empty && !post_command;
-    wire        withdraw       = head_floating && !queue_empty && !acquire;
+    wire        withdraw       = head_floating && !queue_empty && (!acquire || post_command);
     wire        pop            = window_take || withdraw;
     wire        push           = post_command || post_acquire;
     wire [9:0]  acquire_words  = 10'd1 << acquire_size;
