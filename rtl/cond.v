@@ -198,10 +198,11 @@ module cond (
         .deadline        (deadline)
     );
 
-    // edges since the sample clock rose, counted apart from the capture decode
+    // edges since the sample clock rose, counted apart from the capture decode; the first
+    // edge after reset raises the sample clock
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            since_launch <= 5'd0;
+            since_launch <= 5'd17;
         else if (since_launch == 5'd17)
             since_launch <= 5'd0;
         else
