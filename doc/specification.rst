@@ -192,13 +192,18 @@ Window posting
 
 The demodulator tells its conditioning unit how to post windows.
 
-* In acquisition the unit posts a window of the ``N`` most recent words whenever the engine
-  reports that it holds no window of that band. Windows are therefore not aligned to
-  symbols.
+* In acquisition the unit offers a window of the ``N`` most recent words whenever the engine
+  reports that it holds no window of that band. The window's end is fixed only when the
+  engine takes it, so it always covers the newest words and is never overwritten while it
+  waits behind the other band's transform. A 512-word window is offered only within 56
+  cycles of the newest ring write, and only once the ring holds ``N`` words. It carries no
+  deadline and is withdrawn when acquisition ends or a tracking window is posted. Windows in
+  acquisition are therefore not aligned to symbols.
 * In tracking the demodulator hands over one window command at a time: end ``E``, size
   ``N``, whether the load dechirps, and an 8-bit tag. The unit posts the window when its
-  chip count reaches ``E``. The demodulator hands over the next command as soon as the
-  previous one is taken, so one command is always waiting.
+  chip count reaches or passes ``E`` (a command that arrives late is posted at once). The
+  demodulator hands over the next command as soon as the previous one is taken, so one
+  command is always waiting.
 
 Posted windows wait in a queue of four in the conditioning unit and are loaded in
 completion order. The unit reports to the engine, for its band, the number of cycles left
@@ -227,7 +232,8 @@ conjugate reference chirp::
     im   = sat16((x.im * c - x.re * s) >>> 15)
 
 FSK windows are stored unchanged. When both bands have a window ready to load, the two
-loads interleave cycle by cycle. A band's slot holds one window, so a band's next load waits
+loads alternate strictly cycle by cycle, and a read refused by a capture write costs that
+band its turn. A band's slot holds one window, so a band's next load waits
 until its previous window has been transformed.
 
 Sine table. Both sine memories hold the same quarter wave of a 1024-point circle: word ``k``
@@ -281,8 +287,10 @@ point ``n`` standing for bin ``bitreverse(n)`` over ``log2 N`` bits. With one bu
 drain, at most 2,600 cycles.
 
 ``BUTTERFLIES`` (1 or 2) is a parameter of the engine. With 2 the engine fuses stage pairs
-(radix-2 squared) and the transform takes about half the time. The results are bit for bit
-those given above.
+(radix-2 squared): the second butterfly takes the first one's outputs directly, with the
+same rounding and saturation per stage, so the intermediate stage is never stored. An odd
+number of stages ends with one single-stage pass. The results are bit for bit those given
+above, and a 512-point transform takes 1,326 cycles against 2,354 with one butterfly.
 
 Peak search. For each bin::
 
@@ -293,8 +301,10 @@ running maximum, which is a one-cycle recurrence. On equal magnitudes the lower 
 The magnitudes are also summed (26 bits) for the noise estimate. The result (bin, peak,
 noise) goes to the band's demodulator with the window's tag.
 
-Scheduler. The engine keeps at most one loaded window per band. It takes windows in
-completion order and applies three rules before it starts a transform.
+Scheduler. The engine keeps at most one loaded window per band and one result, which both
+result ports share. It takes windows in completion order, whatever the run bit shows (the
+demodulators post none while run is 0), and applies three rules before it starts a
+transform.
 
 1. The previous result has been taken by its demodulator, so that any timing correction it
    caused is already in the window command of the conditioning unit.
@@ -305,7 +315,10 @@ completion order and applies three rules before it starts a transform.
 
 A correction therefore reaches every window that completes after the transform in progress
 began, and no window is overwritten before it is loaded. The engine never interrupts a
-transform.
+transform. The deadline rule protects the other band only. A band's own next window cannot
+be loaded while its slot is full, which is why the first tracking window ends at least
+``N`` chips after the last acquisition candidate. Window sizes outside 16 to 512 are
+rejected by an assertion.
 
 Table writes. Writes to the sine tables are accepted only while the run bit is 0 and the
 engine has no load or transform pending or in progress. The host unit holds a table write
