@@ -1,0 +1,129 @@
+set_thread_count $kit(threads)
+
+proc read_libraries {} {
+    foreach lib $::kit(slow_libs) {
+        read_liberty $lib
+    }
+}
+
+# Every object pattern in the SDC must match something. The queries are wrapped while the files are
+# read, and each pattern of a query is tried on its own, so one unmatched bit of a list also fails.
+proc read_mode_sdc {mode} {
+    foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+        rename ::$command ::loose_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set patterns [lindex $args end]
+            set options [lrange $args 0 end-1]
+            foreach pattern $patterns {
+                if {![llength [::loose_COMMAND -quiet {*}$options [list $pattern]]]} {
+                    error "COMMAND $pattern matches nothing"
+                }
+            }
+            return [::loose_COMMAND {*}$options $patterns]
+        }]
+    }
+    set failed [catch {
+        foreach file $::sdc($mode) {
+            read_sdc $file
+        }
+    } message]
+    foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+        rename ::$command {}
+        rename ::loose_$command ::$command
+    }
+    if {$failed} {
+        error "mode $mode: $message"
+    }
+}
+
+proc dbu_to_um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc um_to_dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# The empty corner in database units: {left bottom right top}. Its edges are moved outward to the
+# site and row grid, so it is never smaller than the stated share of the core box.
+proc empty_corner {} {
+    lassign $::floorplan(core) left bottom right top
+    lassign $::floorplan(empty_corner_fraction) width_share height_share
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $::kit(site)]
+        if {$site ne "NULL"} {
+            break
+        }
+    }
+    set site_width [dbu_to_um [$site getWidth]]
+    set row_height [dbu_to_um [$site getHeight]]
+    set x [expr {$left + floor(($right - $left) * (1.0 - $width_share) / $site_width + 1e-6) * $site_width}]
+    set y [expr {$bottom + floor(($top - $bottom) * (1.0 - $height_share) / $row_height + 1e-6) * $row_height}]
+    return [list [um_to_dbu $x] [um_to_dbu $y] [um_to_dbu $right] [um_to_dbu $top]]
+}
+
+proc find_macro {path master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [$inst getName] eq $path} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro $path ($master): [llength $found] instances found"
+    }
+    return [lindex $found 0]
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    add_global_connection -net VDD -pin_pattern {^vdd$}
+    add_global_connection -net VSS -pin_pattern {^vss$}
+    add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+    add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+    global_connect
+}
+
+proc is_buffer {master} {
+    return [string match sg13g2_buf_* [$master getName]]
+}
+
+# standard cells by kind, with and without buffers
+proc report_cell_count {file {extra {}}} {
+    set cells 0
+    set buffers 0
+    set area 0.0
+    set buffer_area 0.0
+    set flops 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore]} {
+            continue
+        }
+        set size [expr {[dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+        incr cells
+        set area [expr {$area + $size}]
+        if {[is_buffer $master]} {
+            incr buffers
+            set buffer_area [expr {$buffer_area + $size}]
+        }
+        if {[$master isSequential]} {
+            incr flops
+        }
+    }
+    write_report $file [join [list [format "cells %d" $cells] [format "buffers %d" $buffers] \
+        [format "cells_without_buffers %d" [expr {$cells - $buffers}]] [format "sequential_cells %d" $flops] \
+        [format "cell_area_um2 %.0f" $area] [format "cell_area_without_buffers_um2 %.0f" [expr {$area - $buffer_area}]] \
+        {*}$extra] "\n"]
+}
+
+proc write_report {file text} {
+    set out [open $file w]
+    puts $out $text
+    close $out
+    puts $text
+}

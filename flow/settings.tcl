@@ -1,0 +1,96 @@
+# kit
+set kit(platform) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit(sram) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit(tech_lef) $kit(platform)/lef/sg13g2_tech.lef
+set kit(lefs) [list $kit(platform)/lef/sg13g2_stdcell.lef $kit(platform)/lef/sg13g2_io.lef $kit(platform)/lef/bondpad_70x70.lef $kit(sram)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $kit(sram)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+set kit(slow_libs) [list $kit(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit(platform)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $kit(sram)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $kit(sram)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set kit(stdcell_slow_lib) $kit(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set kit(rc_script) $kit(platform)/setRC.tcl
+set kit(site) CoreSite
+set kit(threads) 8
+
+# the platform bars the clock-gate cells and the double-drive reset flop; the pads must never serve as logic
+set kit(dont_use) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# constraints by mode, read in order
+set sdc(func) {constraints/lanesboro_func.sdc constraints/lanesboro_at_speed.sdc constraints/lanesboro_common.sdc}
+set sdc(bist) {constraints/lanesboro_bist.sdc constraints/lanesboro_at_speed.sdc constraints/lanesboro_common.sdc}
+set sdc(shift) {constraints/lanesboro_shift.sdc constraints/lanesboro_common.sdc}
+
+# synthesis
+set synth(top) lanesboro
+set synth(period_ps) 8547
+set synth(abc_script) flow/abc.script
+set synth(driver_cell) sg13g2_buf_4
+set synth(load_ff) 6.0
+set synth(tie_high) {sg13g2_tiehi L_HI}
+set synth(tie_low) {sg13g2_tielo L_LO}
+set synth(buffer) {sg13g2_buf_1 A X}
+
+# floorplan: die and core box in um, the core box on the site and row grid
+set floorplan(die) {0 0 2445 2445}
+set floorplan(core) {360 359.1 2085.12 2082.78}
+set floorplan(empty_corner_fraction) {0.35 0.40}
+set floorplan(row_halo) 5.0
+set floorplan(min_channel) 80.0
+
+# pad ring: the row 140 um inside the die edge (70 um bond pad, 70 um to the seal ring)
+set floorplan(pad_offset) 140
+set floorplan(pad_height) 180
+set floorplan(bond_pad) bondpad_70x70
+set floorplan(bond_offset) {5.0 -70.0}
+set floorplan(pad_fill) {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# pads by side, north and south from west to east, east and west from south to north
+set floorplan(pads_north) {u_pad_iovdd_north u_pad_vdd_north u_pad_vss_north u_pad_iovss_north u_pad_band_a_ctl_load u_pad_band_a_ctl_data u_pad_band_a_ctl_clk u_pad_band_a_sample_clk u_pad_band_a_sample_iq u_pad_band_a_sample_11 u_pad_band_a_sample_10 u_pad_band_a_sample_9 u_pad_band_a_sample_8 u_pad_band_a_sample_7 u_pad_band_a_sample_6 u_pad_band_a_sample_5 u_pad_band_a_sample_4 u_pad_band_a_sample_3 u_pad_band_a_sample_2 u_pad_band_a_sample_1 u_pad_band_a_sample_0}
+set floorplan(pads_east) {u_pad_iovss_east u_pad_vss_east u_pad_vdd_east u_pad_iovdd_east u_pad_band_b_ctl_load u_pad_band_b_ctl_data u_pad_band_b_ctl_clk u_pad_band_b_sample_clk u_pad_band_b_sample_iq u_pad_band_b_sample_11 u_pad_band_b_sample_10 u_pad_band_b_sample_9 u_pad_band_b_sample_8 u_pad_band_b_sample_7 u_pad_band_b_sample_6 u_pad_band_b_sample_5 u_pad_band_b_sample_4 u_pad_band_b_sample_3 u_pad_band_b_sample_2 u_pad_band_b_sample_1 u_pad_band_b_sample_0}
+set floorplan(pads_west) {u_pad_vdd_west_0 u_pad_vss_west_0 u_pad_iovdd_west u_pad_host_tx_valid u_pad_host_tx_data_3 u_pad_host_tx_data_2 u_pad_host_tx_data_1 u_pad_host_tx_data_0 u_pad_host_tx_clk u_pad_host_rx_ready u_pad_vdd_west_1 u_pad_vss_west_1 u_pad_host_rx_clk u_pad_host_rx_valid u_pad_host_rx_data_3 u_pad_host_rx_data_2 u_pad_host_rx_data_1 u_pad_host_rx_data_0 u_pad_iovss_west}
+set floorplan(pads_south) {u_pad_iovdd_south_0 u_pad_vdd_south_0 u_pad_vss_south_0 u_pad_rst_n u_pad_scan_mode u_pad_scan_enable u_pad_iovss_south_0 u_pad_clk u_pad_iovdd_south_1 u_pad_bist_enable u_pad_bist_done u_pad_bist_fail u_pad_vdd_south_1 u_pad_vss_south_1 u_pad_iovss_south_1}
+
+# Macros: instance path, master, lower-left corner after orientation, orientation. Positions sit on the
+# site (0.48 um) and row (3.78 um) grid of the core box; the 80.16 um channels are 167 sites.
+set floorplan(macros) {
+    {u_core.u_cond_a.u_capture.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 964.32 1890.00 R0}
+    {u_core.u_engine.u_work0.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 670.08 1190.70 R0}
+    {u_core.u_engine.u_work1.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1166.88 1190.70 R0}
+    {u_core.u_engine.u_work2.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 670.08 661.50 MX}
+    {u_core.u_engine.u_work3.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1166.88 661.50 MX}
+    {u_core.u_cond_b.u_capture.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1668.48 661.50 MX}
+    {u_core.u_engine.u_sine_twiddle.u_sram RM_IHPSG13_1P_256x32_c2_bm_bist 470.88 567.00 R90}
+    {u_core.u_engine.u_sine_chirp.u_sram RM_IHPSG13_1P_256x32_c2_bm_bist 470.88 1065.96 R90}
+    {u_core.u_host.u_packet_buffer.u_sram RM_IHPSG13_1P_256x32_c2_bm_bist 360.00 1961.82 R0}
+}
+
+# tracks on the cells' grid, which the platform's tracks miss
+set floorplan(tracks) {
+    {Metal1 0.48 0.42} {Metal2 0.48 0.42} {Metal3 0.48 0.42} {Metal4 0.48 0.42} {Metal5 0.48 0.42}
+    {TopMetal1 2.28 2.28} {TopMetal2 4.0 4.0}
+}
+
+# power grid
+set pdn(ring_width) 10.0
+set pdn(ring_spacing) 2.0
+set pdn(ring_core_offset) 4.5
+set pdn(rail_width) 0.44
+set pdn(strap_width) 3.0
+set pdn(strap_pitch) 75.6
+set pdn(strap_offset) 13.6
+
+# scan
+set scan(max_chains) 8
+
+# signals route on Metal2 to Metal5, Metal1 serving the cells' pins
+set route(signal_layers) {Metal2 Metal5}
+
+# placement
+set place(density) 0.60
+set place(max_utilization_pct) 70
+set place(setup_margin) 0.0
+
+# spare groups: one tie cell serves at most seven inputs, below the kit's fanout limit of eight
+set spares(pitch) 150.0
+set spares(min_area_pct) 1.5
+set spares(max_distance) 150.0
+set spares(cells) {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_dfrbp_1 sg13g2_buf_1}
+set spares(tie) sg13g2_tielo
+set spares(tie_fanout) 7
