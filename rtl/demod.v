@@ -39,7 +39,7 @@ module demod (
 );
 
     wire        schedule_start;
-    wire [23:0] schedule_anchor;
+    wire [8:0]  schedule_offset;
     wire        schedule_stop;
     wire        schedule_adjust;
     wire [2:0]  schedule_delta;
@@ -54,7 +54,6 @@ module demod (
     wire        push;
     wire        push_first;
     wire [8:0]  push_value;
-    wire [3:0]  push_size;
     wire        frame_end;
     wire        abort;
 
@@ -65,7 +64,8 @@ module demod (
         .frame_length    (frame_length),
         .chip_count      (chip_count),
         .start           (schedule_start),
-        .start_anchor    (schedule_anchor),
+        .start_end       (result_end),
+        .start_offset    (schedule_offset),
         .stop            (schedule_stop),
         .adjust          (schedule_adjust),
         .adjust_delta    (schedule_delta),
@@ -104,7 +104,7 @@ module demod (
         .schedule_episode  (schedule_episode),
         .corrected_serial  (corrected_serial),
         .schedule_start    (schedule_start),
-        .schedule_anchor   (schedule_anchor),
+        .schedule_offset   (schedule_offset),
         .schedule_stop     (schedule_stop),
         .schedule_adjust   (schedule_adjust),
         .schedule_delta    (schedule_delta),
@@ -115,7 +115,6 @@ module demod (
         .push              (push),
         .push_first        (push_first),
         .push_value        (push_value),
-        .push_size         (push_size),
         .frame_end         (frame_end),
         .abort             (abort),
         .acquire           (acquire),
@@ -132,7 +131,7 @@ module demod (
         .push        (push),
         .push_first  (push_first),
         .push_value  (push_value),
-        .push_size   (push_size),
+        .push_size   (result_size),
         .frame_end   (frame_end),
         .abort       (abort),
         .busy        (decoder_busy),

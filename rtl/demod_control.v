@@ -18,7 +18,7 @@ module demod_control (
     input  wire        schedule_episode,
     input  wire [2:0]  corrected_serial,
     output reg         schedule_start,
-    output reg  [23:0] schedule_anchor,
+    output wire [8:0]  schedule_offset,
     output reg         schedule_stop,
     output reg         schedule_adjust,
     output reg  [2:0]  schedule_delta,
@@ -28,8 +28,7 @@ module demod_control (
     input  wire        decoder_open,
     output reg         push,
     output reg         push_first,
-    output reg  [8:0]  push_value,
-    output reg  [3:0]  push_size,
+    output wire [8:0]  push_value,
     output reg         frame_end,
     output reg         abort,
     output wire        acquire,
@@ -48,11 +47,10 @@ module demod_control (
 
     localparam STEP_IDLE    = 3'd0;
     localparam STEP_MEASURE = 3'd1;
-    localparam STEP_COMPARE = 3'd2;
-    localparam STEP_DECIDE  = 3'd3;
-    localparam STEP_SETTLE  = 3'd4;
-    localparam STEP_WAIT    = 3'd5;
-    localparam STEP_TAKEN   = 3'd6;
+    localparam STEP_DECIDE  = 3'd2;
+    localparam STEP_SETTLE  = 3'd3;
+    localparam STEP_WAIT    = 3'd4;
+    localparam STEP_TAKEN   = 3'd5;
 
     reg  [2:0]  mode;
     reg  [2:0]  step;
@@ -64,15 +62,10 @@ module demod_control (
     reg         bin_one;
     reg         bin_last;
     reg         bin_sync;
-    reg         bin_small;
     reg  [8:0]  residue;
-    reg  [8:0]  negated;
-    reg  [8:0]  value;
     reg  [5:0]  peak_log;
-    reg  [21:0] noise_mean;
     reg  [6:0]  noise_log;
     reg         pass;
-    reg  [23:0] anchor;
 
     // acquisition: residues of the last two candidates in a row
     reg  [1:0]  candidate_count;
@@ -92,7 +85,6 @@ module demod_control (
     reg         payload_started;
     reg  [1:0]  syncless_count;
     reg  [7:0]  frame_sync_word;
-    reg  [7:0]  frame_threshold;
 
     wire [9:0]  size_mask;
     wire [25:0] noise_shifted;
@@ -126,7 +118,7 @@ module demod_control (
         .WIDTH  (22),
         .RESULT (7)
     ) u_noise_log (
-        .value  (noise_mean),
+        .value  (noise_shifted[21:0]),
         .result (noise_log_next)
     );
 
@@ -160,7 +152,12 @@ module demod_control (
     assign total_delta   = phase_return ? 3'b111 : skipped ? 3'b000 : correction;
     assign symbol_class  = result_tag[4:3];
 
-    // result measures: bin tests, preamble residue, gray value and log ratio
+    // the result is held until taken, so the window's first aligned end, the payload value and
+    // the symbol size are read from it when used
+    assign schedule_offset = (9'd0 - result_bin) & size_mask[8:0];
+    assign push_value      = gray_value & size_mask[8:0];
+
+    // result measures: bin tests, preamble residue and log ratio
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_mask   <= 9'd0;
@@ -168,15 +165,10 @@ module demod_control (
             bin_one    <= 1'b0;
             bin_last   <= 1'b0;
             bin_sync   <= 1'b0;
-            bin_small  <= 1'b0;
             residue    <= 9'd0;
-            negated    <= 9'd0;
-            value      <= 9'd0;
             peak_log   <= 6'd0;
-            noise_mean <= 22'd0;
             noise_log  <= 7'd0;
             pass       <= 1'b0;
-            anchor     <= 24'd0;
         end else begin
             if (step == STEP_IDLE) begin
                 bin_mask   <= size_mask[8:0];
@@ -184,19 +176,12 @@ module demod_control (
                 bin_one    <= result_bin == 9'd1;
                 bin_last   <= result_bin == size_mask[8:0];
                 bin_sync   <= result_bin == {1'b0, frame_sync_word};
-                bin_small  <= !result_bin[8] && !result_bin[7];
                 residue    <= (result_end[8:0] - result_bin) & size_mask[8:0];
-                negated    <= (9'd0 - result_bin) & size_mask[8:0];
-                value      <= gray_value & size_mask[8:0];
                 peak_log   <= peak_log_next;
-                noise_mean <= noise_shifted[21:0];
+                noise_log  <= noise_log_next;
             end
             if (step == STEP_MEASURE) begin
-                noise_log <= noise_log_next;
-                anchor    <= result_end + {15'd0, negated};
-            end
-            if (step == STEP_COMPARE) begin
-                pass <= !snr[8] && (snr >= {1'b0, frame_threshold});
+                pass <= !snr[8] && (snr >= {1'b0, threshold});
             end
         end
     end
@@ -215,9 +200,6 @@ module demod_control (
                     end
                 end
                 STEP_MEASURE: begin
-                    step <= STEP_COMPARE;
-                end
-                STEP_COMPARE: begin
                     step <= STEP_DECIDE;
                 end
                 STEP_DECIDE: begin
@@ -262,14 +244,12 @@ module demod_control (
             payload_started   <= 1'b0;
             syncless_count    <= 2'd0;
             frame_sync_word   <= 8'd0;
-            frame_threshold   <= 8'd0;
             tracking          <= 1'b0;
             sync_valid        <= 1'b0;
             sync_index        <= 7'd0;
             symbol_valid      <= 1'b0;
             decimation_toggle <= 1'b0;
             schedule_start    <= 1'b0;
-            schedule_anchor   <= 24'd0;
             schedule_stop     <= 1'b0;
             schedule_adjust   <= 1'b0;
             schedule_delta    <= 3'd0;
@@ -277,8 +257,6 @@ module demod_control (
             rebase_serial   <= 3'd0;
             push              <= 1'b0;
             push_first        <= 1'b0;
-            push_value        <= 9'd0;
-            push_size         <= 4'd0;
             frame_end         <= 1'b0;
             abort             <= 1'b0;
         end else begin
@@ -296,7 +274,6 @@ module demod_control (
 
             if ((mode == MODE_IDLE) || (mode == MODE_ACQUIRE)) begin
                 frame_sync_word <= sync_word;
-                frame_threshold <= threshold;
             end
 
             if ((step == STEP_DECIDE) && accepted && (result_tag[2:0] == corrected_serial)) begin
@@ -322,7 +299,6 @@ module demod_control (
                         end else begin
                             candidate_count <= 2'd0;
                             schedule_start  <= 1'b1;
-                            schedule_anchor <= anchor;
                             correction_pending <= 1'b0;
                             wait_schedule   <= 1'b1;
                             hunt_count      <= 4'd0;
@@ -333,12 +309,12 @@ module demod_control (
                     MODE_HUNT: begin
                         if (accepted) begin
                             hunt_count <= hunt_count + 4'd1;
-                            if (pass && bin_sync) begin
+                            if (bin_sync) begin
                                 schedule_rebase <= 1'b1;
                                 rebase_serial <= result_tag[2:0];
                                 wait_schedule   <= 1'b1;
                                 mode            <= MODE_INDEX;
-                            end else if (!pass || !(bin_zero || bin_one || bin_last) || (hunt_count == 4'd8)) begin
+                            end else if (!(bin_zero || bin_one || bin_last) || (hunt_count == 4'd8)) begin
                                 schedule_stop   <= 1'b1;
                                 candidate_count <= 2'd0;
                                 mode            <= MODE_ACQUIRE;
@@ -371,37 +347,31 @@ module demod_control (
                     end
                     MODE_INDEX: begin
                         if (accepted) begin
-                            if (pass && bin_small) begin
-                                sync_valid      <= 1'b1;
-                                sync_index      <= result_bin[6:0];
-                                tracking        <= 1'b1;
-                                frame_synced    <= 1'b1;
-                                sync_seen       <= 1'b0;
-                                payload_started <= 1'b0;
-                                syncless_count  <= 2'd0;
-                                mode            <= MODE_TRACK;
-                            end else begin
-                                schedule_stop   <= 1'b1;
-                                candidate_count <= 2'd0;
-                                mode            <= MODE_ACQUIRE;
-                            end
+                            sync_valid      <= 1'b1;
+                            sync_index      <= result_bin[6:0];
+                            tracking        <= 1'b1;
+                            frame_synced    <= 1'b1;
+                            sync_seen       <= 1'b0;
+                            payload_started <= 1'b0;
+                            syncless_count  <= 2'd0;
+                            mode            <= MODE_TRACK;
                         end
                     end
                     MODE_TRACK: begin
                         if (accepted) begin
                             case (symbol_class)
                                 2'd0: begin
-                                    if (pass && (correction != 3'b000)) begin
+                                    if (correction != 3'b000) begin
                                         schedule_adjust <= 1'b1;
                                         schedule_delta  <= correction;
                                         wait_schedule   <= 1'b1;
                                     end
                                 end
                                 2'd1: begin
-                                    sync_seen <= pass && bin_sync;
+                                    sync_seen <= bin_sync;
                                 end
                                 2'd2: begin
-                                    if (sync_seen && pass && bin_small) begin
+                                    if (sync_seen) begin
                                         sync_valid      <= 1'b1;
                                         sync_index      <= result_bin[6:0];
                                         frame_synced    <= 1'b1;
@@ -410,12 +380,9 @@ module demod_control (
                                     end
                                 end
                                 default: begin
-                                    // a frame whose first payload symbol is below the threshold carries no packet
-                                    if (frame_synced && (payload_started ? decoder_open : pass)) begin
+                                    if (frame_synced && (!payload_started || decoder_open)) begin
                                         push         <= 1'b1;
                                         push_first   <= !payload_started;
-                                        push_value   <= value;
-                                        push_size    <= result_size;
                                         symbol_valid <= 1'b1;
                                     end
                                     payload_started <= 1'b1;
@@ -429,7 +396,6 @@ module demod_control (
                                 frame_synced    <= 1'b0;
                                 payload_started <= 1'b0;
                                 frame_sync_word <= sync_word;
-                                frame_threshold <= threshold;
                                 if (!frame_synced) begin
                                     syncless_count <= syncless_count + 2'd1;
                                     if (syncless_count == 2'd3) begin

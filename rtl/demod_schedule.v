@@ -5,7 +5,8 @@ module demod_schedule (
     input  wire [7:0]  frame_length,
     input  wire [23:0] chip_count,
     input  wire        start,
-    input  wire [23:0] start_anchor,
+    input  wire [23:0] start_end,
+    input  wire [8:0]  start_offset,
     input  wire        stop,
     input  wire        adjust,
     input  wire [2:0]  adjust_delta,
@@ -25,11 +26,12 @@ module demod_schedule (
 );
 
     localparam IDLE    = 3'd0;
-    localparam FORM    = 3'd1;
-    localparam ADD     = 3'd2;
-    localparam DIFF    = 3'd3;
-    localparam TEST    = 3'd4;
-    localparam PRESENT = 3'd5;
+    localparam ANCHOR  = 3'd1;
+    localparam FORM    = 3'd2;
+    localparam ADD     = 3'd3;
+    localparam DIFF    = 3'd4;
+    localparam TEST    = 3'd5;
+    localparam PRESENT = 3'd6;
 
     reg  [2:0]  state;
     reg  [2:0]  frame_rate;
@@ -55,6 +57,7 @@ module demod_schedule (
     wire        rebase_ok;
     wire [3:0]  adjust_sum;
     wire [2:0]  adjust_saturated;
+    wire [23:0] offset_end;
 
     assign transfer      = command_valid && command_ready;
     assign preamble_size = (frame_rate == 3'd0) ? 4'd9 :
@@ -79,6 +82,7 @@ module demod_schedule (
     assign adjust_saturated = (adjust_sum[3] && !adjust_sum[2]) ? 3'b100 :
                               (!adjust_sum[3] && adjust_sum[2]) ? 3'b011 : adjust_sum[2:0];
     assign settled       = !pending_action;
+    assign offset_end    = base_end + {14'd0, offset};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -138,6 +142,10 @@ module demod_schedule (
                     frame_rate    <= rate;
                     frame_symbols <= frame_length;
                 end
+                ANCHOR: begin
+                    base_end <= offset_end;
+                    state    <= FORM;
+                end
                 FORM: begin
                     offset          <= (10'd1 << size) + {{7{adjust_total[2]}}, adjust_total};
                     command_size    <= size;
@@ -146,7 +154,7 @@ module demod_schedule (
                     state           <= ADD;
                 end
                 ADD: begin
-                    command_end <= base_end + {14'd0, offset};
+                    command_end <= offset_end;
                     state       <= DIFF;
                 end
                 DIFF: begin
@@ -190,7 +198,7 @@ module demod_schedule (
             end
 
             // timing correction
-            if (adjust && (state != IDLE)) begin
+            if (adjust && (state != IDLE) && (state != ANCHOR)) begin
                 adjust_total     <= adjust_saturated;
                 corrected_serial <= transfer ? serial + 3'd1 : serial;
                 command_valid  <= 1'b0;
@@ -199,7 +207,7 @@ module demod_schedule (
             end
 
             // sync found before the positions were known
-            if (rebase && (state != IDLE)) begin
+            if (rebase && (state != IDLE) && (state != ANCHOR)) begin
                 command_valid <= 1'b0;
                 if (rebase_ok) begin
                     known          <= 1'b1;
@@ -213,16 +221,18 @@ module demod_schedule (
                 end
             end
 
+            // first aligned end: the detecting window's end moved on to the preamble's symbol grid
             if (start) begin
                 corrected_serial <= serial;
-                base_end       <= start_anchor;
+                base_end       <= start_end;
+                offset         <= {1'b0, start_offset};
                 known          <= 1'b0;
                 position       <= 8'd0;
                 adjust_total   <= 3'd0;
                 episode        <= !episode;
                 command_valid  <= 1'b0;
                 pending_action <= 1'b1;
-                state          <= FORM;
+                state          <= ANCHOR;
             end
 
             if (stop) begin

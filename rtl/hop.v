@@ -32,6 +32,8 @@ module hop (
     wire        shift_end;
     wire [6:0]  channel_mask;
     wire [6:0]  channel;
+    wire        adding_base;
+    wire [23:0] word_sum;
 
     // ctl_phase shows the present control phase, so the port registers load at the end of a cycle
     // with ctl_phase 0, the edge where the control phase becomes 1; the flag is registered here
@@ -66,6 +68,9 @@ module hop (
                            sync_start ? sync_target : shadow_index + 7'd1;
     assign channel_mask  = {count == 2'd3, count >= 2'd2, count != 2'd0, 4'hf};
     assign channel       = (product + offset) & channel_mask;
+    assign adding_base   = compute_step == 4'd9;
+    assign word_sum      = (adding_base ? word : {word[22:0], 1'b0}) +
+                           (adding_base ? base : multiplier[6] ? spacing : 24'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -100,13 +105,13 @@ module hop (
             end else if (compute_step == 4'd1) begin
                 multiplier <= channel;
                 word       <= 24'd0;
-            end else if (compute_step < 4'd9) begin
-                multiplier <= {multiplier[5:0], 1'b0};
-                word       <= {word[22:0], 1'b0} + (multiplier[6] ? spacing : 24'd0);
             end else begin
-                word       <= word + base;
-                computing  <= 1'b0;
-                word_ready <= 1'b1;
+                multiplier <= {multiplier[5:0], 1'b0};
+                word       <= word_sum;
+                if (compute_step == 4'd9) begin
+                    computing  <= 1'b0;
+                    word_ready <= 1'b1;
+                end
             end
         end else if (shift_start || ((port_state == PORT_SHIFT) && tick)) begin
             word <= {word[22:0], 1'b0};
