@@ -94,3 +94,5 @@ set spares(max_distance) 150.0
 set spares(cells) {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_dfrbp_1 sg13g2_buf_1}
 set spares(tie) sg13g2_tielo
 set spares(tie_fanout) 7
+set spares(clock_port) clk
+set spares(clock_pin) CLK

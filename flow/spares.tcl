@@ -117,7 +117,18 @@ while {[dbu_to_um [lindex [set farthest [farthest_cell $cells $points]] 0]] > $s
 set farthest [dbu_to_um [lindex $farthest 0]]
 set copies [expr {int(ceil($spares(min_area_pct) / 100.0 * $cell_area / ([llength $points] * $group_area)))}]
 
-# groups, every input tied low
+# The spare flops take the core clock, as a register on the tree that an ECO can use; every
+# other input is tied low.
+set clock_net ""
+foreach iterm [[[$block findBTerm $spares(clock_port)] getNet] getITerms] {
+    foreach pin [[$iterm getInst] getITerms] {
+        if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+            set clock_net [$pin getNet]
+        }
+    }
+}
+
+# groups
 set spare_area 0.0
 set untouchable {}
 set group 0
@@ -136,7 +147,9 @@ foreach point $points {
             set spare_area [expr {$spare_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getName] eq $spares(clock_pin)} {
+                    $iterm connect $clock_net
+                } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
                     lappend inputs $iterm
                 }
             }
