@@ -53,7 +53,7 @@ $(BUILD)/3_floorplan.odb: $(BUILD)/3_floorplan.digest
 	$(OPENROAD) flow/floorplan.tcl | tee $(BUILD)/3_floorplan.log
 
 $(BUILD)/4_pdn.digest: $(BUILD)/3_floorplan.odb FORCE
-	$(call digest,kit floorplan pdn,$(BUILD)/3_floorplan.odb flow/pdn.tcl flow/common.tcl)
+	$(call digest,kit floorplan pdn route,$(BUILD)/3_floorplan.odb flow/pdn.tcl flow/common.tcl)
 $(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.digest
 	$(OPENROAD) flow/pdn.tcl | tee $(BUILD)/4_pdn.log
 

@@ -71,6 +71,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# every supply pin reaches the grid in metal
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend faults "$net grid: $message"
+    }
+}
+
 puts "mode $mode: [llength $macros] macros, $unstitched scan pins wait for stitching"
 foreach fault $faults {
     puts "FAIL $fault"

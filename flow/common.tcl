@@ -62,6 +62,16 @@ proc empty_corner {} {
     return [list [um_to_dbu $x] [um_to_dbu $y] [um_to_dbu $right] [um_to_dbu $top]]
 }
 
+# the routing layers up to the top signal layer, Metal1 included
+proc signal_layers {} {
+    set tech [ord::get_db_tech]
+    set layers {}
+    for {set level 1} {$level <= [[$tech findLayer [lindex $::route(signal_layers) 1]] getRoutingLevel]} {incr level} {
+        lappend layers [[$tech findRoutingLayer $level] getName]
+    }
+    return $layers
+}
+
 proc find_macro {path master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

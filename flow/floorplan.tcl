@@ -13,7 +13,7 @@ foreach track $floorplan(tracks) {
     make_tracks $layer -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
 }
 
-# empty corner: no rows, no cells and no signal wires
+# empty corner: no rows and no cells; the power grid stage closes it to signal wires
 lassign [empty_corner] corner_x corner_y core_right core_top
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -30,9 +30,6 @@ foreach row [$block getRows] {
 }
 set corner_box [list [dbu_to_um $corner_x] [dbu_to_um $corner_y] [dbu_to_um $core_right] [dbu_to_um $core_top]]
 create_blockage -region $corner_box
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $corner_x $corner_y $core_right $core_top
-}
 
 # pad ring, with the supply pins on their nets before the pads' rails are joined by abutment
 connect_supplies

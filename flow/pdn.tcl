@@ -264,6 +264,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "north and south pads joined to the ring: $joined"
 
+# Empty corner closed to signal wires. The obstructions start at the top edge of the Metal1 rail on
+# the corner's south side, which belongs to the row below, and are made after pdngen, which would
+# cut that rail short of an obstruction.
+set rail_edge [expr {$corner_y + [um_to_dbu [expr {$pdn(rail_width) / 2}]]}]
+foreach layer [signal_layers] {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] $corner_x $rail_edge $core_right $core_top
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $build/4_pdn.odb

@@ -71,17 +71,17 @@ foreach blockage [$block getBlockages] {
     }
 }
 verdict $covered "a hard placement blockage covers the empty corner"
+# The Metal1 rail on the corner's south edge belongs to the row below, so the routing keep-out
+# and the wire check start at the rail's top edge.
+set rail_edge [expr {$corner_y + [um_to_dbu [expr {$pdn(rail_width) / 2}]]}]
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] <= $corner_x && [$box yMin] <= $corner_y && [$box xMax] >= $core_right && [$box yMax] >= $core_top} {
+    if {[$box xMin] <= $corner_x && [$box yMin] <= $rail_edge && [$box xMax] >= $core_right && [$box yMax] >= $core_top} {
         lappend blocked_layers [[$box getTechLayer] getName]
     }
 }
-set signal_layers {}
-for {set level 1} {$level <= [[$tech findLayer [lindex $route(signal_layers) 1]] getRoutingLevel]} {incr level} {
-    lappend signal_layers [[$tech findRoutingLayer $level] getName]
-}
+set signal_layers [signal_layers]
 set open_layers [lmap layer $signal_layers {expr {$layer in $blocked_layers ? [continue] : $layer}}]
 verdict [expr {![llength $open_layers]}] "routing obstructions close the empty corner on $signal_layers (open: $open_layers)"
 set wires 0
@@ -90,7 +90,7 @@ foreach net [$block getNets] {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia] && [[$box getTechLayer] getName] in $signal_layers
-                    && [overlaps $box $corner_x $corner_y $core_right $core_top]} {
+                    && [overlaps $box $corner_x $rail_edge $core_right $core_top]} {
                     incr wires
                 }
             }
@@ -103,7 +103,7 @@ foreach net [$block getNets] {
         while {[$paths getNextPath $path]} {
             while {[$paths getNextShape $step]} {
                 set shape [$step cget -shape]
-                if {![$shape isVia] && [overlaps $shape $corner_x $corner_y $core_right $core_top]} {
+                if {![$shape isVia] && [overlaps $shape $corner_x $rail_edge $core_right $core_top]} {
                     incr wires
                 }
             }
