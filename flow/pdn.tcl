@@ -264,12 +264,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "north and south pads joined to the ring: $joined"
 
-# Empty corner closed to signal wires. The obstructions start at the top edge of the Metal1 rail on
-# the corner's south side, which belongs to the row below, and are made after pdngen, which would
-# cut that rail short of an obstruction.
-set rail_edge [expr {$corner_y + [um_to_dbu [expr {$pdn(rail_width) / 2}]]}]
+# Empty corner closed to signal wires. The Metal1 rail on the corner's south edge and its via
+# landings belong to the row below, so the obstructions start just above them, and they are made
+# after pdngen, which would cut that rail short of an obstruction.
+set keepout_bottom $corner_y
+foreach name {VDD VSS} {
+    foreach box [[lindex [[[ord::get_db_block] findNet $name] getSWires] 0] getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in [signal_layers] && [$box xMax] > $corner_x
+            && [$box yMin] < $corner_y && [$box yMax] > $corner_y} {
+            set keepout_bottom [expr {max($keepout_bottom, [$box yMax])}]
+        }
+    }
+}
 foreach layer [signal_layers] {
-    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] $corner_x $rail_edge $core_right $core_top
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] $corner_x $keepout_bottom $core_right $core_top
 }
 
 check_power_grid -net VDD

@@ -71,9 +71,9 @@ foreach blockage [$block getBlockages] {
     }
 }
 verdict $covered "a hard placement blockage covers the empty corner"
-# The Metal1 rail on the corner's south edge belongs to the row below, so the routing keep-out
-# and the wire check start at the rail's top edge.
-set rail_edge [expr {$corner_y + [um_to_dbu [expr {$pdn(rail_width) / 2}]]}]
+# The Metal1 rail on the corner's south edge and its via landings belong to the row below, so the
+# obstructions may start up to 1 um above that edge, and supply shapes that cross it are allowed.
+set rail_edge [expr {$corner_y + [um_to_dbu 1.0]}]
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -89,8 +89,8 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                if {![$box isVia] && [[$box getTechLayer] getName] in $signal_layers
-                    && [overlaps $box $corner_x $rail_edge $core_right $core_top]} {
+                if {![$box isVia] && [[$box getTechLayer] getName] in $signal_layers && [$box yMin] >= $corner_y
+                    && [overlaps $box $corner_x $corner_y $core_right $core_top]} {
                     incr wires
                 }
             }
@@ -103,7 +103,7 @@ foreach net [$block getNets] {
         while {[$paths getNextPath $path]} {
             while {[$paths getNextShape $step]} {
                 set shape [$step cget -shape]
-                if {![$shape isVia] && [overlaps $shape $corner_x $rail_edge $core_right $core_top]} {
+                if {![$shape isVia] && [overlaps $shape $corner_x $corner_y $core_right $core_top]} {
                     incr wires
                 }
             }
