@@ -68,7 +68,7 @@ $(BUILD)/6_spares.odb: $(BUILD)/6_spares.digest
 	$(OPENROAD) flow/spares.tcl | tee $(BUILD)/6_spares.log
 
 $(BUILD)/7_detail_place.digest: $(BUILD)/6_spares.odb FORCE
-	$(call digest,kit sdc floorplan place,$(BUILD)/6_spares.odb flow/detail_place.tcl flow/common.tcl $(FUNC_SDC))
+	$(call digest,kit sdc floorplan route place,$(BUILD)/6_spares.odb flow/detail_place.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/7_detail_place.odb $(BUILD)/7_detail_place.shapes &: $(BUILD)/7_detail_place.digest
 	$(OPENROAD) flow/detail_place.tcl | tee $(BUILD)/7_detail_place.log
 

@@ -7,6 +7,8 @@ read_db $build/6_spares.odb
 read_libraries
 read_mode_sdc func
 source $kit(rc_script)
+set_routing_layers -signal [join $route(signal_layers) -]
+set_dont_use $kit(dont_use)
 set block [ord::get_db_block]
 
 # Legal placement, setup repair with ideal clocks on it, and legal placement again. Repair waits
