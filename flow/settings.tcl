@@ -67,7 +67,8 @@ set floorplan(tracks) {
     {TopMetal1 2.28 2.28} {TopMetal2 4.0 4.0}
 }
 
-# power grid
+# Power grid. The two 10 um rings with their offset take 26.5 um of the 40 um between the core box
+# and the pads; straps repeat every 20 rows.
 set pdn(ring_width) 10.0
 set pdn(ring_spacing) 2.0
 set pdn(ring_core_offset) 4.5
@@ -82,7 +83,8 @@ set scan(max_chains) 8
 # signals route on Metal2 to Metal5, Metal1 serving the cells' pins
 set route(signal_layers) {Metal2 Metal5}
 
-# placement
+# Placement. The upper bound on utilization over the L leaves room above the final 52% for the
+# clock tree, timing repair and decap.
 set place(density) 0.60
 set place(max_utilization_pct) 70
 set place(setup_margin) 0.0
