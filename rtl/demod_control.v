@@ -152,33 +152,33 @@ module demod_control (
     assign total_delta   = phase_return ? 3'b111 : skipped ? 3'b000 : correction;
     assign symbol_class  = result_tag[4:3];
 
-    // the result is held until taken, so the window's first aligned end, the payload value and
-    // the symbol size are read from it when used
+    // the engine holds the result until it is taken, so the offset to the first aligned end and
+    // the payload value are read from it when they are used
     assign schedule_offset = (9'd0 - result_bin) & size_mask[8:0];
     assign push_value      = gray_value & size_mask[8:0];
 
     // result measures: bin tests, preamble residue and log ratio
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bin_mask   <= 9'd0;
-            bin_zero   <= 1'b0;
-            bin_one    <= 1'b0;
-            bin_last   <= 1'b0;
-            bin_sync   <= 1'b0;
-            residue    <= 9'd0;
-            peak_log   <= 6'd0;
-            noise_log  <= 7'd0;
-            pass       <= 1'b0;
+            bin_mask  <= 9'd0;
+            bin_zero  <= 1'b0;
+            bin_one   <= 1'b0;
+            bin_last  <= 1'b0;
+            bin_sync  <= 1'b0;
+            residue   <= 9'd0;
+            peak_log  <= 6'd0;
+            noise_log <= 7'd0;
+            pass      <= 1'b0;
         end else begin
             if (step == STEP_IDLE) begin
-                bin_mask   <= size_mask[8:0];
-                bin_zero   <= result_bin == 9'd0;
-                bin_one    <= result_bin == 9'd1;
-                bin_last   <= result_bin == size_mask[8:0];
-                bin_sync   <= result_bin == {1'b0, frame_sync_word};
-                residue    <= (result_end[8:0] - result_bin) & size_mask[8:0];
-                peak_log   <= peak_log_next;
-                noise_log  <= noise_log_next;
+                bin_mask  <= size_mask[8:0];
+                bin_zero  <= result_bin == 9'd0;
+                bin_one   <= result_bin == 9'd1;
+                bin_last  <= result_bin == size_mask[8:0];
+                bin_sync  <= result_bin == {1'b0, frame_sync_word};
+                residue   <= (result_end[8:0] - result_bin) & size_mask[8:0];
+                peak_log  <= peak_log_next;
+                noise_log <= noise_log_next;
             end
             if (step == STEP_MEASURE) begin
                 pass <= !snr[8] && (snr >= {1'b0, threshold});
@@ -229,36 +229,36 @@ module demod_control (
     // modes and their actions
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mode              <= MODE_IDLE;
-            wait_schedule     <= 1'b0;
-            candidate_count   <= 2'd0;
-            older_residue     <= 9'd0;
-            newer_residue     <= 9'd0;
-            pair_close        <= 1'b0;
-            hunt_count        <= 4'd0;
-            phase_step        <= 3'd0;
-            first_peak        <= 16'd0;
+            mode               <= MODE_IDLE;
+            wait_schedule      <= 1'b0;
+            candidate_count    <= 2'd0;
+            older_residue      <= 9'd0;
+            newer_residue      <= 9'd0;
+            pair_close         <= 1'b0;
+            hunt_count         <= 4'd0;
+            phase_step         <= 3'd0;
+            first_peak         <= 16'd0;
             correction_pending <= 1'b0;
-            sync_seen         <= 1'b0;
-            frame_synced      <= 1'b0;
-            payload_started   <= 1'b0;
-            syncless_count    <= 2'd0;
-            frame_sync_word   <= 8'd0;
-            tracking          <= 1'b0;
-            sync_valid        <= 1'b0;
-            sync_index        <= 7'd0;
-            symbol_valid      <= 1'b0;
-            decimation_toggle <= 1'b0;
-            schedule_start    <= 1'b0;
-            schedule_stop     <= 1'b0;
-            schedule_adjust   <= 1'b0;
-            schedule_delta    <= 3'd0;
-            schedule_rebase   <= 1'b0;
-            rebase_serial   <= 3'd0;
-            push              <= 1'b0;
-            push_first        <= 1'b0;
-            frame_end         <= 1'b0;
-            abort             <= 1'b0;
+            sync_seen          <= 1'b0;
+            frame_synced       <= 1'b0;
+            payload_started    <= 1'b0;
+            syncless_count     <= 2'd0;
+            frame_sync_word    <= 8'd0;
+            tracking           <= 1'b0;
+            sync_valid         <= 1'b0;
+            sync_index         <= 7'd0;
+            symbol_valid       <= 1'b0;
+            decimation_toggle  <= 1'b0;
+            schedule_start     <= 1'b0;
+            schedule_stop      <= 1'b0;
+            schedule_adjust    <= 1'b0;
+            schedule_delta     <= 3'd0;
+            schedule_rebase    <= 1'b0;
+            rebase_serial      <= 3'd0;
+            push               <= 1'b0;
+            push_first         <= 1'b0;
+            frame_end          <= 1'b0;
+            abort              <= 1'b0;
         end else begin
             sync_valid        <= 1'b0;
             symbol_valid      <= 1'b0;
@@ -287,23 +287,24 @@ module demod_control (
                 wait_schedule <= 1'b0;
                 case (mode)
                     MODE_ACQUIRE: begin
-                        if (stale) begin
-                            // a tracking window left from before
-                        end else if (!candidate) begin
-                            candidate_count <= 2'd0;
-                        end else if ((candidate_count != 2'd2) || !pair_close || !older_close || !newer_close) begin
-                            candidate_count <= (candidate_count == 2'd2) ? 2'd2 : candidate_count + 2'd1;
-                            older_residue   <= newer_residue;
-                            newer_residue   <= residue;
-                            pair_close      <= (candidate_count != 2'd0) && newer_close;
-                        end else begin
-                            candidate_count <= 2'd0;
-                            schedule_start  <= 1'b1;
-                            correction_pending <= 1'b0;
-                            wait_schedule   <= 1'b1;
-                            hunt_count      <= 4'd0;
-                            phase_step      <= 3'd0;
-                            mode            <= MODE_HUNT;
+                        // tracking windows left from before are ignored
+                        if (!stale) begin
+                            if (!candidate) begin
+                                candidate_count <= 2'd0;
+                            end else if ((candidate_count != 2'd2) || !pair_close || !older_close || !newer_close) begin
+                                candidate_count <= (candidate_count == 2'd2) ? 2'd2 : candidate_count + 2'd1;
+                                older_residue   <= newer_residue;
+                                newer_residue   <= residue;
+                                pair_close      <= (candidate_count != 2'd0) && newer_close;
+                            end else begin
+                                candidate_count    <= 2'd0;
+                                schedule_start     <= 1'b1;
+                                correction_pending <= 1'b0;
+                                wait_schedule      <= 1'b1;
+                                hunt_count         <= 4'd0;
+                                phase_step         <= 3'd0;
+                                mode               <= MODE_HUNT;
+                            end
                         end
                     end
                     MODE_HUNT: begin
@@ -311,10 +312,10 @@ module demod_control (
                             hunt_count <= hunt_count + 4'd1;
                             if (bin_sync) begin
                                 schedule_rebase <= 1'b1;
-                                rebase_serial <= result_tag[2:0];
+                                rebase_serial   <= result_tag[2:0];
                                 wait_schedule   <= 1'b1;
                                 mode            <= MODE_INDEX;
-                            end else if (!(bin_zero || bin_one || bin_last) || (hunt_count == 4'd8)) begin
+                            end else if ((!skipped && !(bin_zero || bin_one || bin_last)) || (hunt_count == 4'd8)) begin
                                 schedule_stop   <= 1'b1;
                                 candidate_count <= 2'd0;
                                 mode            <= MODE_ACQUIRE;

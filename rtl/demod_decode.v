@@ -112,7 +112,7 @@ module demod_decode (
             remaining <= 4'd0;
         end else if (push && (open || push_first)) begin
             codewords <= codewords_written;
-            column <= write_column + 3'd1;
+            column    <= write_column + 3'd1;
             if (write_column == 3'd0) begin
                 block_bits <= push_size;
             end
@@ -176,11 +176,11 @@ module demod_decode (
     // length, payload and crc
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            open        <= 1'b0;
-            byte_count  <= 6'd0;
-            length      <= 6'd0;
-            crc         <= 16'hffff;
-            crc_high    <= 8'd0;
+            open       <= 1'b0;
+            byte_count <= 6'd0;
+            length     <= 6'd0;
+            crc        <= 16'hffff;
+            crc_high   <= 8'd0;
             end_pending <= 1'b0;
             packet_done <= 1'b0;
             packet_good <= 1'b0;
@@ -227,14 +227,14 @@ module demod_decode (
             end
 
             if (push && push_first) begin
-                open        <= 1'b1;
-                byte_count  <= 6'd0;
-                crc         <= 16'hffff;
+                open       <= 1'b1;
+                byte_count <= 6'd0;
+                crc        <= 16'hffff;
                 end_pending <= 1'b0;
             end
 
             if (abort) begin
-                open        <= 1'b0;
+                open <= 1'b0;
                 end_pending <= 1'b0;
                 if (open && !finishing) begin
                     packet_done <= 1'b1;

@@ -43,7 +43,7 @@ module demod_schedule (
     reg  [9:0]  offset;
     reg  [2:0]  serial;
     reg  [2:0]  handed_serial;
-    reg  [23:0] difference;
+    reg  [21:0] difference;
     reg         future;
     reg         pending_action;
 
@@ -58,6 +58,7 @@ module demod_schedule (
     wire [3:0]  adjust_sum;
     wire [2:0]  adjust_saturated;
     wire [23:0] offset_end;
+    wire [23:0] distance;
 
     assign transfer      = command_valid && command_ready;
     assign preamble_size = (frame_rate == 3'd0) ? 4'd9 :
@@ -75,57 +76,76 @@ module demod_schedule (
     assign last_symbol   = known && (position == frame_symbols - 8'd1);
 
     // a window must end at least four chips after the present count when it is handed over
-    assign in_future     = !difference[23] && (difference[22:2] != 21'd0);
+    assign in_future     = !difference[21] && (difference[20:0] != 21'd0);
     assign rebase_ok     = (handed_serial == rebase_serial + 3'd1) && !transfer;
     assign adjust_sum    = {transfer ? 1'b0 : adjust_total[2], transfer ? 3'd0 : adjust_total} +
                            {adjust_delta[2], adjust_delta};
     assign adjust_saturated = (adjust_sum[3] && !adjust_sum[2]) ? 3'b100 :
                               (!adjust_sum[3] && adjust_sum[2]) ? 3'b011 : adjust_sum[2:0];
     assign settled       = !pending_action;
-    assign offset_end    = base_end + {14'd0, offset};
+
+    carry_select_adder #(
+        .WIDTH (24),
+        .LOW   (12)
+    ) u_end_adder (
+        .augend   (base_end),
+        .addend   ({14'd0, offset}),
+        .carry_in (1'b0),
+        .sum      (offset_end)
+    );
+
+    carry_select_adder #(
+        .WIDTH (24),
+        .LOW   (12)
+    ) u_distance (
+        .augend   (command_end),
+        .addend   (~chip_count),
+        .carry_in (1'b1),
+        .sum      (distance)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            difference <= 24'd0;
+            difference <= 22'd0;
             future     <= 1'b0;
         end else begin
-            difference <= command_end - chip_count;
+            difference <= distance[23:2];
             future     <= in_future;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state           <= IDLE;
-            frame_rate      <= 3'd0;
-            frame_symbols   <= 8'd0;
-            known           <= 1'b0;
-            position        <= 8'd0;
-            base_end        <= 24'd0;
-            adjust_total    <= 3'd0;
-            offset          <= 10'd0;
-            serial        <= 3'd0;
-            handed_serial <= 3'd0;
-            pending_action  <= 1'b0;
-            late            <= 1'b0;
-            episode         <= 1'b0;
+            state            <= IDLE;
+            frame_rate       <= 3'd0;
+            frame_symbols    <= 8'd0;
+            known            <= 1'b0;
+            position         <= 8'd0;
+            base_end         <= 24'd0;
+            adjust_total     <= 3'd0;
+            offset           <= 10'd0;
+            serial           <= 3'd0;
+            handed_serial    <= 3'd0;
+            pending_action   <= 1'b0;
+            late             <= 1'b0;
+            episode          <= 1'b0;
             corrected_serial <= 3'd0;
-            command_valid   <= 1'b0;
-            command_end     <= 24'd0;
-            command_size    <= 4'd0;
-            command_dechirp <= 1'b0;
-            command_tag     <= 8'd0;
+            command_valid    <= 1'b0;
+            command_end      <= 24'd0;
+            command_size     <= 4'd0;
+            command_dechirp  <= 1'b0;
+            command_tag      <= 8'd0;
         end else begin
             late <= 1'b0;
 
             // window handed over
             if (transfer) begin
-                command_valid   <= 1'b0;
-                base_end        <= command_end;
-                adjust_total    <= 3'd0;
+                command_valid <= 1'b0;
+                base_end      <= command_end;
+                adjust_total  <= 3'd0;
                 handed_serial <= serial;
                 serial        <= serial + 3'd1;
-                state           <= FORM;
+                state         <= FORM;
                 if (known) begin
                     if (last_symbol) begin
                         position      <= 8'd0;
@@ -201,9 +221,9 @@ module demod_schedule (
             if (adjust && (state != IDLE) && (state != ANCHOR)) begin
                 adjust_total     <= adjust_saturated;
                 corrected_serial <= transfer ? serial + 3'd1 : serial;
-                command_valid  <= 1'b0;
-                pending_action <= 1'b1;
-                state          <= FORM;
+                command_valid    <= 1'b0;
+                pending_action   <= 1'b1;
+                state            <= FORM;
             end
 
             // sync found before the positions were known
@@ -224,15 +244,15 @@ module demod_schedule (
             // first aligned end: the detecting window's end moved on to the preamble's symbol grid
             if (start) begin
                 corrected_serial <= serial;
-                base_end       <= start_end;
-                offset         <= {1'b0, start_offset};
-                known          <= 1'b0;
-                position       <= 8'd0;
-                adjust_total   <= 3'd0;
-                episode        <= !episode;
-                command_valid  <= 1'b0;
-                pending_action <= 1'b1;
-                state          <= ANCHOR;
+                base_end         <= start_end;
+                offset           <= {1'b0, start_offset};
+                known            <= 1'b0;
+                position         <= 8'd0;
+                adjust_total     <= 3'd0;
+                episode          <= !episode;
+                command_valid    <= 1'b0;
+                pending_action   <= 1'b1;
+                state            <= ANCHOR;
             end
 
             if (stop) begin

@@ -32,7 +32,6 @@ module hop (
     wire        shift_end;
     wire [6:0]  channel_mask;
     wire [6:0]  channel;
-    wire        adding_base;
     wire [23:0] word_sum;
 
     // ctl_phase shows the present control phase, so the port registers load at the end of a cycle
@@ -45,6 +44,7 @@ module hop (
     reg  [23:0] word;
     reg         word_ready;
     reg         computing;
+    reg         adding_base;
     reg  [3:0]  compute_step;
     reg  [6:0]  multiplier;
     reg  [6:0]  product;
@@ -68,9 +68,16 @@ module hop (
                            sync_start ? sync_target : shadow_index + 7'd1;
     assign channel_mask  = {count == 2'd3, count >= 2'd2, count != 2'd0, 4'hf};
     assign channel       = (product + offset) & channel_mask;
-    assign adding_base   = compute_step == 4'd9;
-    assign word_sum      = (adding_base ? word : {word[22:0], 1'b0}) +
-                           (adding_base ? base : multiplier[6] ? spacing : 24'd0);
+
+    carry_select_adder #(
+        .WIDTH (24),
+        .LOW   (12)
+    ) u_word_adder (
+        .augend   (adding_base ? word : {word[22:0], 1'b0}),
+        .addend   (adding_base ? base : multiplier[6] ? spacing : 24'd0),
+        .carry_in (1'b0),
+        .sum      (word_sum)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -84,22 +91,25 @@ module hop (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             computing    <= 1'b0;
+            adding_base  <= 1'b0;
             compute_step <= 4'd0;
             multiplier   <= 7'd0;
             product      <= 7'd0;
             word         <= 24'd0;
             word_ready   <= 1'b0;
         end else if (!run) begin
-            computing  <= 1'b0;
-            word_ready <= 1'b0;
+            computing   <= 1'b0;
+            adding_base <= 1'b0;
+            word_ready  <= 1'b0;
         end else if (compute_start) begin
             computing    <= 1'b1;
+            adding_base  <= 1'b0;
             compute_step <= 4'd0;
             multiplier   <= compute_index;
-            product      <= 7'd0;
             word_ready   <= 1'b0;
         end else if (computing) begin
             compute_step <= compute_step + 4'd1;
+            adding_base  <= compute_step == 4'd8;
             if (compute_step == 4'd0) begin
                 product <= multiplier * step;
             end else if (compute_step == 4'd1) begin
@@ -108,7 +118,7 @@ module hop (
             end else begin
                 multiplier <= {multiplier[5:0], 1'b0};
                 word       <= word_sum;
-                if (compute_step == 4'd9) begin
+                if (adding_base) begin
                     computing  <= 1'b0;
                     word_ready <= 1'b1;
                 end
