@@ -35,8 +35,8 @@ module hop (
     wire [23:0] word_sum;
 
     // ctl_phase shows the present control phase, so the port registers load at the end of a cycle
-    // with ctl_phase 0, the edge where the control phase becomes 1; the flag is registered here
-    // to keep the long wire from the divider out of the port logic
+    // with ctl_phase 0, the edge where the control phase becomes 1. The flag is registered here to
+    // keep the long wire from the divider out of the port logic.
     reg         tick;
 
     reg  [1:0]  port_state;
@@ -87,7 +87,7 @@ module hop (
         end
     end
 
-    // word of a hop index: channel from index, step and offset, then channel times spacing, msb first, and base
+    // hop word: channel from index, step and offset, then channel times spacing msb first, then base
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             computing    <= 1'b0;
