@@ -358,26 +358,47 @@ over a preamble whose symbols start at chip ``T0`` shows its peak at bin
 ``d = (E - T0) mod N``. The demodulator accepts a result as a preamble candidate when
 ``peak_q - noise_q`` is at least ``BAND_x_FRAME.threshold`` (``q`` is the quarter-step
 logarithm defined under link quality, and ``noise_q`` is taken of the mean magnitude
-``noise >> log2 N``). Three candidates in a row whose values of ``(E - bin) mod N`` agree
-within one chip detect the preamble. The demodulator then moves to tracking with windows
-aligned to ``T0 + kN``, the first one ending at least ``N`` chips after the last candidate's
-end.
+``noise >> log2 N``). A candidate must have the present acquisition size, and any other
+result restarts the count. Three candidates in a row whose values of ``(E - bin) mod N``
+agree within one chip detect the preamble. The detection threshold applies to acquisition
+candidates only. The demodulator then moves to aligned windows, the first one ending at
+``E3 + N + ((-bin3) mod N)`` for the third candidate's end ``E3`` and bin ``bin3``. In
+acquisition the band follows its rate and threshold registers as they are written.
 
 Decimation phase. When the preamble is detected, the demodulator measures one aligned
 preamble symbol at the present decimation phase, requests the other phase, skips one symbol
 so that the ring holds only words of the new phase, and measures the next aligned symbol.
-It keeps the phase with the larger peak, which leaves at most a quarter of a chip of timing
-error. Changing the phase moves every later chip word half a chip later, so the demodulator
-keeps its window ends unchanged for the new phase and requests the first phase back, with
-one more symbol skipped, if that phase was the better one. This uses four preamble symbols.
+It keeps the phase with the larger peak (a tie keeps the new phase), which leaves at most a
+quarter of a chip of timing error. The phase is toggled when the first measured symbol's
+result is taken. Changing the phase moves every later chip word half a chip later, so the
+demodulator keeps its window ends unchanged for the new phase. If the first phase was the
+better one, it requests that phase back with one more symbol skipped and moves its window
+ends one chip earlier, because two toggles shift the words by a whole chip. Skipped symbols
+are only checked for the sync word. This uses up to four preamble symbols.
 
-Tracking. Each aligned preamble symbol whose bin is 1 (or N - 1) moves the next window end
-one chip earlier (or later). A bin equal to the sync word is symbol 8. The next symbol's bin
-is the frame's hop index. A bin other than 0, 1, N - 1 or the sync word before symbol 8
-returns the band to acquisition. After the first sync the demodulator keeps aligned windows
-running for every symbol of every frame, extrapolating the timing, so every frame has a last
-symbol whether it carries a packet or not. A frame in which no sync is found still ends on
-its symbol count. After four frames in a row without sync the band returns to acquisition.
+Tracking. Aligned windows are judged by their bins alone. Each aligned preamble symbol whose
+bin is 1 (or N - 1) moves the first window end not yet handed over one chip earlier (or
+later). Results of windows already handed over at that moment correct nothing more, so the
+loop does not overshoot. A bin equal to the sync word is symbol 8, and the next symbol's
+bin (bits 6:0) is the frame's hop index. ``sync_valid`` and the rise of ``tracking`` come
+when the hop-index result is taken. Nine aligned results without the sync word, or a bin
+other than 0, 1, N - 1 or the sync word before symbol 8, return the band to acquisition.
+
+After the first sync the demodulator keeps aligned windows running for every symbol of every
+frame, extrapolating the timing, so every frame has a last symbol whether it carries a
+packet or not. A frame without sync still ends on its symbol count, and is counted at its
+last symbol's result. After the fourth such frame in a row the band returns to
+acquisition. A frame's rate, preamble size and length are taken when its first window is
+handed over, at the previous frame's last window, and the sync word at each frame end.
+
+A window command is handed over only while its end is at least 4 chips ahead of
+``chip_count``. Before the first sync a late window is skipped. After it, a late window
+returns the band to acquisition, which can only happen if a command is held past its end.
+
+Tag bits 5:0 belong to the demodulator: bit 5 changes at each new detection, so that results
+of an earlier detection are ignored, bits 4:3 give the kind of symbol (preamble, sync word,
+hop index or payload), and bits 2:0 count the commands. Rate codes 5 to 7 act as 4. The
+demodulator takes a result 6 cycles after it appears, or 11 after a change of schedule.
 
 Payload. Payload symbol values are the Gray-decoded bins, ``SF`` bits each (4 bits for FSK
 with 16 tones, 5 for 32 tones). Symbols form blocks of eight. Codeword ``j`` of a block
@@ -403,8 +424,12 @@ feedback into b8).
 The dewhitened packet is a length byte ``L`` (0 to 32), ``L`` payload bytes and a CRC-16
 (polynomial 0x1021, initial value 0xFFFF, no reflection, high byte first) over the length
 and payload. The packet takes ``8 x ceil(2 (L + 3) / SF)`` symbols. Nibbles after the CRC
-are ignored. A packet whose CRC matches is written to the packet buffer. Both outcomes go to
-the link-quality estimator.
+are ignored. Every synchronised frame is decoded from symbol 10, so a frame that carries no
+packet gives a failed packet. A length above 32 fails at the length byte, and a packet still
+open at the frame's end, on return to acquisition or when run falls also fails. The payload
+bytes go to the packet buffer as they are decoded, and the packet is kept only if its CRC
+matches. A zero-length packet writes no byte. Both outcomes go to the link-quality
+estimator.
 
 Hopping
 ~~~~~~~
@@ -419,12 +444,19 @@ The 24-bit word is shifted most significant bit first, one bit per control-clock
 and committed by a load pulse one control period long, issued while the control clock is
 idle.
 
-* When the run bit is set, the tracker shifts the word of the band's start index and loads
-  it. The tracker then waits on that channel until the first sync.
+* When the run bit is set, the tracker shifts the word of the band's start index, loads it,
+  and shifts the word of the next index. The tracker then waits on that channel until the
+  first sync.
 * At sync, the tracker takes the frame's hop index ``i`` and shifts the word of ``i + 1``
   into the synthesizer's shadow register.
 * When the last bin of a frame's last symbol enters the peak search, the tracker issues the
   load pulse, advances the index and shifts the next word straight after the load.
+* When tracking ends, no more loads are issued, so the synthesizer stays on its channel.
+  Clearing run stops the port at the next control-phase edge.
+
+``ctl_shift`` stays high for exactly 24 control periods per word. The load rises one idle
+control period after a shift ends, and the next word starts shifting as the load falls. The
+band's registers are read whenever a word is computed.
 
 From that last bin entering the peak search to ``band_x_ctl_load`` rising in its pad
 register takes at most 32 cycles. The tracker records the largest count, readable through
@@ -433,7 +465,7 @@ the register file.
 Link quality
 ~~~~~~~~~~~~
 
-The estimator keeps, per band, an SNR average and the outcomes of the last eight packets.
+The estimator keeps, per band, an SNR average and the outcomes of the last four packets.
 Logarithms are taken in quarter steps: for ``x > 0`` with its leading one at bit ``m``,
 ``q(x) = 4m + x[m-1:m-2]`` (missing bits read as 0), and ``q(0) = 0``. For each payload
 symbol::
@@ -443,16 +475,22 @@ symbol::
 
 When a packet ends (CRC good or bad), the estimator decides for that band:
 
-* a CRC failure, or ``avg`` below ``LQE_CONFIG.down``: one rate slower (code - 1, not below 0);
-* otherwise ``avg`` at least ``LQE_CONFIG.up`` and the last four packets good: one rate
-  faster (code + 1, not above 4);
+* a CRC failure, or ``avg`` below ``LQE_CONFIG.down`` (signed): one rate slower (code - 1,
+  not below 0);
+* otherwise ``avg`` at least ``LQE_CONFIG.up`` (unsigned) and the last four packets good:
+  one rate faster (code + 1, not above 4);
 * otherwise the rate stays.
 
 The preferred band changes to the other band when the other band's ``avg`` exceeds the
 present band's by more than ``LQE_CONFIG.hysteresis`` and the other band's last packet was
-good. A decision made during a frame applies from the next frame of that band. Each
-decision that changes a rate or the preferred band is sent to the host as a link-quality
-packet. While ``LQE_CONFIG.enable`` is 0 the rates stay as configured.
+good. It is evaluated after every packet decision, and packets of both bands that end in
+the same cycle are decided together. A packet's end reaches the estimator 4 cycles after
+its last symbol, so that its symbols are in the average. A decision made during a frame
+applies from the next frame of that band. Each decision that changes a rate or the
+preferred band is sent to the host as a link-quality packet. A band that returns to
+acquisition goes back to its configured rate without a packet. While
+``LQE_CONFIG.enable`` is 0 the rates stay as configured, no decision is made and the
+preferred band holds.
 
 Host link
 ~~~~~~~~~
