@@ -16,13 +16,14 @@ hierarchy -check -top $synth(top)
 synth -flatten -top $synth(top) -booth -extra-map +/choices/kogge-stone.v
 opt -purge
 
-# flip-flops and logic
+# flip-flops, named after their registers, and logic
 set dont_use {}
 foreach cell $kit(dont_use) {
     lappend dont_use -dont_use $cell
 }
 dfflibmap -liberty $kit(stdcell_slow_lib) {*}$dont_use
 opt
+yosys rename -wire -suffix _reg t:sg13g2_*
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell $synth(driver_cell)"
 puts $constraints "set_load $synth(load_ff)"
