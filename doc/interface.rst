@@ -143,11 +143,15 @@ nibble and low for at least one cycle after the packet.
 The CRC-16 has polynomial 0x1021, initial value 0xFFFF and no reflection. A packet whose
 nibble count is odd or differs from ``2 (L + 4)``, whose length exceeds 34 or whose CRC
 fails, is discarded whole, and nothing of it is executed. So is a packet of an unknown
-type. The largest packet is 38 bytes (76 nibbles).
+type, or one whose length does not suit its type: 5 for a register write, 1 for a register
+read, 6 to 34 with ``L mod 4 = 2`` for a table write, and 0 for a link-control packet. A
+packet other than a link-control packet that starts while the core is in reset is dropped
+whole. The largest packet is 38 bytes (76 nibbles).
 
 Flow control. ``host_rx_ready`` is high while the receive FIFO's free bytes, less those
 still in the receiver, hold the largest packet (36 bytes, the CRC being stripped), and the
-core is out of reset. The host must not start a packet while ``host_rx_ready`` is low. It
+core is out of reset. It is a register: with the 64-byte FIFO it is high while the bytes
+held plus the byte being assembled number at most 28. The host must not start a packet while ``host_rx_ready`` is low. It
 may start a packet in the cycle after it samples ``host_rx_ready`` high, and may send
 packets back to back while it stays high, with valid low for one cycle between them.
 
@@ -213,7 +217,12 @@ Packets to the host
      - preferred band (0 A, 1 B), rate of band A, rate of band B, SNR average of A, of B
 
 The transmitter sends register replies first, then link-quality packets, then received
-packets, each whole, with valid low for at least one cycle between packets.
+packets, each whole, with valid low for at least three cycles between packets. One register
+reply is pending at a time. A link-quality packet carries the values at the time it is
+formed, so several decisions before then give one packet with the latest values. Received
+packets leave in the order they started. Their SNR byte is taken two cycles after the
+packet's end, and a good packet of length 0 is sent with its SNR byte alone. The packet
+buffer holds 16 packets of up to 32 payload bytes.
 
 Registers
 ---------
@@ -338,11 +347,13 @@ Where requests meet
      - the loads interleave cycle by cycle, then the transforms run in completion order,
        band A first on a tie
    * - table write while the run bit is 1
-     - refused and counted in DROP_COUNT
+     - refused when its length byte is read, and counted once in DROP_COUNT
    * - table write while the run bit is 0 and the engine is busy
      - held in the receive FIFO until the engine is idle, then executed
    * - packet buffer full when a packet is received
      - the packet is dropped and counted, earlier packets stay
+   * - a band's packet starting within 6 cycles of its previous packet's end
+     - dropped and counted; the frame structure keeps packets much further apart
    * - host transmitter reading the packet buffer while a demodulator writes it
      - the write goes first, the read waits a cycle
    * - configuration write in the middle of a frame
@@ -398,6 +409,15 @@ Resets at the ports
 After a reset ends, every port works from its first cycle: the sample clock starts with a
 rising edge in the first ``clk`` cycle after the core reset ends, and ``host_rx_ready`` rises
 once the receive FIFO is empty, so the host can start a packet in the next cycle.
+
+Cycle by cycle, counting cycle 0 as that of a link-control packet's last nibble at the
+pins: the command acts at the end of cycle 2. After ``core reset``, ``host_tx_valid`` and
+``host_rx_ready`` are low from cycle 3. After ``core release``, the core leaves reset two
+``clk`` edges later and ``host_rx_ready`` is high from cycle 6. After ``link reset``, the
+host domain is in reset in cycles 3 to 8, the receiver takes a packet that starts in cycle
+9, and ``host_rx_ready`` is high from cycle 10. A link reset drops a pending register reply,
+both FIFOs and the packet being formed. Link-quality decisions and received packets in the
+packet buffer are kept.
 
 A packet that the host was sending when the host domain was reset is lost. After any
 host-domain reset the receiver ignores ``host_rx_valid`` until it has been seen low. A packet

@@ -50,7 +50,8 @@ and advances on every ``clk`` edge while the core is out of reset. The control-c
 is ``phase`` modulo 6.
 
 * The sample-clock registers are high while ``phase`` is 0 to 8, so the sample clock rises
-  at the ``clk`` edge where ``phase`` becomes 0.
+  at the ``clk`` edge where ``phase`` becomes 0. ``phase`` is 17 during a core reset, so the
+  first edge after the reset raises the sample clocks.
 * The sample-port capture registers load at the ``clk`` edge where ``phase`` becomes 12,
   which is 12 ``clk`` periods (102.6 ns) after the sample clock edge that launched the word.
   The input budget is 69 ns, so the timing exception is a multicycle path of 12 for setup
@@ -514,8 +515,11 @@ through the memories' BIST ports, with backgrounds of all zeros and all ones::
 Each collar holds an address counter, the data pattern and a comparator for its memory, and
 compares read data two cycles after the read. ``bist_done`` rises when every collar has
 finished, and ``bist_fail`` with it if any comparison failed. Both hold until
-``bist_enable`` falls. BIST clears the run bit. A run over the 512-word memories takes about
-10,300 cycles.
+``bist_enable`` falls. BIST clears the run bit. A run takes 10,249 cycles from
+``bist_enable`` to ``bist_done``. The 256-word memories keep their own address counters and
+wait through the rest of each 512-address element. ``bist_select`` is held from the start
+of the run until it is done, and a ``bist_enable`` that falls early releases the memories
+within 2 cycles.
 
 Unit interfaces
 ---------------
