@@ -17,11 +17,18 @@ foreach clock [all_clocks] {
         lappend sources [get_full_name $pin]
     }
 }
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {SCD SCE} && [$iterm getNet] eq "NULL"} {
+            dict set loose [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
+        }
+    }
+}
 set unstitched 0
 foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     foreach name [lrange $finding 1 end] {
-        set iterm [$block findITerm $name]
-        if {$iterm ne "NULL" && [regexp {/(SCD|SCE)$} $name] && [$iterm getNet] eq "NULL"} {
+        if {[dict exists $loose [string map {\\ {}} $name]]} {
             incr unstitched
         } elseif {$name ni $sources} {
             lappend faults "unconstrained endpoint $name"
