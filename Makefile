@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: synth scan floorplan pdn global_place spares place picture check-floorplan check-design ci-flow early ci clean-flow
+.PHONY: synth scan floorplan pdn global_place spares place picture check-floorplan check-design ci-flow early bench ci clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -91,7 +91,11 @@ ci-flow: $(BUILD)/5_global_place.odb
 early: $(BUILD)/5_global_place.odb
 	signoff run signoff/lanesboro.toml --early $(BUILD)/5_global_place.odb --out build/signoff-early
 
-ci: ci-flow early
+# lock, design description and testbench on the RTL
+bench:
+	signoff run signoff/lanesboro.toml --only lock,design,bench --out build/signoff-bench
+
+ci: bench ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)

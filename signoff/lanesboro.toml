@@ -21,12 +21,16 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lanesboro_func.sdc"]
+sdc = ["constraints/lanesboro_func.sdc", "constraints/lanesboro_at_speed.sdc", "constraints/lanesboro_common.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lanesboro_shift.sdc"]
+sdc = ["constraints/lanesboro_shift.sdc", "constraints/lanesboro_common.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/lanesboro_bist.sdc"]
+sdc = ["constraints/lanesboro_bist.sdc", "constraints/lanesboro_at_speed.sdc", "constraints/lanesboro_common.sdc"]
+
+[[timing.macro_pin]]
+name = ["u_pad_*/pad"]
+reason = "the 5 pF board load is above the output pad's 2.1 pF Liberty limit at the slow corner; its delay tables reach 30 pF"
