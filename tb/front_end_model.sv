@@ -17,18 +17,18 @@ module front_end_model #(
   localparam int COMMIT_DEPTH = 256;
 
   logic [15:0] stream [0:STREAM_DEPTH-1];
-  int stream_words;
-  bit stream_enabled;
-  int noise_amplitude;
-  int word_index;
+  int stream_words = 0;
+  bit stream_enabled = '0;
+  int noise_amplitude = 0;
+  int word_index = 0;
   bit restart_pending = 1'b1;
 
   logic [23:0] committed [0:COMMIT_DEPTH-1];
   int committed_index [0:COMMIT_DEPTH-1];
-  int commit_count;
+  int commit_count = 0;
 
   bit allow_gap = 1'b1;
-  int errors;
+  int errors = 0;
   string first_error;
 
   // stimulus selection
@@ -51,7 +51,7 @@ module front_end_model #(
 
   // sample port: invalid until 69 ns after the rising edge, then the word until the next edge
 
-  logic [15:0] next_word;
+  logic [15:0] next_word = '0;
 
   always @(posedge sample_clk) begin
     if (restart_pending) begin
@@ -78,14 +78,14 @@ module front_end_model #(
   // phase from the sample clock, which rises where the divider phase becomes 0
 
   int phase = -1;
-  int cycles_since_rise;
-  int high_cycles;
-  logic previous_sample_clk;
-  logic previous_ctl_clk;
-  logic previous_ctl_data;
-  logic previous_ctl_load;
-  int load_cycles;
-  int edges_since_load;
+  int cycles_since_rise = 0;
+  int high_cycles = 0;
+  logic previous_sample_clk = '0;
+  logic previous_ctl_clk = '0;
+  logic previous_ctl_data = '0;
+  logic previous_ctl_load = '0;
+  int load_cycles = 0;
+  int edges_since_load = 0;
 
   always @(negedge clk) begin
     if (sample_clk && !previous_sample_clk) begin
@@ -130,7 +130,7 @@ module front_end_model #(
 
   // synthesizer: shift on the control clock, commit on the load edge
 
-  logic [23:0] shift_register;
+  logic [23:0] shift_register = '0;
 
   always @(posedge ctl_clk) begin
     shift_register = {shift_register[22:0], ctl_data};

@@ -16,21 +16,19 @@ module host_link_model (
 
   typedef logic [7:0] byte_queue [$];
 
-  logic ready_seen;
-  logic ready_at_start;
-  longint rx_cycle;
-  longint last_nibble_cycle;
+  logic ready_seen = '0;
+  logic ready_at_start = '0;
+  longint rx_cycle = 0;
+  longint last_nibble_cycle = 0;
 
   logic [7:0] reply_address [$];
   logic [31:0] reply_data [$];
   logic [39:0] link_quality [$];
   logic [7:0] received_bytes [2][$];
   int received_lengths [2][$];
-  int damaged_packets;
-  int unknown_packets;
-  int tx_nibbles_while_reset;
-  bit tx_active;
-  longint tx_start_cycle;
+  int damaged_packets = 0;
+  int unknown_packets = 0;
+  bit tx_active = '0;
 
   initial begin
     rx_clk = 1'b0;
@@ -143,12 +141,11 @@ module host_link_model (
   // monitor: samples 20 ns after the launching edge
 
   byte_queue incoming;
-  logic [3:0] low_nibble;
-  int nibble_count;
+  logic [3:0] low_nibble = '0;
+  int nibble_count = 0;
 
   always @(negedge tx_clk) begin
     if (tx_valid) begin
-      if (nibble_count == 0) tx_start_cycle = rx_cycle;
       if (nibble_count % 2 == 0) low_nibble = tx_data;
       else incoming.push_back({tx_data, low_nibble});
       nibble_count++;

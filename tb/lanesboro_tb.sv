@@ -115,12 +115,12 @@ module lanesboro_tb;
 
   real period_ns = 8.547;
   string test_name = "";
-  longint cycle;
+  longint cycle = 0;
   longint watchdog_cycles = 2_000_000;
-  bit finished;
-  bit failed;
-  bit passed;
-  bit allow_damaged;
+  bit finished = '0;
+  bit failed = '0;
+  bit passed = '0;
+  bit allow_damaged = '0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -173,10 +173,10 @@ module lanesboro_tb;
 
   // test pins: bist_done and bist_fail change once per BIST run and then hold
 
-  int bist_done_changes;
-  int bist_fail_changes;
-  logic previous_bist_done;
-  logic previous_bist_fail;
+  int bist_done_changes = 0;
+  int bist_fail_changes = 0;
+  logic previous_bist_done = '0;
+  logic previous_bist_fail = '0;
 
   always @(negedge clk) begin
     if (bist_enable && rst_n) begin
@@ -197,21 +197,21 @@ module lanesboro_tb;
   logic [31:0] expect_memory [0:65535];
   logic [7:0] table_bytes [0:32 * 38 - 1];
   logic [31:0] register_file [0:3 * 64];
-  int register_count;
+  int register_count = 0;
   logic [7:0] register_address [$];
   logic [31:0] register_reset [$];
   logic [31:0] register_mask [$];
   logic [7:0] config_address [$];
   logic [31:0] config_value [$];
-  int stream_words [2];
-  int signal_word [2];
+  int stream_words [2] = '{0, 0};
+  int signal_word [2] = '{0, 0};
   logic [8:0] expected_bytes [2][$];
   int expected_lengths [2][$];
   logic [23:0] commit_word [2][$];
   int commit_earliest [2][$];
   int commit_latest [2][$];
-  int minimum_commits [2];
-  int extra_start_commits [2];
+  int minimum_commits [2] = '{0, 0};
+  int extra_start_commits [2] = '{0, 0};
   logic [39:0] expected_link_quality [$];
   logic [7:0] check_address [$];
   logic [31:0] check_value [$];
