@@ -1,0 +1,33 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r1 trial synthesis
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,287,655 with pads and macros
+     - 001_trial_synthesis.rst
+   * - r2 placement
+     - detailed placement
+     - +0.04
+     - 0
+     - -0.56 (ideal clocks)
+     - 9 tiles (trial)
+     - not run
+     - 698,266 cells
+     - 002_placement.rst
