@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: synth scan floorplan pdn global_place spares place picture check-floorplan check-design ci-flow early bench ci clean-flow
+.PHONY: synth scan floorplan pdn global_place spares place scan_chains picture check-floorplan check-design ci-flow early bench ci clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -21,6 +21,7 @@ pdn: $(BUILD)/4_pdn.odb
 global_place: $(BUILD)/5_global_place.odb
 spares: $(BUILD)/6_spares.odb
 place: $(BUILD)/7_detail_place.odb $(REPORTS)/placement.png
+scan_chains: $(BUILD)/8_scan_chains.odb
 
 # Each stage runs again only when the content of its inputs changes. A digest lists the stage's
 # settings and the checksums of its files, and is rewritten only when that list differs, so make
@@ -71,6 +72,11 @@ $(BUILD)/7_detail_place.digest: $(BUILD)/6_spares.odb FORCE
 	$(call digest,kit sdc floorplan route place,$(BUILD)/6_spares.odb flow/detail_place.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/7_detail_place.odb $(BUILD)/7_detail_place.shapes &: $(BUILD)/7_detail_place.digest
 	$(OPENROAD) flow/detail_place.tcl | tee $(BUILD)/7_detail_place.log
+
+$(BUILD)/8_scan_chains.digest: $(BUILD)/7_detail_place.odb FORCE
+	$(call digest,kit synth sdc route stitch,$(BUILD)/7_detail_place.odb flow/scan_chains.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/8_scan_chains.odb $(REPORTS)/scan_chains.txt &: $(BUILD)/8_scan_chains.digest
+	$(OPENROAD) flow/scan_chains.tcl | tee $(BUILD)/8_scan_chains.log
 
 $(REPORTS)/placement.png: $(BUILD)/7_detail_place.shapes flow/picture.py
 	$(PYTHON) flow/picture.py $< $@

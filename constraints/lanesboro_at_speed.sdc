@@ -71,6 +71,10 @@ set_input_delay -clock host_rx_clk -max 16.0 [get_ports {host_rx_data[*] host_rx
 set_input_delay -clock host_rx_clk -min 0.0 [get_ports {host_rx_data[*] host_rx_valid}]
 set_output_delay -clock host_tx_clk -max 20.0 [get_ports {host_tx_data[*] host_tx_valid host_rx_ready}]
 set_output_delay -clock host_tx_clk -min 0.0 [get_ports {host_tx_data[*] host_tx_valid host_rx_ready}]
+# host_rx_data[1] reaches clk registers only as the scan input of chain 6, which shifts in shift
+# mode at 40 ns. The liberty's scan-data check does not follow scan_enable's case analysis, so that
+# path is bounded by the shift period here instead of the crossing bound.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {host_rx_data[1]}] -to [get_clocks clk]
 
 # test outputs
 set_output_delay -clock clk -max 1.0 [get_ports {bist_done bist_fail}]

@@ -80,8 +80,55 @@ set pdn(strap_offset) 13.6
 # scan
 set scan(max_chains) 8
 
+# scan chains, stitched after placement
+# Chains by index: scan-in pad, scan-out pad and the pad of the clock that shifts them. Each chain
+# runs from the core net of its scan-in pad to the scan-mode multiplexer ahead of its scan-out pad.
+set stitch(chains) {
+    {0 u_pad_band_a_sample_0 u_pad_band_a_ctl_data u_pad_clk}
+    {1 u_pad_band_a_sample_1 u_pad_band_a_ctl_load u_pad_clk}
+    {2 u_pad_band_a_sample_2 u_pad_band_b_ctl_data u_pad_clk}
+    {3 u_pad_band_b_sample_0 u_pad_band_b_ctl_load u_pad_clk}
+    {4 u_pad_band_b_sample_1 u_pad_bist_done u_pad_clk}
+    {5 u_pad_band_b_sample_2 u_pad_bist_fail u_pad_clk}
+    {6 u_pad_host_rx_data_1 u_pad_host_tx_data_1 u_pad_clk}
+    {7 u_pad_host_rx_data_0 u_pad_host_tx_data_0 u_pad_host_rx_clk}
+}
+set stitch(enable_pad) u_pad_scan_enable
+set stitch(enable_port) scan_enable
+set stitch(tie_fanout) 8
+
+# Flops are ordered along horizontal bands of this height, east and west in turn; about the
+# square root of twice the core area per flop keeps the links short.
+set stitch(band_height) 30.0
+
 # signals route on Metal2 to Metal5, Metal1 serving the cells' pins
 set route(signal_layers) {Metal2 Metal5}
+
+# Clock tree. The trunk leaves the clk pad, runs north through the channel between the lower
+# working banks and ends at the distribution point between the four banks, beside the inside corner.
+# From there branches of equal buffer count reach a tap in each arm and in the body, and the tree
+# builder spreads each tap to its registers. Points are in um.
+set clock(root_pad) u_pad_clk
+set clock(trunk_path) {{1127.04 380.0} {1127.04 1020.0}}
+set clock(trunk_cell) sg13g2_buf_16
+set clock(branch_cell) sg13g2_buf_16
+set clock(buffer_distance) 150.0
+set clock(host_pad) u_pad_host_rx_clk
+set clock(tree_cells) {sg13g2_buf_4 sg13g2_buf_8}
+set clock(root_cell) sg13g2_buf_8
+set clock(cluster_size) 8
+set clock(cluster_diameter) 60
+set clock(tree_buffer_distance) 100
+set clock(end_share) 0.05
+set clock(setup_margin) 0.0
+set clock(hold_margin) 0.05
+
+# Corners for repair after the clock tree: setup at slow, hold at slow and fast. The SRAMs have no
+# -40 C view, so their -55 C one stands in at the fast corner.
+set corners(names) {slow fast}
+set corners(slow) $kit(slow_libs)
+set corners(fast) [list $kit(platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit(platform)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $kit(sram)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $kit(sram)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 
 # Placement. The upper bound on utilization over the L leaves room above the final 52% for the
 # clock tree, timing repair and decap.
