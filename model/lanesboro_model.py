@@ -439,13 +439,14 @@ class Result:
 
 
 class BandReceiver:
-    def __init__(self, conditioner, table, frame_register, rate_for_frame):
+    def __init__(self, conditioner, table, frame_register, rate_for_frame, length_for_frame=None):
         self.conditioner = conditioner
         self.table = table
         self.frame_length = frame_register & 0xFF
         self.sync = (frame_register >> 8) & 0xFF
         self.threshold = (frame_register >> 16) & 0xFF
         self.rate_for_frame = rate_for_frame
+        self.length_for_frame = length_for_frame or (lambda index: self.frame_length)
         self.words = {}
         self.log = []
 
@@ -520,7 +521,7 @@ class BandReceiver:
                 frame["start"] = frame_end_chip
                 symbol = 0
                 end = frame_end_chip + preamble_size
-            while symbol < self.frame_length:
+            while symbol < self.length_for_frame(frame_index):
                 size = preamble_size if symbol < HEADER_SYMBOLS else payload_size
                 dechirp_load = symbol < HEADER_SYMBOLS or rate < 3
                 if end > len(self.chips(skips)[0]):

@@ -203,6 +203,10 @@ module lanesboro_tb;
   logic [31:0] register_mask [$];
   logic [7:0] config_address [$];
   logic [31:0] config_value [$];
+  int write_band [$];
+  int write_word [$];
+  logic [7:0] write_address [$];
+  logic [31:0] write_value [$];
   int stream_words [2] = '{0, 0};
   int signal_word [2] = '{0, 0};
   logic [8:0] expected_bytes [2][$];
@@ -247,6 +251,12 @@ module lanesboro_tb;
         8'h02: begin
           stream_words[expect_memory[position]] = int'(expect_memory[position + 1]);
           signal_word[expect_memory[position]] = int'(expect_memory[position + 2]);
+        end
+        8'h03: begin
+          write_band.push_back(int'(expect_memory[position]));
+          write_word.push_back(int'(expect_memory[position + 1]));
+          write_address.push_back(8'(expect_memory[position + 2]));
+          write_value.push_back(expect_memory[position + 3]);
         end
         8'h10, 8'h11: begin
           for (int k = 0; k < count; k++) expected_bytes[kind[0]].push_back(9'(expect_memory[position + k]));
@@ -545,11 +555,26 @@ module lanesboro_tb;
 
   // runs
 
+  // configuration written in the middle of a frame, at a sample word the model chose
+  task automatic timed_writes();
+    foreach (write_band[k]) begin
+      while ((write_band[k] == 0 ? u_front_a.word_index : u_front_b.word_index) < write_word[k]) begin
+        @(posedge host_rx_clk);
+      end
+      write_register(write_address[k], write_value[k]);
+      $display("register %h written with %h at sample word %0d of band %0d", write_address[k], write_value[k],
+               write_band[k] == 0 ? u_front_a.word_index : u_front_b.word_index, write_band[k]);
+    end
+  endtask
+
   task automatic run_stream_case(input bit transform, input longint bound_cycles);
     power_on(1'b1, 0);
     load_tables();
     configure();
     start_run("boot");
+    fork
+      timed_writes();
+    join_none
     wait_expected(bound_cycles);
     check_commits();
     check_registers();
