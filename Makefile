@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: synth scan floorplan pdn global_place spares place scan_chains picture check-floorplan check-design ci-flow early bench ci clean-flow
+.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair picture check-floorplan check-design ci-flow early bench ci clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -22,6 +22,8 @@ global_place: $(BUILD)/5_global_place.odb
 spares: $(BUILD)/6_spares.odb
 place: $(BUILD)/7_detail_place.odb $(REPORTS)/placement.png
 scan_chains: $(BUILD)/8_scan_chains.odb
+clock_tree: $(BUILD)/9_clock_tree.odb
+repair: $(BUILD)/10_repair.odb
 
 # Each stage runs again only when the content of its inputs changes. A digest lists the stage's
 # settings and the checksums of its files, and is rewritten only when that list differs, so make
@@ -78,6 +80,25 @@ $(BUILD)/8_scan_chains.digest: $(BUILD)/7_detail_place.odb FORCE
 $(BUILD)/8_scan_chains.odb $(REPORTS)/scan_chains.txt &: $(BUILD)/8_scan_chains.digest
 	$(OPENROAD) flow/scan_chains.tcl | tee $(BUILD)/8_scan_chains.log
 
+$(BUILD)/9_clock_tree.digest: $(BUILD)/8_scan_chains.odb FORCE
+	$(call digest,kit sdc route floorplan clock corners,$(BUILD)/8_scan_chains.odb flow/clock_tree.tcl flow/clock_report.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/9_clock_tree.odb: $(BUILD)/9_clock_tree.digest
+	$(OPENROAD) flow/clock_tree.tcl | tee $(BUILD)/9_clock_tree.log
+
+# one session for each mode and corner, in the order that the settings give
+REPAIR_STEPS = $(shell echo 'source flow/settings.tcl; puts $$repair(steps)' | tclsh)
+$(BUILD)/10_repair.digest: $(BUILD)/9_clock_tree.odb FORCE
+	$(call digest,kit sdc route corners repair,$(BUILD)/9_clock_tree.odb flow/repair.tcl flow/common.tcl $(ALL_SDC))
+$(BUILD)/10_repair.odb: $(BUILD)/10_repair.digest
+	input=$(BUILD)/9_clock_tree.odb; index=0; \
+	for step in $(REPAIR_STEPS); do \
+	    index=$$((index + 1)); name=$$index-$$step; \
+	    STEP=$$name MODE=$${step%-*} CORNER=$${step#*-} INPUT=$$input OUTPUT=$(BUILD)/10_repair_$$name.odb \
+	        $(OPENROAD) flow/repair.tcl | tee $(BUILD)/10_repair_$$name.log; \
+	    input=$(BUILD)/10_repair_$$name.odb; \
+	done; \
+	cp $$input $@
+
 $(REPORTS)/placement.png: $(BUILD)/7_detail_place.shapes flow/picture.py
 	$(PYTHON) flow/picture.py $< $@
 
@@ -97,9 +118,9 @@ ci-flow: $(BUILD)/5_global_place.odb
 early: $(BUILD)/5_global_place.odb
 	signoff run signoff/lanesboro.toml --early $(BUILD)/5_global_place.odb --out build/signoff-early
 
-# lock, design description and testbench on the RTL
+# lock, design description, testbench, coverage and mutants on the RTL
 bench:
-	signoff run signoff/lanesboro.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/lanesboro.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 ci: bench ci-flow early
 

@@ -24,18 +24,29 @@
   "bench": {
     "top": "lanesboro_tb",
     "files": [
-      "tb/lanesboro_tb.sv"
+      "tb/lanesboro_tb.sv",
+      "tb/front_end_model.sv",
+      "tb/host_link_model.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=chirp_both",
+      "+test=fsk_sf9",
+      "+test=frames",
+      "+test=boot",
+      "+test=host_link",
+      "+test=lqe",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=review",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_work1 +sram_fault_address=300 +sram_fault_bit=17 +sram_fault_value=1"
     ]
   },
   "spec": "doc/specification.rst",

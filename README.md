@@ -1,0 +1,70 @@
+# Lanesboro-HLC
+
+Lanesboro-HLC is a dual-band hopping link receiver controller in IHP SG13G2 at 117 MHz. It
+takes interleaved I/Q samples from two RF front ends (900 MHz and 2.4 GHz), demodulates chirp
+spread-spectrum (SF7 to SF9) and FSK packets with one shared dechirp and FFT engine, steers
+each front end's synthesizer along its own hop sequence, and passes packets, configuration
+and link-quality decisions over a 4-bit source-synchronous host link. The chip is one flat
+level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
+L-shaped core that leaves the northeast corner empty.
+
+<img src="runs/placement_r1.png" width="320" alt="placed design">
+
+The design is not signed off. The table gives each target of the specification with the
+latest measured result and the run that gave it; open items stand in `signoff/pending`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | WNS +0.04 ns at placement, ideal clocks | r2, `runs/002_placement.rst` |
+| 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
+| Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
+| Retune, last bin to load pulse | at most 32 cycles | see the bench's `FIGURE retune_cycles` | bench `test=frames` |
+| Cells | about 31,000 | 37,669 after synthesis, one butterfly | r1, `runs/001_trial_synthesis.rst` |
+| Utilization over the L | 52% on the final database | 51.8% at placement | r2 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.28%, 126 um | r2 |
+| Hold at slow and fast | no violation | not yet measured after a clock tree | |
+| IR drop | 1.6% at the workload's power | not yet measured | |
+| DRC, LVS, antennas, density | clean | not yet run | |
+
+## Tools
+
+The project needs these tools on the machine, with the IHP SG13G2 kit under `$PDK_ROOT` and
+the OpenROAD flow scripts' platform files under `$FLOW_HOME` (read for the kit's LEF,
+Liberty and layer files, never run):
+
+- `signoff` (1.6d), the sign-off command: only its SIGNOFF PASS signs the design off
+- Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout
+- Python 3 with numpy to regenerate the test cases (`make cases`)
+
+## Test command
+
+    bash .ci/run
+
+`.ci/run` checks the tools and runs `make ci`: `signoff run` on the lock, the design
+description and the testbench, the flow through global placement with its constraint,
+macro and supply checks and the floorplan check, and `signoff run --early` on the placed
+database.
+
+## Building
+
+    make synth scan floorplan pdn global_place spares place   # flow stages, each with its checkpoint
+    make bench                                                # testbench on the RTL through sign-off
+    make cases                                                # regenerates tests/cases from the model
+
+Every stage writes its database under `build/flow/` and runs again only when the content
+of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog, one module per file; `lanesboro.v` is the pad ring |
+| `tb/` | the self-checking top-level testbench and the SRAM model with fault injection |
+| `model/` | the bit-exact reference model and transmitter that write `tests/cases/` |
+| `tests/cases/` | generated stimulus and expected results |
+| `constraints/` | SDC by mode (`func`, `shift`, `bist`) |
+| `flow/` | synthesis and OpenROAD scripts, one per stage, and their settings |
+| `scripts/` | the project's own checks for targets that `signoff` does not measure |
+| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `doc/` | the specification, the interface specification and the design review |
+| `runs/` | the table of runs and a record of each run that decided something |
