@@ -120,8 +120,34 @@ set clock(cluster_size) 8
 set clock(cluster_diameter) 60
 set clock(tree_buffer_distance) 100
 set clock(end_share) 0.05
-set clock(setup_margin) 0.0
-set clock(hold_margin) 0.05
+
+# Timing repair after the tree, one mode and corner a session, in this order. Hold repair at the fast
+# corner cannot see setup at the slow one, so the last session repairs setup in func again.
+set repair(steps) {func-slow func-fast bist-slow bist-fast shift-slow shift-fast func-slow}
+set repair(setup_margin) 0.0
+set repair(hold_margin) 0.05
+set repair(max_hold_buffer_pct) 5
+set repair(pad_delay_cell) sg13g2_dlygate4sd3_1
+set repair(max_pad_delay_cells) 6
+
+# Global routing on Metal1 to Metal5. Less of the lower layers is offered to the router, which
+# keeps detailed routing out of crowded Metal2; Metal1 is mostly the cells' pins and rails.
+set groute(signal_layers) {Metal1 Metal5}
+set groute(clock_layers) {Metal2 Metal5}
+set groute(adjustments) {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set groute(congestion_iterations) 100
+
+# antenna repair after global routing, with a margin on the technology's ratios
+set antenna(diode) sg13g2_antennanp
+set antenna(iterations) 5
+set antenna(ratio_margin) 10
+
+# decap in every row gap that takes one, placed before detailed routing
+set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
+
+# detailed routing, then plain fill cells in the gaps that no decap takes
+set droute(layers) {Metal1 Metal5}
+set droute(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Corners for repair after the clock tree: setup at slow, hold at slow and fast. The SRAMs have no
 # -40 C view, so their -55 C one stands in at the fast corner.
