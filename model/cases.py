@@ -24,6 +24,14 @@ RECORD_END = 0xFF
 DONT_CARE = 0x100
 
 
+class PlannedRateError(RuntimeError):
+    def __init__(self, band, frame, rate):
+        super().__init__("planned rate of band %d frame %d is not the decision %d" % (band, frame, rate))
+        self.band = band
+        self.frame = frame
+        self.rate = rate
+
+
 class BandPlan:
     def __init__(self, rate, frame_length, sync, hop, base, spacing, frames, lead,
                  amplitude=900.0, offset=0.0, carrier=0.0, noise=10.0, dc=(0.0, 0.0),
@@ -123,6 +131,8 @@ class Case:
             plan.words += [(1 - k % 2, 0) for k in range(length - len(plan.words))]
         results = [receive(plan, table, self.run_chip) if plan.frames else (None, [], 0)
                    for plan in self.bands]
+        sizes = [plan_sizes(plan) for plan in self.bands]
+        other_words = [max(engine_words(size, False) for size in sizes[1 - band]) for band in range(2)]
         events = []
         packets = [[], []]
         commits = [[], []]
@@ -152,7 +162,7 @@ class Case:
                     break
                 last = frame["symbols"][-1]
                 earliest = conditioner.last_word_index(frame["end"] - 1, skips)
-                latest = earliest + max(4 * last.size, 400)
+                latest = earliest + engine_words(last.size, True) + other_words[band] + 30
                 if transmitted is None:
                     earliest -= 8
                 commits[band].append((hop_word((index + 1) % 128, plan.hop, plan.base, plan.spacing),
@@ -194,8 +204,7 @@ class Case:
                 decisions.append(decision)
             if number + 1 < len(self.bands[band].frames):
                 if self.bands[band].rate_for_frame(number + 1) != quality.rate[band]:
-                    raise RuntimeError("%s: planned rate of band %d frame %d is not the decision"
-                                       % (self.name, band, number + 1))
+                    raise PlannedRateError(band, number + 1, quality.rate[band])
         self.records = []
         self.add(RECORD_CONFIG, [v for pair in self.config() for v in pair])
         for band, plan in enumerate(self.bands):
@@ -240,6 +249,20 @@ class Case:
                     out.write("%04x\n" % ((iq << 12) | value))
 
 
+# sample words for a window's load and transform, with the demodulator's hand-over when it is the band's own
+def engine_words(size, own):
+    stages = size.bit_length() - 1
+    cycles = size + stages * (size // 2 + 8) + 16 + (64 if own else 0)
+    return -(-cycles // 18)
+
+
+def plan_sizes(plan):
+    sizes = {128 if plan.rate >= 3 else RATE_SIZES[plan.rate]}
+    for frame in plan.frames:
+        sizes |= {frame.preamble_size, frame.payload_size}
+    return sizes
+
+
 def hop_start(register):
     return (register >> 24) & 0x7F
 
@@ -260,26 +283,27 @@ def case_workload():
 
 
 def case_chirp_both():
-    a = [Frame(0, 18, SYNC[0], 40, payload=[0x5A])]
+    a = [Frame(0, 26, SYNC[0], 40, payload=[0x5A, 0x0F, 0xF0, 0x96, 0x69, 0xC3])]
     b = [Frame(2, 26, SYNC[1], 77, payload=[0x10, 0x32, 0x54, 0x76]),
-         Frame(2, 26, SYNC[1], 78, payload=[0xC3, 0x3C])]
-    bands = [plan(0, 0, 18, a, 420, offset=0.1, dc=(12.0, -7.0), seed=21),
+         Frame(2, 26, SYNC[1], 78, payload=[0xC3, 0x3C]),
+         Frame(2, 26, SYNC[1], 79, payload=[0x01, 0x80, 0xFE])]
+    bands = [plan(0, 0, 26, a, 420, amplitude=1900.0, offset=0.1, dc=(12.0, -7.0), seed=21),
              plan(1, 2, 26, b, 560, offset=0.35, dc=(-5.0, 9.0), seed=22, tail=300)]
-    return Case("chirp_both", bands, minimum_frames=(1, 2))
+    return Case("chirp_both", bands, minimum_frames=(1, 3))
 
 
 def case_fsk_sf9():
-    payloads = [[0x3C], [0xE1], None, [0x07], [0x99], [0x42]]
+    payloads = [[0x3C], [0xE1], None, [0x07], [0x99], [0x42], [0x18], [0xBD]]
     a = []
     for number, payload in enumerate(payloads):
         if payload is None:
             a.append(Frame(4, 26, SYNC[0], 10 + number, silent=True))
         else:
             a.append(Frame(4, 26, SYNC[0], 10 + number, payload=payload))
-    b = [Frame(0, 18, SYNC[1], 101, payload=[0x81])]
+    b = [Frame(0, 26, SYNC[1], 101, payload=[0x81, 0x7E, 0x24, 0xDB, 0x00, 0xFF])]
     bands = [plan(0, 4, 26, a, 420, offset=0.2, dc=(3.0, 4.0), seed=31, tail=200),
-             plan(1, 0, 18, b, 450, offset=0.15, dc=(-2.0, 6.0), seed=32)]
-    return Case("fsk_sf9", bands, minimum_frames=(6, 1))
+             plan(1, 0, 26, b, 450, offset=0.15, dc=(-2.0, 6.0), seed=32)]
+    return Case("fsk_sf9", bands, minimum_frames=(8, 1))
 
 
 def case_review():
@@ -319,27 +343,49 @@ def case_host_link():
     return Case("host_link", bands, run_chip=420, minimum_frames=(1, 0))
 
 
+LQE_PAYLOADS = {2: [0x51, 0x52, 0x53, 0x54], 3: [0x61, 0x62], 4: [0x71]}
+
+
+def lqe_frames(band, rates, noises, corrupt, first_hop):
+    frames = []
+    for number, (rate, noise, bad) in enumerate(zip(rates, noises, corrupt)):
+        payload = [byte ^ number for byte in LQE_PAYLOADS[rate]]
+        frames.append(Frame(rate, 30, SYNC[band], first_hop + number, payload=payload, corrupt_crc=bad,
+                            noise=noise))
+    return frames
+
+
+# each frame's rate is the one the model's estimator chose after the band's previous packet
 def case_lqe():
-    config = (1 << 24) | (2 << 16) | (2 << 8) | 127
-    a = [Frame(4, 30, SYNC[0], 50, payload=[0x61], corrupt_crc=True),
-         Frame(3, 30, SYNC[0], 51, payload=[0x62, 0x63])]
-    b = [Frame(4, 30, SYNC[1], 90, payload=[0x71]),
-         Frame(4, 30, SYNC[1], 91, payload=[0x72], corrupt_crc=True),
-         Frame(3, 30, SYNC[1], 92, payload=[0x73, 0x74])]
-    bands = [plan(0, 4, 30, a, 420, noise=400.0, offset=0.1, seed=81, tail=100, rates=[4, 3]),
-             plan(1, 4, 30, b, 1220, noise=5.0, offset=0.3, seed=82, tail=100, rates=[4, 4, 3])]
-    return Case("lqe", bands, lqe_config=config, minimum_frames=(2, 3))
+    config = (1 << 24) | (2 << 16) | (10 << 8) | 9
+    noises = ([400.0, 5.0, 5.0, 5.0, 5.0], [5.0, 5.0, 5.0, 5.0, 350.0])
+    corrupt = ([True, False, False, False, False], [False, False, False, False, False])
+    rates = [[4] * 5, [3] * 5]
+    for _ in range(6):
+        bands = [plan(0, rates[0][0], 30, lqe_frames(0, rates[0], noises[0], corrupt[0], 50), 420,
+                      noise=5.0, offset=0.1, seed=81, tail=100, rates=rates[0]),
+                 plan(1, rates[1][0], 30, lqe_frames(1, rates[1], noises[1], corrupt[1], 90), 1000,
+                      noise=5.0, offset=0.3, seed=82, tail=100, rates=rates[1])]
+        case = Case("lqe", bands, lqe_config=config, minimum_frames=(5, 5))
+        try:
+            case.generate(tuple(sine_table()))
+            return case
+        except PlannedRateError as error:
+            rates[error.band][error.frame] = error.rate
+            for later in range(error.frame + 1, len(rates[error.band])):
+                rates[error.band][later] = error.rate
+    raise RuntimeError("link-quality rates do not settle")
 
 
 def case_reset_core():
     a = [Frame(2, 18, SYNC[0], 66, payload=[])]
-    bands = [plan(0, 2, 18, a, 460, offset=0.15, seed=91), quiet(1, 2, 3000)]
+    bands = [plan(0, 2, 18, a, 460, amplitude=12.0, noise=0.5, offset=0.15, seed=91), quiet(1, 2, 3000)]
     return Case("reset_core", bands, run_chip=380, minimum_frames=(1, 0))
 
 
 def case_reset_link():
     b = [Frame(2, 18, SYNC[1], 12, payload=[])]
-    bands = [quiet(0, 2, 3000), plan(1, 2, 18, b, 460, offset=0.4, seed=92)]
+    bands = [quiet(0, 2, 3000), plan(1, 2, 18, b, 460, amplitude=12.0, noise=0.5, offset=0.4, seed=92)]
     return Case("reset_link", bands, run_chip=380, minimum_frames=(0, 1))
 
 
@@ -363,10 +409,11 @@ def main():
         for address, (reset, mask) in sorted(REGISTERS.items()):
             out.write("%08x\n%08x\n%08x\n" % (address, reset, mask))
     for make in CASES:
-        case = make()
-        if selected and case.name not in selected:
+        if selected and make.__name__[len("case_"):] not in selected:
             continue
-        case.generate(table)
+        case = make()
+        if not case.records:
+            case.generate(table)
         case.write(folder)
         summary = case.summary
         print("%-9s skips %s packets %s commits %s decisions %s counts %s" % (

@@ -4,7 +4,8 @@ from lanesboro_model import HEADER_SYMBOLS, PREAMBLE_SYMBOLS, RATE_SIZES, RATE_B
 
 
 class Frame:
-    def __init__(self, rate, length, sync, hop_index, payload=None, corrupt_crc=False, silent=False):
+    def __init__(self, rate, length, sync, hop_index, payload=None, corrupt_crc=False, silent=False,
+                 noise=None):
         self.rate = rate
         self.length = length
         self.sync = sync
@@ -12,6 +13,7 @@ class Frame:
         self.payload = payload
         self.corrupt_crc = corrupt_crc
         self.silent = silent
+        self.noise = noise
 
     @property
     def preamble_size(self):
@@ -81,9 +83,14 @@ def build_stream(frames, lead_chips, total_chips, amplitude=900.0, offset=0.0, c
     times = (np.arange(samples) - 0.5) / 2.0
     signal, length = frame_signal(frames, times - lead_chips - offset)
     signal = signal * np.exp(2j * np.pi * carrier * times)
+    sigma = np.full(samples, float(noise))
+    starts = frame_starts(frames, lead_chips, offset)
+    for frame, start in zip(frames, starts):
+        if frame.noise is not None:
+            sigma[(times >= start) & (times < start + frame.chips())] = frame.noise
     generator = np.random.default_rng(seed)
-    i_part = amplitude * signal.real + dc[0] + noise * generator.standard_normal(samples)
-    q_part = amplitude * signal.imag + dc[1] + noise * generator.standard_normal(samples)
+    i_part = amplitude * signal.real + dc[0] + sigma * generator.standard_normal(samples)
+    q_part = amplitude * signal.imag + dc[1] + sigma * generator.standard_normal(samples)
     i_part = np.clip(np.round(i_part), -2048, 2047).astype(np.int64)
     q_part = np.clip(np.round(q_part), -2048, 2047).astype(np.int64)
     words = []

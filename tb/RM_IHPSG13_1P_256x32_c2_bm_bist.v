@@ -32,9 +32,11 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
 
   // the kit's functional model, plus one stuck cell chosen by plusargs: sram_fault (part of
-  // the instance path), sram_fault_address, sram_fault_bit and sram_fault_value
+  // the instance path), sram_fault_address, sram_fault_bit and sram_fault_value; with
+  // sram_fault_bist the cell is stuck only for accesses through the BIST port
 
   reg fault;
+  reg fault_bist_only;
   integer fault_address;
   integer fault_bit;
   integer fault_value;
@@ -43,6 +45,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
 
   initial begin
     fault = 1'b0;
+    fault_bist_only = $test$plusargs("sram_fault_bist");
     fault_address = 0;
     fault_bit = 0;
     fault_value = 0;
@@ -55,15 +58,15 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
       void'($value$plusargs("sram_fault_bit=%d", fault_bit));
       void'($value$plusargs("sram_fault_value=%d", fault_value));
       if (fault) begin
-        $display("sram fault: %s word %0d bit %0d stuck at %0d", instance_path, fault_address, fault_bit,
-                 fault_value);
+        $display("sram fault: %s word %0d bit %0d stuck at %0d%s", instance_path, fault_address, fault_bit,
+                 fault_value, fault_bist_only ? " for BIST accesses" : "");
       end
     end
   end
 
   function [31:0] stored(input [31:0] value, input [7:0] at);
     stored = value;
-    if (fault && at == fault_address[7:0]) stored[fault_bit] = fault_value[0];
+    if (fault && (A_BIST_EN || !fault_bist_only) && at == fault_address[7:0]) stored[fault_bit] = fault_value[0];
   endfunction
 
   always @(posedge clock) begin

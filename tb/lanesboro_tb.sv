@@ -530,6 +530,11 @@ module lanesboro_tb;
         end
       end
       $display("band %0d: %0d control words committed as the model expects", band, count);
+      for (int k = extra_start_commits[band] + 1; k < count; k++) begin
+        int model = k - extra_start_commits[band];
+        $display("band %0d retune %0d: %0d sample words after the frame's last word", band, model,
+                 (band == 0 ? u_front_a.committed_index[k] : u_front_b.committed_index[k]) - commit_earliest[band][model]);
+      end
     end
   endtask
 
@@ -896,12 +901,9 @@ module lanesboro_tb;
     report_figures(1'b0);
   endtask
 
-  task automatic test_bist(input bit fault);
+  // BIST of all memories, with the result expected from the fault plusargs
+  task automatic bist_phase(input bit fault);
     int waited = 0;
-    power_on(1'b0);
-    if (bist_done || bist_fail) fail("BIST result pins high outside BIST");
-    set_run(1'b1);
-    expect_register(CONTROL, 32'h1);
     @(negedge clk);
     bist_enable = 1'b1;
     while (!bist_done && waited < 40_000) begin
@@ -920,6 +922,15 @@ module lanesboro_tb;
     expect_register(CONTROL, 32'h0);
   endtask
 
+  task automatic test_bist();
+    if (test_name == "bist_fault" && !$test$plusargs("sram_fault=")) fail("bist_fault needs +sram_fault=");
+    power_on(1'b0);
+    if (bist_done || bist_fail) fail("BIST result pins high outside BIST");
+    set_run(1'b1);
+    expect_register(CONTROL, 32'h1);
+    bist_phase($test$plusargs("sram_fault="));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
@@ -928,7 +939,7 @@ module lanesboro_tb;
       "frames": watchdog_cycles = 900_000;
       "boot": watchdog_cycles = 150_000;
       "host_link": watchdog_cycles = 700_000;
-      "lqe": watchdog_cycles = 700_000;
+      "lqe": watchdog_cycles = 1_000_000;
       "reset_core", "reset_link": watchdog_cycles = 600_000;
       "bist", "bist_fault": watchdog_cycles = 120_000;
       default: watchdog_cycles = 1000;
@@ -942,16 +953,16 @@ module lanesboro_tb;
       "workload": test_workload();
       "chirp_both", "fsk_sf9": run_stream_case(1'b1, 1_000_000);
       "frames": run_stream_case(1'b0, 800_000);
-      "lqe": run_stream_case(1'b0, 600_000);
+      "lqe": run_stream_case(1'b0, 900_000);
       "review": test_review();
       "boot": test_boot();
       "host_link": test_host_link();
       "reset_core": test_reset_core();
       "reset_link": test_reset_link();
-      "bist": test_bist(1'b0);
-      "bist_fault": test_bist(1'b1);
+      "bist", "bist_fault": test_bist();
       default: fail({"unknown test '", test_name, "'"});
     endcase
+    if ($test$plusargs("sram_fault_bist")) bist_phase(1'b1);
     pass();
   end
 
