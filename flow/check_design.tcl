@@ -12,8 +12,8 @@ set faults {}
 # Two kinds are left out: scan inputs that nothing drives until the chains are stitched, and the
 # forwarded clock ports, which are the sources of their generated clocks.
 set sources {}
-foreach clock [all_clocks] {
-    foreach pin [get_property $clock sources] {
+foreach defined_clock [all_clocks] {
+    foreach pin [get_property $defined_clock sources] {
         lappend sources [get_full_name $pin]
     }
 }
