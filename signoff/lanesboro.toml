@@ -42,3 +42,8 @@ model = "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = "tb/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+
+[[inserted]]
+hold = { scan_mode = 0, scan_enable = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after placement; both scan pins hold 0 in functional mode"
