@@ -99,7 +99,7 @@ def receive(plan, table, run_chip):
 
 class Case:
     def __init__(self, name, bands, lqe_config=None, run_chip=200, minimum_frames=(0, 0),
-                 snr_dont_care=(False, False), registers=(), count_mask=0xFFFFFFFF, writes=()):
+                 snr_dont_care=(False, False), registers=(), writes=()):
         self.name = name
         self.bands = bands
         self.lqe_config = lqe_config
@@ -107,7 +107,6 @@ class Case:
         self.minimum_frames = minimum_frames
         self.snr_dont_care = snr_dont_care
         self.registers = list(registers)
-        self.count_mask = count_mask
         self.writes = list(writes)
         self.records = []
 
@@ -172,7 +171,7 @@ class Case:
                     if packet is None or packet["payload"] is None:
                         raise RuntimeError("%s band %d frame %d: packet not decoded" % (self.name, band, number))
                     good = packet["good"]
-                    if good != (not transmitted.corrupt_crc) or (good and packet["payload"] != transmitted.payload):
+                    if good != transmitted.good or (good and packet["payload"] != transmitted.payload):
                         raise RuntimeError("%s band %d frame %d: packet differs" % (self.name, band, number))
                     for result in packet["results"]:
                         word = conditioner.last_word_index(result.end - 1, skips)
@@ -180,8 +179,12 @@ class Case:
                     word = conditioner.last_word_index(packet["results"][-1].end - 1, skips)
                     events.append((word, band, "packet", (good, packet["payload"], number)))
                     counts[band if good else band + 2] += 1
-                elif packet is not None and packet["payload"] is not None and packet["good"]:
-                    raise RuntimeError("%s band %d frame %d: packet from idle symbols" % (self.name, band, number))
+                elif frame["sync"]:
+                    # a synchronised frame without a packet decodes its idle symbols and fails
+                    if packet is not None and packet["good"]:
+                        raise RuntimeError("%s band %d frame %d: packet from idle symbols"
+                                           % (self.name, band, number))
+                    counts[band + 2] += 1
         quality = LinkQuality(self.lqe_config if self.lqe_config is not None else 0x00081018,
                               [plan.rate for plan in self.bands])
         decisions = []
@@ -192,7 +195,8 @@ class Case:
                 continue
             good, payload, number = value
             for other_word, other_band, other_kind, _ in events:
-                if self.lqe_config is not None and other_band != band and other_kind == "symbol" and abs(other_word - word) < 1200:
+                near = other_band != band and other_kind == "symbol" and abs(other_word - word) < 1200
+                if self.lqe_config is not None and near:
                     raise RuntimeError("%s: decision too close to a symbol of the other band" % self.name)
             snr = quality.average[band] & 0xFF
             if self.snr_dont_care[band]:
@@ -224,7 +228,7 @@ class Case:
         if self.lqe_config is not None:
             self.registers.append((REGISTER_LQE_STATUS, quality.status(), 0xFFFFFFFF))
         packet_count = counts[0] | (counts[1] << 8) | (counts[2] << 16) | (counts[3] << 24)
-        self.registers.append((REGISTER_PACKET_COUNT, packet_count & self.count_mask, self.count_mask))
+        self.registers.append((REGISTER_PACKET_COUNT, packet_count, 0xFFFFFFFF))
         for address, value, mask in self.registers:
             self.add(RECORD_REGISTER, [address, value, mask])
         self.add(RECORD_END, [])
@@ -283,8 +287,8 @@ def case_workload():
 
 
 def case_chirp_both():
-    a = [Frame(0, 26, SYNC[0], 40, payload=[0x5A, 0x0F, 0xF0, 0x96, 0x69, 0xC3])]
-    b = [Frame(2, 26, SYNC[1], 77, payload=[0x10, 0x32, 0x54, 0x76]),
+    a = [Frame(0, 26, SYNC[0], 40, payload=[0x5A, 0x0F, 0xF0, 0x96, 0x69, 0xC3], errors="single")]
+    b = [Frame(2, 26, SYNC[1], 77, payload=[0x10, 0x32, 0x54, 0x76], errors="single"),
          Frame(2, 26, SYNC[1], 78, payload=[0xC3, 0x3C]),
          Frame(2, 26, SYNC[1], 79, payload=[0x01, 0x80, 0xFE])]
     bands = [plan(0, 0, 26, a, 420, amplitude=1900.0, offset=0.1, dc=(12.0, -7.0), seed=21),
@@ -294,13 +298,14 @@ def case_chirp_both():
 
 def case_fsk_sf9():
     payloads = [[0x3C], [0xE1], None, [0x07], [0x99], [0x42], [0x18], [0xBD]]
+    errors = [None, "single", None, "double", None, "single", None, None]
     a = []
-    for number, payload in enumerate(payloads):
+    for number, (payload, error) in enumerate(zip(payloads, errors)):
         if payload is None:
             a.append(Frame(4, 26, SYNC[0], 10 + number, silent=True))
         else:
-            a.append(Frame(4, 26, SYNC[0], 10 + number, payload=payload))
-    b = [Frame(0, 26, SYNC[1], 101, payload=[0x81, 0x7E, 0x24, 0xDB, 0x00, 0xFF])]
+            a.append(Frame(4, 26, SYNC[0], 10 + number, payload=payload, errors=error))
+    b = [Frame(0, 26, SYNC[1], 101, payload=[0x81, 0x7E, 0x24, 0xDB, 0x00, 0xFF], errors="single")]
     bands = [plan(0, 4, 26, a, 420, offset=0.2, dc=(3.0, 4.0), seed=31, tail=200),
              plan(1, 0, 26, b, 450, offset=0.15, dc=(-2.0, 6.0), seed=32)]
     return Case("fsk_sf9", bands, minimum_frames=(8, 1))
@@ -330,7 +335,8 @@ def case_frames():
     bands = [plan(0, 2, 18, a, 420, offset=0.05, seed=51, tail=300),
              plan(1, 2, 18, b, 820, offset=0.3, seed=52, tail=300, lengths=[18, 18, 20])]
     longer = 20 | (SYNC[1] << 8) | (0x10 << 16)
-    return Case("frames", bands, writes=[(1, 1, 2 * 128, REGISTER_BAND_FRAME[1], longer)], minimum_frames=(4, 4), snr_dont_care=(True, True), count_mask=0x0000FFFF)
+    return Case("frames", bands, writes=[(1, 1, 2 * 128, REGISTER_BAND_FRAME[1], longer)],
+                minimum_frames=(4, 4), snr_dont_care=(True, True))
 
 
 def case_boot():

@@ -290,7 +290,9 @@ def packet_symbols(length, bits):
     return 8 * -(-2 * (length + 3) // bits)
 
 
-def encode_packet(payload, bits, corrupt_crc=False):
+# errors: None, "single" (one flipped bit in every codeword, all corrected) or "double" (two data
+# bits of the third codeword, which the decoder leaves wrong)
+def encode_packet(payload, bits, corrupt_crc=False, errors=None):
     data = [len(payload)] + list(payload)
     check = crc16(data)
     if corrupt_crc:
@@ -306,6 +308,10 @@ def encode_packet(payload, bits, corrupt_crc=False):
     symbols = []
     for block in range(blocks):
         codewords = [hamming_encode(n) for n in nibbles[block * bits:(block + 1) * bits]]
+        if errors == "single":
+            codewords = [word ^ (1 << (j % 8)) for j, word in enumerate(codewords)]
+        elif errors == "double" and block == 0:
+            codewords[2] ^= 0x03
         for i in range(8):
             value = 0
             for j, codeword in enumerate(codewords):

@@ -5,7 +5,7 @@ from lanesboro_model import HEADER_SYMBOLS, PREAMBLE_SYMBOLS, RATE_SIZES, RATE_B
 
 class Frame:
     def __init__(self, rate, length, sync, hop_index, payload=None, corrupt_crc=False, silent=False,
-                 noise=None):
+                 noise=None, errors=None):
         self.rate = rate
         self.length = length
         self.sync = sync
@@ -14,6 +14,11 @@ class Frame:
         self.corrupt_crc = corrupt_crc
         self.silent = silent
         self.noise = noise
+        self.errors = errors
+
+    @property
+    def good(self):
+        return not self.corrupt_crc and self.errors != "double"
 
     @property
     def preamble_size(self):
@@ -32,7 +37,7 @@ class Frame:
         symbols.append(("chirp", self.preamble_size, self.sync))
         symbols.append(("chirp", self.preamble_size, self.hop_index))
         if self.payload is not None:
-            bins = encode_packet(self.payload, RATE_BITS[self.rate], self.corrupt_crc)
+            bins = encode_packet(self.payload, RATE_BITS[self.rate], self.corrupt_crc, self.errors)
             kind = "tone" if fsk else "chirp"
             symbols += [(kind, self.payload_size, b) for b in bins]
         if len(symbols) > self.length:

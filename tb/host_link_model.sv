@@ -19,7 +19,9 @@ module host_link_model (
   logic ready_seen = '0;
   logic ready_at_start = '0;
   longint rx_cycle = 0;
+  longint first_nibble_cycle = 0;
   longint last_nibble_cycle = 0;
+  int packets_started = 0;
 
   logic [7:0] reply_address [$];
   logic [31:0] reply_data [$];
@@ -81,6 +83,10 @@ module host_link_model (
     ready_at_start = ready_seen;
     for (int k = 0; k < count; k++) begin
       #(INPUT_DELAY_NS);
+      if (k == 0) begin
+        first_nibble_cycle = rx_cycle;
+        packets_started++;
+      end
       rx_valid = 1'b1;
       if (k / 2 < data.size()) rx_data = k % 2 == 0 ? data[k / 2][3:0] : data[k / 2][7:4];
       else rx_data = 4'($urandom);

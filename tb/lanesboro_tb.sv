@@ -440,7 +440,9 @@ module lanesboro_tb;
         int expected;
         if (expected_lengths[band].size() == 0) fail($sformatf("unexpected packet from band %0d", band));
         expected = expected_lengths[band].pop_front();
-        if (length != expected) fail($sformatf("band %0d packet of %0d bytes, expected %0d", band, length, expected));
+        if (length != expected) begin
+          fail($sformatf("band %0d packet of %0d bytes, expected %0d", band, length, expected));
+        end
         for (int k = 0; k < length; k++) begin
           logic [7:0] seen = u_host.received_bytes[band].pop_front();
           logic [8:0] wanted = expected_bytes[band].pop_front();
@@ -487,7 +489,8 @@ module lanesboro_tb;
         $display("band %0d commit %0d: %h at sample word %0d, model %h from %0d to %0d", band, k,
                  band == 0 ? u_front_a.committed[k] : u_front_b.committed[k],
                  band == 0 ? u_front_a.committed_index[k] : u_front_b.committed_index[k],
-                 model < 0 ? commit_word[band][0] : model < commit_word[band].size() ? commit_word[band][model] : 24'h0,
+                 model < 0 ? commit_word[band][0]
+                           : model < commit_word[band].size() ? commit_word[band][model] : 24'h0,
                  model < 0 || model >= commit_word[band].size() ? 0 : commit_earliest[band][model],
                  model < 0 || model >= commit_word[band].size() ? 0 : commit_latest[band][model]);
       end
@@ -532,8 +535,9 @@ module lanesboro_tb;
       $display("band %0d: %0d control words committed as the model expects", band, count);
       for (int k = extra_start_commits[band] + 1; k < count; k++) begin
         int model = k - extra_start_commits[band];
+        int index = band == 0 ? u_front_a.committed_index[k] : u_front_b.committed_index[k];
         $display("band %0d retune %0d: %0d sample words after the frame's last word", band, model,
-                 (band == 0 ? u_front_a.committed_index[k] : u_front_b.committed_index[k]) - commit_earliest[band][model]);
+                 index - commit_earliest[band][model]);
       end
     end
   endtask
@@ -604,10 +608,14 @@ module lanesboro_tb;
     read_register(CYCLE_COUNT, cycles_after);
     read_register(BUSY_COUNT, busy_after);
     if (cycles_after - cycles_before < 100_000 || cycles_after - cycles_before > 101_000) begin
-      fail($sformatf("CYCLE_COUNT advanced by %0d over a window of about 100200 cycles", cycles_after - cycles_before));
+      fail($sformatf("CYCLE_COUNT advanced by %0d over a window of about 100200 cycles",
+                     cycles_after - cycles_before));
     end
-    if (busy_after - busy_before > cycles_after - cycles_before) fail("BUSY_COUNT advanced faster than CYCLE_COUNT");
-    $display("FIGURE engine_busy_pct %0d", 64'(busy_after - busy_before) * 100 / 64'(cycles_after - cycles_before));
+    if (busy_after - busy_before > cycles_after - cycles_before) begin
+      fail("BUSY_COUNT advanced faster than CYCLE_COUNT");
+    end
+    $display("FIGURE engine_busy_pct %0d",
+             64'(busy_after - busy_before) * 100 / 64'(cycles_after - cycles_before));
     $display("FIGURE workload_start_ns %0d", longint'(window_start));
     $display("FIGURE workload_end_ns %0d", longint'(window_end));
     expect_register(STATUS, 32'h0, 32'h3);
@@ -744,7 +752,9 @@ module lanesboro_tb;
         if (!u_host.ready_seen) low_cycles++;
       end
     join
-    if (low_cycles < 100) fail($sformatf("host_rx_ready low for only %0d cycles behind held table writes", low_cycles));
+    if (low_cycles < 100) begin
+      fail($sformatf("host_rx_ready low for only %0d cycles behind held table writes", low_cycles));
+    end
 
     // link control while host_rx_ready is low
     restart_fronts(1'b1, 0);
@@ -789,31 +799,54 @@ module lanesboro_tb;
     set_run(1'b1);
   endtask
 
+  task automatic wait_host_cycle(input longint target);
+    while (u_host.rx_cycle < target) begin
+      @(posedge host_rx_clk);
+      #1;
+    end
+  endtask
+
+  // rst_n inside a packet whose tail is a whole register write; the host domain leaves reset two
+  // edges after rst_n rises, so with an offset of 2 the tail starts at the receiver's first edge
+  task automatic rst_n_inside_packet(input int release_offset);
+    logic [7:0] burst [$];
+    logic [7:0] tail [$];
+    int started = u_host.packets_started;
+    for (int k = 0; k < 20; k++) burst.push_back(8'hA0 + 8'(k));
+    tail = u_host.packet(8'h01, '{BAND_A_BASE, 8'hAD, 8'h0B, 8'h00, 8'h00});
+    foreach (tail[k]) burst.push_back(tail[k]);
+    fork
+      u_host.send(burst);
+      begin
+        while (u_host.packets_started == started) @(posedge host_rx_clk);
+        wait_host_cycle(u_host.first_nibble_cycle + 6);
+        restart_fronts(1'b0, 40);
+        #2;
+        rst_n = 1'b0;
+        wait_cycles(30);
+        expect_core_ports_low("rst_n low");
+        expect_host_ports_low("rst_n low");
+        wait_host_cycle(u_host.first_nibble_cycle + 40 - release_offset);
+        #2;
+        rst_n = 1'b1;
+        expect_core_restart(6, "rst_n");
+      end
+    join
+    wait_ready(12, "rst_n");
+    expect_register(ID, 32'h4C484301);
+    expect_register(BAND_A_BASE, 32'h0);
+    expect_register(CONTROL, 32'h0);
+  endtask
+
   task automatic test_reset_core();
     allow_damaged = 1'b1;
     power_on(1'b0);
     boot_quiet();
 
-    // rst_n during a packet from the host
-    fork
-      table_packet(0);
-      begin
-        wait_host_cycles(30);
-        restart_fronts(1'b0, 40);
-        @(negedge clk);
-        rst_n = 1'b0;
-      end
-    join
-    wait_cycles(30);
-    expect_core_ports_low("rst_n low");
-    expect_host_ports_low("rst_n low");
-    @(negedge clk);
-    rst_n = 1'b1;
-    expect_core_restart(6, "rst_n");
-    wait_ready(12, "rst_n");
-    expect_register(ID, 32'h4C484301);
-    expect_register(CONTROL, 32'h0);
-    boot_quiet();
+    rst_n_inside_packet(2);
+    rst_n_inside_packet(3);
+    configure();
+    set_run(1'b1);
 
     // core reset alone, with replies in flight
     reads_until_transmitting(20);
