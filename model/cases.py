@@ -287,7 +287,7 @@ def case_workload():
 
 
 def case_chirp_both():
-    a = [Frame(0, 26, SYNC[0], 40, payload=[0x5A, 0x0F, 0xF0, 0x96, 0x69, 0xC3], errors="single")]
+    a = [Frame(0, 26, SYNC[0], 40, payload=[0x5A, 0x0F, 0xF0, 0x96, 0x69, 0xC3], errors="spread")]
     b = [Frame(2, 26, SYNC[1], 77, payload=[0x10, 0x32, 0x54, 0x76], errors="single"),
          Frame(2, 26, SYNC[1], 78, payload=[0xC3, 0x3C]),
          Frame(2, 26, SYNC[1], 79, payload=[0x01, 0x80, 0xFE])]
@@ -328,10 +328,10 @@ def case_frames():
          Frame(2, 18, SYNC[0], 21),
          Frame(2, 18, SYNC[0], 22, silent=True),
          Frame(2, 18, SYNC[0], 23, payload=[])]
-    b = [Frame(2, 18, SYNC[1], 126, payload=[]),
+    b = [Frame(2, 18, SYNC[1], 126, payload=[], errors="single"),
          Frame(2, 18, SYNC[1], 127, silent=True),
          Frame(2, 20, SYNC[1], 0),
-         Frame(2, 20, SYNC[1], 1, payload=[])]
+         Frame(2, 20, SYNC[1], 1, payload=[], errors="single")]
     bands = [plan(0, 2, 18, a, 420, offset=0.05, seed=51, tail=300),
              plan(1, 2, 18, b, 820, offset=0.3, seed=52, tail=300, lengths=[18, 18, 20])]
     longer = 20 | (SYNC[1] << 8) | (0x10 << 16)
@@ -364,15 +364,15 @@ def lqe_frames(band, rates, noises, corrupt, first_hop):
 # each frame's rate is the one the model's estimator chose after the band's previous packet
 def case_lqe():
     config = (1 << 24) | (2 << 16) | (10 << 8) | 9
-    noises = ([400.0, 5.0, 5.0, 5.0, 5.0], [5.0, 5.0, 5.0, 5.0, 350.0])
-    corrupt = ([True, False, False, False, False], [False, False, False, False, False])
-    rates = [[4] * 5, [3] * 5]
+    noises = ([400.0, 5.0, 5.0, 5.0, 5.0, 5.0], [5.0, 5.0, 5.0, 5.0, 350.0])
+    corrupt = ([True, False, False, False, False, False], [False, False, False, False, False])
+    rates = [[4] * 6, [3] * 5]
     for _ in range(6):
         bands = [plan(0, rates[0][0], 30, lqe_frames(0, rates[0], noises[0], corrupt[0], 50), 420,
                       noise=5.0, offset=0.1, seed=81, tail=100, rates=rates[0]),
                  plan(1, rates[1][0], 30, lqe_frames(1, rates[1], noises[1], corrupt[1], 90), 1000,
                       noise=5.0, offset=0.3, seed=82, tail=100, rates=rates[1])]
-        case = Case("lqe", bands, lqe_config=config, minimum_frames=(5, 5))
+        case = Case("lqe", bands, lqe_config=config, minimum_frames=(6, 5))
         try:
             case.generate(tuple(sine_table()))
             return case
@@ -390,7 +390,7 @@ def case_reset_core():
 
 
 def case_reset_link():
-    b = [Frame(2, 18, SYNC[1], 12, payload=[])]
+    b = [Frame(2, 18, SYNC[1], 12, payload=[], errors="single")]
     bands = [quiet(0, 2, 3000), plan(1, 2, 18, b, 460, amplitude=12.0, noise=0.5, offset=0.4, seed=92)]
     return Case("reset_link", bands, run_chip=380, minimum_frames=(0, 1))
 

@@ -290,8 +290,9 @@ def packet_symbols(length, bits):
     return 8 * -(-2 * (length + 3) // bits)
 
 
-# errors: None, "single" (one flipped bit in every codeword, all corrected) or "double" (two data
-# bits of the third codeword, which the decoder leaves wrong)
+# errors: None; "single" (one flipped data bit in every codeword, so that any further error is
+# fatal); "spread" (one flipped bit in every codeword, at every position in turn); "double" (two
+# data bits of the third codeword, which the decoder leaves wrong)
 def encode_packet(payload, bits, corrupt_crc=False, errors=None):
     data = [len(payload)] + list(payload)
     check = crc16(data)
@@ -309,6 +310,8 @@ def encode_packet(payload, bits, corrupt_crc=False, errors=None):
     for block in range(blocks):
         codewords = [hamming_encode(n) for n in nibbles[block * bits:(block + 1) * bits]]
         if errors == "single":
+            codewords = [word ^ (1 << (j % 4)) for j, word in enumerate(codewords)]
+        elif errors == "spread":
             codewords = [word ^ (1 << (j % 8)) for j, word in enumerate(codewords)]
         elif errors == "double" and block == 0:
             codewords[2] ^= 0x03

@@ -438,7 +438,10 @@ module lanesboro_tb;
       while (u_host.received_lengths[band].size() != 0) begin
         int length = u_host.received_lengths[band].pop_front();
         int expected;
-        if (expected_lengths[band].size() == 0) fail($sformatf("unexpected packet from band %0d", band));
+        if (expected_lengths[band].size() == 0) begin
+          fail($sformatf("unexpected packet from band %0d", band));
+          break;
+        end
         expected = expected_lengths[band].pop_front();
         if (length != expected) begin
           fail($sformatf("band %0d packet of %0d bytes, expected %0d", band, length, expected));
@@ -455,7 +458,10 @@ module lanesboro_tb;
     end
     while (u_host.link_quality.size() != 0) begin
       logic [39:0] seen = u_host.link_quality.pop_front();
-      if (expected_link_quality.size() == 0) fail($sformatf("unexpected link-quality packet %h", seen));
+      if (expected_link_quality.size() == 0) begin
+        fail($sformatf("unexpected link-quality packet %h", seen));
+        break;
+      end
       if (seen != expected_link_quality[0]) begin
         fail($sformatf("link-quality packet %h, expected %h", seen, expected_link_quality[0]));
       end
