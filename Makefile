@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair picture check-floorplan check-design ci-flow early bench ci clean-flow
+.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route final gds picture check-floorplan check-design ci-flow early bench ci signoff clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -24,6 +24,10 @@ place: $(BUILD)/7_detail_place.odb $(REPORTS)/placement.png
 scan_chains: $(BUILD)/8_scan_chains.odb
 clock_tree: $(BUILD)/9_clock_tree.odb
 repair: $(BUILD)/10_repair.odb
+global_route: $(BUILD)/11_global_route.odb
+detail_route: $(BUILD)/12_detail_route.odb
+final: $(BUILD)/13_final.odb
+gds: $(BUILD)/13_final.gds
 
 # Each stage runs again only when the content of its inputs changes. A digest lists the stage's
 # settings and the checksums of its files, and is rewritten only when that list differs, so make
@@ -99,6 +103,35 @@ $(BUILD)/10_repair.odb: $(BUILD)/10_repair.digest
 	done; \
 	cp $$input $@
 
+$(BUILD)/11_global_route.digest: $(BUILD)/10_repair.odb FORCE
+	$(call digest,kit sdc groute antenna decap,$(BUILD)/10_repair.odb flow/global_route.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/11_global_route.odb: $(BUILD)/11_global_route.digest
+	$(OPENROAD) flow/global_route.tcl | tee $(BUILD)/11_global_route.log
+
+$(BUILD)/12_detail_route.digest: $(BUILD)/11_global_route.odb FORCE
+	$(call digest,kit groute droute,$(BUILD)/11_global_route.odb flow/detail_route.tcl flow/common.tcl)
+$(BUILD)/12_detail_route.odb: $(BUILD)/12_detail_route.digest
+	$(OPENROAD) flow/detail_route.tcl | tee $(BUILD)/12_detail_route.log
+
+$(BUILD)/13_final.digest: $(BUILD)/12_detail_route.odb FORCE
+	$(call digest,kit floorplan decap,$(BUILD)/12_detail_route.odb flow/final.tcl flow/common.tcl)
+$(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
+	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
+
+# GDS: the DEF streamed with the kit's cell layouts, then the seal ring, the kit's metal fill and
+# the Activ and GatPoly fill
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+GDS_SETTINGS = $(shell echo 'source flow/settings.tcl; puts "--tech $$gds(tech) --map $$gds(map) --lef $$kit(tech_lef) $$kit(lefs) --gds $$gds(cells)"' | tclsh)
+GDS_ALLOW_EMPTY = $(shell echo 'source flow/settings.tcl; puts $$gds(allow_empty)' | tclsh)
+DIE_SIZE = $(shell echo 'source flow/settings.tcl; lassign $$floorplan(die) x1 y1 x2 y2; puts "-rd width=[expr {$$x2 - $$x1}] -rd height=[expr {$$y2 - $$y1}]"' | tclsh)
+$(BUILD)/13_final.gds: $(BUILD)/13_final.def flow/stream_gds.py flow/fill.py
+	$(PYTHON) flow/stream_gds.py --def $(BUILD)/13_final.def --top lanesboro $(GDS_SETTINGS) --allow_empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $(BUILD)/13_streamed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py $(DIE_SIZE) -rd input=$(BUILD)/13_streamed.gds -rd output=$(BUILD)/13_sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/13_metal_fill.gds -rd no_activ $(BUILD)/13_sealed.gds
+	$(PYTHON) flow/fill.py --input $(BUILD)/13_metal_fill.gds --output $@
+
 $(REPORTS)/placement.png: $(BUILD)/7_detail_place.shapes flow/picture.py
 	$(PYTHON) flow/picture.py $< $@
 
@@ -118,11 +151,26 @@ ci-flow: $(BUILD)/5_global_place.odb
 early: $(BUILD)/5_global_place.odb
 	signoff run signoff/lanesboro.toml --early $(BUILD)/5_global_place.odb --out build/signoff-early
 
+# Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
+# project's own checks, each a make target that fails on a miss. All run, and the target fails if
+# any of them failed.
+SIGNOFF_CHECKS ?=
+signoff: $(BUILD)/13_final.gds
+	failed=0; \
+	signoff run signoff/lanesboro.toml --out build/signoff-full || failed=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed=1; done; \
+	exit $$failed
+
 # lock, design description, testbench, coverage and mutants on the RTL
 bench:
 	signoff run signoff/lanesboro.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-ci: bench ci-flow early
+# no control output unknown after reset (Icarus, four-state), and the check's own failing case
+four-state:
+	bash scripts/four_state_check.sh
+	bash scripts/four_state_check.sh --self-test
+
+ci: bench four-state ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)

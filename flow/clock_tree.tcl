@@ -251,7 +251,8 @@ foreach inst [$block getInsts] {
 }
 foreach gate $gates {
     set registers [lmap inst [downstream_sinks [[$gate findITerm GCLK] getNet]] {expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] ? $inst : [continue]}}]
-    set wanted [expr {[late_arrival $gate CLK] - ([mean_arrival $registers] - $target)}]
+    set gated_mean [mean_arrival $registers]
+    set wanted [expr {[late_arrival $gate CLK] - ($gated_mean - $target)}]
     set best {}
     foreach inst $branch_pins {
         set error [expr {abs([late_arrival $inst A] - $wanted)}]
@@ -264,7 +265,7 @@ foreach gate $gates {
     $clock_pin disconnect
     $clock_pin connect [[$best findITerm A] getNet]
     lappend lines [format "clock gate %s: registers at %.3f ns, fed from the input of %s" [$gate getName] \
-        [mean_arrival $registers] [$best getName]]
+        $gated_mean [$best getName]]
 }
 write_report $reports/clock_balance.txt [join $lines "\n"]
 detailed_placement

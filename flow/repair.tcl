@@ -65,6 +65,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 detailed_placement
+
+# A second pass for what legalization moved: new buffers are pushed aside where rows are full.
+estimate_parasitics -placement
+if {$corner eq "slow"} {
+    repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
+}
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(max_hold_buffer_pct)
+detailed_placement
 check_placement -verbose
 connect_supplies
 

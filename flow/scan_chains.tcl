@@ -128,7 +128,7 @@ proc band_key {unit} {
 }
 proc ordered {units} {
     set keyed [lmap unit $units {list {*}[band_key $unit] $unit}]
-    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
 # Scan-out multiplexers: the cells of the scan-out pad's fan-in cone, down to four levels, that the
@@ -323,6 +323,8 @@ foreach chain $stitch(chains) {
     set in_net [pad_pin_net $in_pad p2c]
     set previous $in_net
     set position 0
+    set length 0
+    set last_point {}
     puts $report [format "chain %d %s %s %d" $index [[pad_pin_net $in_pad pad] getName] [[pad_pin_net $out_pad pad] getName] \
         [llength [dict get $order $index]]]
     foreach inst [dict get $order $index] {
@@ -339,6 +341,10 @@ foreach chain $stitch(chains) {
             $output connect $previous
         }
         puts $report "  [string map {\\ {}} [$inst getName]]"
+        if {$last_point ne ""} {
+            incr length [distance $last_point [center $inst]]
+        }
+        set last_point [center $inst]
         incr position
     }
     lassign [scan_out_cone $out_pad $in_net] out_net path
@@ -347,7 +353,7 @@ foreach chain $stitch(chains) {
     if {[string match *.stage1_reg [$last getName]]} {
         error "chain $index ends on a synchronizer's first stage [$last getName]"
     }
-    lappend summary [format "chain %d length %d scan_in %s scan_out %s clock %s" $index $position \
+    lappend summary [format "chain %d length %d links_um %.0f scan_in %s scan_out %s clock %s" $index $position [dbu_to_um $length] \
         [[pad_pin_net $in_pad pad] getName] [[pad_pin_net $out_pad pad] getName] [[pad_pin_net $clock_pad pad] getName]]
 }
 close $report

@@ -49,10 +49,14 @@ set floorplan(pads_south) {u_pad_iovdd_south_0 u_pad_vdd_south_0 u_pad_vss_south
 
 # Macros: instance path, master, lower-left corner after orientation, orientation. Positions sit on the
 # site (0.48 um) and row (3.78 um) grid of the core box; the 80.16 um channels are 167 sites.
+# The upper row's second bank stands in the east arm, above band B's capture memory. Every wire
+# between the north arm and the rest crosses the upper row, which the SRAMs close on Metal2 and
+# Metal4; with both banks west of the corner the openings were 271 um wide for 2,200 nets, and
+# global routing overflowed there. Now the whole width from the first bank to the corner is open.
 set floorplan(macros) {
     {u_core.u_cond_a.u_capture.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 964.32 1890.00 R0}
     {u_core.u_engine.u_work0.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 670.08 1190.70 R0}
-    {u_core.u_engine.u_work1.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1166.88 1190.70 R0}
+    {u_core.u_engine.u_work1.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1668.48 1190.70 R0}
     {u_core.u_engine.u_work2.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 670.08 661.50 MX}
     {u_core.u_engine.u_work3.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1166.88 661.50 MX}
     {u_core.u_cond_b.u_capture.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1668.48 661.50 MX}
@@ -136,18 +140,29 @@ set groute(signal_layers) {Metal1 Metal5}
 set groute(clock_layers) {Metal2 Metal5}
 set groute(adjustments) {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set groute(congestion_iterations) 100
+set groute(setup_margin) 0.0
+set groute(hold_margin) 0.05
 
 # antenna repair after global routing, with a margin on the technology's ratios
 set antenna(diode) sg13g2_antennanp
 set antenna(iterations) 5
 set antenna(ratio_margin) 10
 
-# decap in every row gap that takes one, placed before detailed routing
+# Decap in every row gap that takes one, placed before detailed routing. The filler placer must
+# close every gap, so the gaps too narrow for a decap take plain fill cells in the same pass.
 set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
+set decap(fill_cells) {sg13g2_fill_2 sg13g2_fill_1}
 
-# detailed routing, then plain fill cells in the gaps that no decap takes
+# detailed routing
 set droute(layers) {Metal1 Metal5}
-set droute(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# GDS from the kit's layer map and cell layouts; the SRAMs' bit-cell wrappers are empty by design
+set gds(tech) $kit(platform)/sg13g2.lyt
+set gds(map) $kit(platform)/sg13g2.map
+set gds(cells) [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds $kit(platform)/gds/bondpad_70x70.gds \
+    $kit(sram)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $kit(sram)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds]
+set gds(allow_empty) {RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 
 # Corners for repair after the clock tree: setup at slow, hold at slow and fast. The SRAMs have no
 # -40 C view, so their -55 C one stands in at the fast corner.

@@ -1,0 +1,67 @@
+source flow/settings.tcl
+source flow/common.tcl
+set build $::env(BUILD)
+set reports $build/reports
+
+read_db $build/12_detail_route.odb
+read_libraries
+set block [ord::get_db_block]
+
+# cells, and utilization over the L with fill and decap aside
+report_cell_count $reports/final_cells.txt
+lassign [empty_corner] corner_x corner_y core_right core_top
+lassign $floorplan(core) left bottom right top
+set l_area [expr {($right - $left) * ($top - $bottom) - [dbu_to_um [expr {$core_right - $corner_x}]] * [dbu_to_um [expr {$core_top - $corner_y}]]}]
+set used 0.0
+set decap 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+    if {[$master getName] in $decap(cells)} {
+        set decap [expr {$decap + $area}]
+    } elseif {[$master isBlock] || ([$master isCore] && ![$master isFiller])} {
+        set used [expr {$used + $area}]
+    }
+}
+write_report $reports/final_utilization.txt [format "l_area_um2 %.0f\ncells_and_macros_um2 %.0f\nutilization_pct %.1f\ndecap_um2 %.0f" \
+    $l_area $used [expr {100.0 * $used / $l_area}] $decap]
+
+# Supply feed points: for each core supply pad, the point of its net's top-metal wiring nearest
+# the pad's centre, as layer and point in um. The pads share the pad ring's rails, so this is where
+# the pad's current enters the core ring.
+set feeds {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_IOPadVdd"} {
+        set net VDD
+    } elseif {$master eq "sg13g2_IOPadVss"} {
+        set net VSS
+    } else {
+        continue
+    }
+    set pad [$inst getBBox]
+    set cx [expr {([$pad xMin] + [$pad xMax]) / 2}]
+    set cy [expr {([$pad yMin] + [$pad yMax]) / 2}]
+    set best {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {TopMetal1 TopMetal2}} {
+                continue
+            }
+            set x [expr {min(max($cx, [$box xMin]), [$box xMax])}]
+            set y [expr {min(max($cy, [$box yMin]), [$box yMax])}]
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best eq "" || $distance < [lindex $best 3]} {
+                set best [list [[$box getTechLayer] getName] $x $y $distance]
+            }
+        }
+    }
+    lassign $best layer x y
+    lappend feeds [format "%s %s %s %.2f %.2f" $net [$inst getName] $layer [dbu_to_um $x] [dbu_to_um $y]]
+}
+write_report $reports/power_sources.txt [join [lsort $feeds] "\n"]
+
+# hand-off views
+write_db $build/13_final.odb
+write_def $build/13_final.def
+write_verilog $build/13_final.v
