@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route final gds picture check-floorplan check-design ci-flow early bench ci signoff clean-flow
+.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route final gds picture check-floorplan check-design ci-flow early bench four-state ci signoff check-utilization clock-report check-scan check-bist clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -154,7 +154,26 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state
+FINAL_ODB := $(BUILD)/13_final.odb
+NETLIST ?= $(BUILD)/13_final.v
+
+# utilization over the L, spare groups, decap in every row gap and the empty corner
+check-utilization:
+	ODB=$(FINAL_ODB) FINAL=1 $(OPENROAD) scripts/check_utilization_spares.tcl
+
+# insertion delay and skew at both arm ends and at the port registers, slow and fast
+clock-report:
+	ODB=$(FINAL_ODB) $(OPENROAD) scripts/clock_report.tcl
+
+# a shift through every scan chain of the final netlist
+check-scan:
+	$(PYTHON) scripts/scan_shift_check.py $(NETLIST) --chains $(REPORTS)/scan_chains.txt --work build/checks/scan
+
+# memory BIST on the final netlist, passing and with a stuck cell
+check-bist:
+	$(PYTHON) scripts/bist_netlist_check.py $(NETLIST) --work build/checks/bist
+
 signoff: $(BUILD)/13_final.gds
 	failed=0; \
 	signoff run signoff/lanesboro.toml --out build/signoff-full || failed=1; \
