@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/13_final.odb"
+gds = "build/flow/13_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
