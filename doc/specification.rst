@@ -682,14 +682,18 @@ Floorplan
    * - inside corner
      - the engine's butterfly, multiplier and peak search, between an upper row of two working
        banks (pins down) and a lower row of two working banks (pins up) that runs into the east
-       arm, with the two sine tables turned R90 at its west end, pins facing east
+       arm, with the two sine tables turned R90 at its west end, pins facing east. The upper
+       row's second bank stands in the east arm under the empty corner, so that the north arm
+       opens into the body between the first bank and the corner
    * - west
      - ``host``, the packet buffer near the host pads, the register file, ``lqe``
    * - south
      - ``clock_reset``, the ``mbist`` sequencer, the clock root beside the ``clk`` pad
 
 Band A's sample pads are the north pads nearest the empty corner, band B's the east pads
-nearest it. Channels between macros are at least 80 um. The clock trunk runs from the south
+nearest it. Channels between macros are at least 80 um. With both upper banks in the body,
+the 2,200 nets between the north arm and the body had 271 um of openings and overflowed at
+global routing (run r3), which is why the second upper bank moved into the east arm. The clock trunk runs from the south
 ``clk`` pad to a distribution point near the inside corner, with matched branches to both
 arm ends. The core ring on TopMetal1 and TopMetal2 follows the six edges of the L, straps on
 TopMetal1 (vertical) and TopMetal2 (horizontal) cover it, and signals route on Metal1 to
