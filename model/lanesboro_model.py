@@ -494,7 +494,7 @@ class BandReceiver:
         second = self.window(end + 2 * size, size, 1)
         self.log.append(("phase", first.peak, second.peak))
         if first.peak > second.peak:
-            return 2, end + 4 * size
+            return 2, end + 4 * size - 1
         return 1, end + 3 * size
 
     def run(self, first_end, spacing, limit):

@@ -58,6 +58,7 @@ module front_end_model #(
       restart_pending = 1'b0;
       word_index = 0;
       commit_count = 0;
+      burst_edges = 0;
     end else begin
       word_index++;
     end
@@ -86,6 +87,8 @@ module front_end_model #(
   logic previous_ctl_load = '0;
   int load_cycles = 0;
   int edges_since_load = 0;
+  int burst_edges = 0;
+  int cycles_since_edge = 0;
 
   always @(negedge clk) begin
     if (sample_clk && !previous_sample_clk) begin
@@ -121,6 +124,7 @@ module front_end_model #(
       end
     end
     load_cycles = ctl_load ? load_cycles + 1 : 0;
+    cycles_since_edge++;
 
     previous_sample_clk = sample_clk;
     previous_ctl_clk = ctl_clk;
@@ -132,15 +136,24 @@ module front_end_model #(
 
   logic [23:0] shift_register = '0;
 
+  // each word is exactly 24 control clock edges, one per control period
   always @(posedge ctl_clk) begin
+    if (cycles_since_edge != 6 && burst_edges != 0) begin
+      if (!allow_gap && burst_edges != 24) report($sformatf("word of %0d control clock edges", burst_edges));
+      burst_edges = 0;
+    end
     shift_register = {shift_register[22:0], ctl_data};
     edges_since_load++;
+    burst_edges++;
+    cycles_since_edge = 0;
   end
 
   always @(posedge ctl_load) begin
     if (!allow_gap && edges_since_load < 24) begin
       report($sformatf("load after %0d control clock edges", edges_since_load));
     end
+    if (!allow_gap && burst_edges != 24) report($sformatf("load after a word of %0d edges", burst_edges));
+    burst_edges = 0;
     if (commit_count < COMMIT_DEPTH) begin
       committed[commit_count] = shift_register;
       committed_index[commit_count] = word_index;

@@ -30,6 +30,8 @@ module host_link_model (
   int received_lengths [2][$];
   int damaged_packets = 0;
   int unknown_packets = 0;
+  int short_gaps = 0;
+  int idle_cycles = 3;
   bit tx_active = '0;
 
   initial begin
@@ -92,8 +94,8 @@ module host_link_model (
       else rx_data = 4'($urandom);
       @(posedge rx_clk);
     end
-    last_nibble_cycle = rx_cycle;
     #(INPUT_DELAY_NS);
+    last_nibble_cycle = rx_cycle;
     rx_valid = 1'b0;
     rx_data = 4'($urandom);
   endtask
@@ -150,17 +152,23 @@ module host_link_model (
   logic [3:0] low_nibble = '0;
   int nibble_count = 0;
 
+  // the transmitter leaves valid low for at least three cycles between packets
   always @(negedge tx_clk) begin
     if (tx_valid) begin
+      if (nibble_count == 0 && idle_cycles < 3) short_gaps++;
+      idle_cycles = 0;
       if (nibble_count % 2 == 0) low_nibble = tx_data;
       else incoming.push_back({tx_data, low_nibble});
       nibble_count++;
       tx_active = 1'b1;
-    end else if (nibble_count != 0) begin
-      finish_packet();
-      nibble_count = 0;
-      incoming.delete();
-      tx_active = 1'b0;
+    end else begin
+      idle_cycles++;
+      if (nibble_count != 0) begin
+        finish_packet();
+        nibble_count = 0;
+        incoming.delete();
+        tx_active = 1'b0;
+      end
     end
   end
 

@@ -161,6 +161,7 @@ module lanesboro_tb;
     if (u_front_b.errors != 0) fail(u_front_b.first_error);
     if (u_host.unknown_packets != 0) fail("packet of unknown type or length from the chip");
     if (u_host.damaged_packets != 0 && !allow_damaged) fail("damaged packet from the chip");
+    if (u_host.short_gaps != 0) fail("fewer than three idle cycles between packets from the chip");
   endtask
 
   task automatic wait_cycles(input longint count);
@@ -327,9 +328,18 @@ module lanesboro_tb;
 
   // boot
 
-  task automatic restart_fronts(input bit use_stream, input int noise);
+  // port checks stop before a reset reaches the sample clocks
+  task automatic hold_checks();
     u_front_a.allow_gap = 1'b1;
     u_front_b.allow_gap = 1'b1;
+  endtask
+
+  // the streams restart at the first sample clock edge, so this waits until the clocks have stopped
+  task automatic restart_fronts(input bit use_stream, input int noise);
+    hold_checks();
+    if (band_a_sample_clk || band_b_sample_clk) @(negedge band_a_sample_clk);
+    repeat (10) @(negedge clk);
+    if (band_a_sample_clk || band_b_sample_clk) fail("sample clocks running when the streams restart");
     u_front_a.restart(use_stream, noise);
     u_front_b.restart(use_stream, noise);
   endtask
@@ -375,6 +385,37 @@ module lanesboro_tb;
     u_front_b.allow_gap = 1'b0;
   endtask
 
+  // the negative edge inside host cycle k, cycle 0 being that of the latest packet's last nibble
+  task automatic at_host_cycle(input int k);
+    wait_host_cycle(u_host.last_nibble_cycle + k - 1);
+    @(negedge host_rx_clk);
+  endtask
+
+  task automatic wait_host_cycle(input longint target);
+    while (u_host.rx_cycle < target) begin
+      @(posedge host_rx_clk);
+      #1;
+    end
+  endtask
+
+  // core reset acts at the end of cycle 2: transmitter and host_rx_ready low from cycle 3
+  task automatic send_core_reset();
+    u_host.link_control(CORE_RESET);
+    at_host_cycle(3);
+    expect_host_ports_low("core reset, cycle 3");
+    at_host_cycle(4);
+    expect_core_ports_low("core reset, cycle 4");
+  endtask
+
+  // the core leaves reset two clk edges after the end of cycle 2, host_rx_ready is high from cycle 6
+  task automatic send_core_release(input int idle_cycles = 1);
+    u_host.link_control(CORE_RELEASE, idle_cycles);
+    wait_host_cycle(u_host.last_nibble_cycle + 2);
+    expect_core_restart(5, "the end of cycle 2 after core release");
+    at_host_cycle(6);
+    if (!host_rx_ready) fail("host_rx_ready low in cycle 6 after core release");
+  endtask
+
   task automatic wait_ready(input int bound_cycles, input string after);
     int waited = 0;
     while (!u_host.ready_seen && waited < bound_cycles) begin
@@ -386,7 +427,9 @@ module lanesboro_tb;
 
   task automatic power_on(input bit use_stream, input int noise = 40);
     rst_n = 1'b0;
-    restart_fronts(use_stream, noise);
+    hold_checks();
+    u_front_a.restart(use_stream, noise);
+    u_front_b.restart(use_stream, noise);
     wait_cycles(24);
     expect_core_ports_low("rst_n low");
     expect_host_ports_low("rst_n low");
@@ -763,17 +806,12 @@ module lanesboro_tb;
     end
 
     // link control while host_rx_ready is low
-    restart_fronts(1'b1, 0);
+    hold_checks();
     table_packet(64);
-    u_host.link_control(CORE_RESET);
+    send_core_reset();
     if (u_host.ready_at_start) fail("host_rx_ready high when the core reset packet started");
-    wait_cycles(8);
-    expect_core_ports_low("core reset");
-    wait_host_cycles(4);
-    expect_host_ports_low("core reset");
-    u_host.link_control(CORE_RELEASE);
-    expect_core_restart(60, "core release");
-    wait_ready(40, "core release");
+    restart_fronts(1'b1, 0);
+    send_core_release();
     expect_register(CONTROL, 32'h0);
     expect_register(BAND_A_RATE, 32'h0);
     expect_register(DROP_COUNT, 32'h0);
@@ -805,13 +843,6 @@ module lanesboro_tb;
     set_run(1'b1);
   endtask
 
-  task automatic wait_host_cycle(input longint target);
-    while (u_host.rx_cycle < target) begin
-      @(posedge host_rx_clk);
-      #1;
-    end
-  endtask
-
   // rst_n inside a packet whose tail is a whole register write; the host domain leaves reset two
   // edges after rst_n rises, so with an offset of 2 the tail starts at the receiver's first edge
   task automatic rst_n_inside_packet(input int release_offset);
@@ -826,9 +857,11 @@ module lanesboro_tb;
       begin
         while (u_host.packets_started == started) @(posedge host_rx_clk);
         wait_host_cycle(u_host.first_nibble_cycle + 6);
-        restart_fronts(1'b0, 40);
+        hold_checks();
         #2;
         rst_n = 1'b0;
+        u_front_a.restart(1'b0, 40);
+        u_front_b.restart(1'b0, 40);
         wait_cycles(30);
         expect_core_ports_low("rst_n low");
         expect_host_ports_low("rst_n low");
@@ -856,20 +889,16 @@ module lanesboro_tb;
 
     // core reset alone, with replies in flight
     reads_until_transmitting(20);
+    hold_checks();
+    send_core_reset();
     restart_fronts(1'b1, 0);
-    u_host.link_control(CORE_RESET);
-    wait_host_cycles(5);
-    expect_host_ports_low("core reset");
-    expect_core_ports_low("core reset");
     expect_tx_clock_follows("core reset");
     wait_cycles(300);
     expect_core_ports_low("core reset");
     expect_host_ports_low("core reset");
     u_host.reply_address.delete();
     u_host.reply_data.delete();
-    u_host.link_control(CORE_RELEASE);
-    expect_core_restart(60, "core release");
-    wait_ready(40, "core release");
+    send_core_release();
     for (int k = 0; k < register_count; k++) expect_register(register_address[k], register_reset[k]);
 
     // tables are reloaded before run is set again
@@ -891,24 +920,23 @@ module lanesboro_tb;
     boot_quiet();
 
     // link reset inside a transmitted packet
+    // the host domain is in reset in cycles 3 to 8 and host_rx_ready is high from cycle 10
     reads_until_transmitting(20);
     u_host.link_control(LINK_RESET);
     start = u_host.last_nibble_cycle;
     words = u_front_a.word_index;
-    wait_host_cycles(2);
-    repeat (5) begin
-      @(negedge host_rx_clk);
-      if (host_tx_valid || host_tx_data != 4'h0) fail("transmitter active during link reset");
-      if (host_rx_ready) fail("host_rx_ready high during link reset");
-      @(posedge host_rx_clk);
+    for (int k = 3; k <= 8; k++) begin
+      at_host_cycle(k);
+      if (host_tx_valid || host_tx_data != 4'h0) fail($sformatf("transmitter active in cycle %0d of link reset", k));
+      if (host_rx_ready) fail($sformatf("host_rx_ready high in cycle %0d of link reset", k));
     end
     if (u_front_a.word_index == words) fail("sample clock stopped during link reset");
     u_host.reply_address.delete();
     u_host.reply_data.delete();
+    at_host_cycle(10);
+    if (!host_rx_ready) fail("host_rx_ready low in cycle 10 after link reset");
     u_host.send_packet(8'h02, '{CONTROL}, 1'b1, 1);
-    $display("read after link reset: first nibble in cycle %0d after the reset packet",
-             u_host.last_nibble_cycle - start - 11);
-    if (u_host.last_nibble_cycle - start - 11 > 12) fail("host_rx_ready late after link reset");
+    if (u_host.first_nibble_cycle != start + 10) fail("read after link reset not started in cycle 11");
     begin
       logic [7:0] reply;
       bit ok;
@@ -918,14 +946,15 @@ module lanesboro_tb;
     foreach (config_address[k]) expect_register(config_address[k], config_value[k]);
 
     // core reset, link reset and core release at the minimum spacing
-    restart_fronts(1'b1, 0);
+    hold_checks();
     u_host.link_control(CORE_RESET);
-    u_host.link_control(LINK_RESET, 1);
+    fork
+      u_host.link_control(LINK_RESET, 1);
+      restart_fronts(1'b1, 0);
+    join
     start = u_host.last_nibble_cycle;
-    u_host.link_control(CORE_RELEASE, 8);
-    if (u_host.last_nibble_cycle - start != 8 + 8) fail("core release not in the ninth cycle after link reset");
-    expect_core_restart(60, "core release");
-    wait_ready(40, "core release");
+    send_core_release(8);
+    if (u_host.first_nibble_cycle != start + 8) fail("core release not started in cycle 9 after link reset");
     expect_register(CONTROL, 32'h0);
     u_host.reply_address.delete();
     u_host.reply_data.delete();
@@ -943,6 +972,8 @@ module lanesboro_tb;
   // BIST of all memories, with the result expected from the fault plusargs
   task automatic bist_phase(input bit fault);
     int waited = 0;
+    u_front_a.allow_gap = 1'b1;
+    u_front_b.allow_gap = 1'b1;
     @(negedge clk);
     bist_enable = 1'b1;
     while (!bist_done && waited < 40_000) begin
