@@ -13,18 +13,18 @@ lassign [empty_corner] corner_x corner_y core_right core_top
 lassign $floorplan(core) left bottom right top
 set l_area [expr {($right - $left) * ($top - $bottom) - [dbu_to_um [expr {$core_right - $corner_x}]] * [dbu_to_um [expr {$core_top - $corner_y}]]}]
 set used 0.0
-set decap 0.0
+set decap_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
     if {[$master getName] in $decap(cells)} {
-        set decap [expr {$decap + $area}]
+        set decap_area [expr {$decap_area + $area}]
     } elseif {[$master isBlock] || ([$master isCore] && ![$master isFiller])} {
         set used [expr {$used + $area}]
     }
 }
 write_report $reports/final_utilization.txt [format "l_area_um2 %.0f\ncells_and_macros_um2 %.0f\nutilization_pct %.1f\ndecap_um2 %.0f" \
-    $l_area $used [expr {100.0 * $used / $l_area}] $decap]
+    $l_area $used [expr {100.0 * $used / $l_area}] $decap_area]
 
 # Supply feed points: for each core supply pad, the point of its net's top-metal wiring nearest
 # the pad's centre, as layer and point in um. The pads share the pad ring's rails, so this is where
