@@ -35,14 +35,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=chirp_both",
-      "+test=fsk_sf9",
-      "+test=frames",
-      "+test=boot",
-      "+test=host_link",
-      "+test=lqe",
-      "+test=reset_core",
+      "+test=workload +sram_fault=u_work0 +sram_fault_bist +sram_fault_address=0 +sram_fault_bit=0 +sram_fault_value=1",
+      "+test=chirp_both +sram_fault=u_cond_a.u_capture +sram_fault_bist +sram_fault_address=511 +sram_fault_bit=31 +sram_fault_value=0",
+      "+test=fsk_sf9 +sram_fault=u_cond_b.u_capture +sram_fault_bist +sram_fault_address=256 +sram_fault_bit=16 +sram_fault_value=1",
+      "+test=frames +sram_fault=u_work2 +sram_fault_bist +sram_fault_address=85 +sram_fault_bit=7 +sram_fault_value=0",
+      "+test=boot +sram_fault=u_sine_chirp +sram_fault_bist +sram_fault_address=255 +sram_fault_bit=15 +sram_fault_value=1",
+      "+test=host_link +sram_fault=u_packet_buffer +sram_fault_bist +sram_fault_address=128 +sram_fault_bit=24 +sram_fault_value=0",
+      "+test=lqe +sram_fault=u_work3 +sram_fault_bist +sram_fault_address=170 +sram_fault_bit=9 +sram_fault_value=1",
+      "+test=reset_core +sram_fault=u_sine_twiddle +sram_fault_bist +sram_fault_address=1 +sram_fault_bit=30 +sram_fault_value=0",
       "+test=reset_link",
       "+test=review",
       "+test=bist",

@@ -31,3 +31,12 @@ Runs
      - not run
      - 698,266 cells
      - 002_placement.rst
+   * - r3 route and GDS
+     - GDS with seal ring and fill
+     - 0.00 (global route estimate)
+     - 0
+     - +0.15 (global route estimate)
+     - 0
+     - 0 router markers, 12 antenna nets
+     - 1,387,254 cells and macros (54.3% of the L)
+     - 003_route_gds.rst

@@ -47,3 +47,7 @@ model = "tb/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
 hold = { scan_mode = 0, scan_enable = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement; both scan pins hold 0 in functional mode"
+
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

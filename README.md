@@ -8,7 +8,7 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/placement_r1.png" width="320" alt="placed design">
+<img src="runs/final_r3.png" width="320" alt="final GDS with seal ring and fill">
 
 The design is not signed off. The table gives each target of the specification with the
 latest measured result and the run that gave it; open items stand in `signoff/pending`.
