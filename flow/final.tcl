@@ -7,6 +7,17 @@ read_db $build/12_detail_route.odb
 read_libraries
 set block [ord::get_db_block]
 
+# Verilog keeps cells and nets in one name space, so a clock, pad-delay or scan-out cell that
+# shares its output net's name is renamed before the netlist is written
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_cell"
+        incr renamed
+    }
+}
+puts "renamed $renamed cells named like a net"
+
 # cells, and utilization over the L with fill and decap aside
 report_cell_count $reports/final_cells.txt
 lassign [empty_corner] corner_x corner_y core_right core_top
