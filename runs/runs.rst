@@ -40,3 +40,12 @@ Runs
      - 0 router markers, 12 antenna nets
      - 1,387,254 cells and macros (54.3% of the L)
      - 003_route_gds.rst
+   * - r4 whole sign-off on r3
+     - sign-off (partial, DRC and LVS unfinished)
+     - -1.97
+     - -160.2
+     - -0.09 (shift, fast)
+     - 0
+     - not finished
+     - as r3
+     - 004_signoff.rst
