@@ -11,20 +11,25 @@ L-shaped core that leaves the northeast corner empty.
 <img src="runs/final_r3.png" width="320" alt="final GDS with seal ring and fill">
 
 The design is not signed off. The table gives each target of the specification with the
-latest measured result and the run that gave it; open items stand in `signoff/pending`.
+latest measured result and the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | WNS +0.04 ns at placement, ideal clocks | r2, `runs/002_placement.rst` |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | WNS +0.04 ns at placement; -1.97 ns after routing (sign-off) | r2, r4 |
+| Hold at slow and fast | no violation | -0.09 ns in shift at the fast corner, func and bist clean | r4 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
-| Retune, last bin to load pulse | at most 32 cycles | see the bench's `FIGURE retune_cycles` | bench `test=frames` |
-| Cells | about 31,000 | 37,669 after synthesis, one butterfly | r1, `runs/001_trial_synthesis.rst` |
-| Utilization over the L | 52% on the final database | 51.8% at placement | r2 |
-| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.28%, 126 um | r2 |
-| Hold at slow and fast | no violation | not yet measured after a clock tree | |
-| IR drop | 1.6% at the workload's power | not yet measured | |
-| DRC, LVS, antennas, density | clean | not yet run | |
+| Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
+| Cells | about 31,000 | 37,669 after synthesis, one butterfly | r1 |
+| Utilization over the L | 52% on the final database | 54.3% | r3 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.28%, 126 um at placement | r2 |
+| Routing | no marker, no antenna violation | 0 router markers, 12 antenna nets | r3, r4 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 26 of 30 and 15 of 20 | r4 |
+| IR drop | 1.6% at the workload's power | not measured: the final netlist did not read | r4 |
+| DRC, LVS, density | clean | not finished in r4 | r4 |
+
+Runs are described in `runs/runs.rst`. The signoff command's verdict on the first routed
+GDS is SIGNOFF FAIL; every miss is listed in `signoff/pending`.
 
 ## Tools
 
@@ -48,6 +53,8 @@ database.
 ## Building
 
     make synth scan floorplan pdn global_place spares place   # flow stages, each with its checkpoint
+    make scan_chains clock_tree repair global_route detail_route final gds
+    make signoff                                              # whole sign-off and the own checks
     make bench                                                # testbench on the RTL through sign-off
     make cases                                                # regenerates tests/cases from the model
 
