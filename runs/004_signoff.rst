@@ -4,8 +4,8 @@ First whole sign-off run
 ``signoff run signoff/lanesboro.toml --out build/signoff-full`` on the database and GDS of
 run r3 (``build/flow/13_final.odb`` and ``13_final.gds``), in every mode and corner. The
 run was started with about an hour left in the working session, and the lines below are
-those that had finished when this record was written. DRC, LVS and the routing check were
-still running and are not recorded here.
+those that had finished when this record was written. DRC was still running and is not
+recorded here.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +24,11 @@ still running and are not recorded here.
      - fail: clock slew 357 ps at the BIST collars behind the clock gate (30 of 5,991 pins)
    * - electrical
      - fail: 129 slew and 34 capacitance misses at the slow corner
+   * - lvs
+     - pass (24 of 24 items; SRAMs, pads and bond pads as black boxes)
+   * - routing
+     - fail top_layer only: 54 pad nets on TopMetal2 at the bond pads; markers, opens, shorts
+       and the die outline pass
    * - antenna
      - fail: 12 nets, worst ratio 259 against 200 on Metal4
    * - parasitics
