@@ -24,12 +24,14 @@ def box(x1, y1, x2, y2):
 
 # Area inside the seal ring. Every device shape lies inside a cell's outline, so the outlines,
 # widened by the largest of the fill rules' spacings to devices and wells, keep the fill away from
-# them; the seal ring, a cell that spans the die, is kept out by its own margin instead.
+# them. The seal ring, a cell that spans the die, is kept out by its own margin instead, and the
+# metal fill's arrays, which hold no device layer, are left out.
 seal = db.Region(top.begin_shapes_rec(layout.layer(39, 0)))
 inside = seal.holes().merged().sized(-um(args.seal_margin))
 outlines = db.Region()
 for instance in top.each_inst():
-    if instance.cell.name.startswith("sealring") or instance.cell.name.startswith("VIA"):
+    name = instance.cell.name
+    if name.startswith("sealring") or name.startswith("VIA") or name.endswith("_FILL_CELL"):
         continue
     outlines.insert(instance.bbox())
 outlines.merge()

@@ -72,6 +72,17 @@ foreach inst [$block getInsts] {
 }
 write_report $reports/power_sources.txt [join [lsort $feeds] "\n"]
 
+# Netlist readers keep cells and nets in one namespace, so a net named like a cell (a clock trunk
+# buffer's output, a scan-out copy) takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "nets renamed: $renamed"
+
 # hand-off views
 write_db $build/13_final.odb
 write_def $build/13_final.def
