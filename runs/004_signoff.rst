@@ -4,8 +4,7 @@ First whole sign-off run
 ``signoff run signoff/lanesboro.toml --out build/signoff-full`` on the database and GDS of
 run r3 (``build/flow/13_final.odb`` and ``13_final.gds``), in every mode and corner. The
 run was started with about an hour left in the working session, and the lines below are
-those that had finished when this record was written. DRC was still running and is not
-recorded here.
+those that had finished when this record was written. The verdict was SIGNOFF FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +23,9 @@ recorded here.
      - fail: clock slew 357 ps at the BIST collars behind the clock gate (30 of 5,991 pins)
    * - electrical
      - fail: 129 slew and 34 capacitance misses at the slow corner
+   * - drc
+     - fail: density minima (AFil.g, AFil.g2, GFil.g, M2Fil.h to M5Fil.h; the Activ fill step was
+       left out), TM1.b (1) and TV2.b (40) in the grid's top-metal vias
    * - lvs
      - pass (24 of 24 items; SRAMs, pads and bond pads as black boxes)
    * - routing

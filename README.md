@@ -26,7 +26,7 @@ latest measured result and the run that gave it.
 | Routing | no marker, no antenna violation | 0 router markers, 12 antenna nets | r3, r4 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 26 of 30 and 15 of 20 | r4 |
 | IR drop | 1.6% at the workload's power | not measured: the final netlist did not read | r4 |
-| DRC, LVS, density | clean | LVS passes; DRC and density not finished in r4 | r4 |
+| DRC, LVS, density | clean | LVS passes; DRC fails on density and 41 top-metal spacing markers | r4 |
 
 Runs are described in `runs/runs.rst`. The signoff command's verdict on the first routed
 GDS is SIGNOFF FAIL; every miss is listed in `signoff/pending`.
