@@ -151,10 +151,14 @@ module host_link_model (
   byte_queue incoming;
   logic [3:0] low_nibble = '0;
   int nibble_count = 0;
+  bit idle_seen = '0;
 
   // the transmitter leaves valid low for at least three cycles between packets
   always @(negedge tx_clk) begin
-    if (tx_valid) begin
+    // tx_valid is undefined until the chip's reset has acted, so listening starts once it reads low
+    if (!idle_seen) begin
+      idle_seen = !tx_valid;
+    end else if (tx_valid) begin
       if (nibble_count == 0 && idle_cycles < 3) short_gaps++;
       idle_cycles = 0;
       if (nibble_count % 2 == 0) low_nibble = tx_data;
