@@ -48,6 +48,45 @@ hold = { scan_mode = 0, scan_enable = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement; both scan pins hold 0 in functional mode"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at its pin. It clears the core, host and host power-on reset synchronizers at once, and each releases it through two stages on its own clock."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.core_hold_reg", "u_core.u_clock_reset.u_core_reset.stage2_reg"]
+modes = ["func"]
+reason = "the core reset request is set and cleared by host link commands and asserts the core reset synchronizer, which releases on clk. The core reset clears the host domain's two-stage view of it (core_running), which releases on host_rx_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_clock_reset.core_hold_reg", "u_core.u_clock_reset.u_core_reset.stage2_reg"]
+modes = ["bist"]
+reason = "BIST holds scan_mode at 0, so every reset takes the same synchronizers as in functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "while scan_mode is high every asynchronous reset pin follows rst_n directly, bypassing the synchronizers and the command resets, so that shifting never clears a chain. In shift the tester drives rst_n, and it is timed against clk as an input."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.u_host_reset.stage2_reg"]
+reason = "the host-domain reset is a level that reaches the core domain through a two-stage synchronizer (link_running), which flushes the core side of both FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host.u_receive_fifo.g_sync[*].u_publish_sync.data_in_reg", "u_core.u_host.u_receive_fifo.g_sync[*].u_read_sync.data_in_reg", "u_core.u_host.u_transmit_fifo.g_sync[*].u_publish_sync.data_in_reg", "u_core.u_host.u_transmit_fifo.g_sync[*].u_read_sync.data_in_reg"]
+reason = "Gray-coded FIFO pointers (publish and read), which move by at most one step a cycle, each bit through a two-stage synchronizer. When one side is reset its pointer drops to zero at once, and the register after each synchronizer makes the flush event reach the other side no later than that jump."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_receive_fifo.memory[*][*]_reg", "u_core.u_host.u_transmit_fifo.memory[*][*]_reg"]
+reason = "FIFO words are written before the Gray pointer that publishes them moves, and the reader takes only words below the synchronized publish pointer, so a word is stable while it is read"
+
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
