@@ -124,7 +124,10 @@ foreach name {VDD VSS} {
 # pdngen joins the ring to the pads' supply rails on the east and west sides only, so the north and
 # south pads are joined here: VDD by a TopMetal2 stub onto the pad's TopMetal1 vdd rail, VSS by a
 # TopMetal1 stub that crosses the VDD ring onto the vss rail, which lies nearer the core. A VSS stub
-# moves sideways within its pad to keep clear of the VDD straps that end on the VDD ring.
+# moves sideways within its pad to keep clear of every TopMetal1 strap and ring, since its via on
+# the VSS ring would otherwise overlap a strap's via off the cut grid.
+# A VDD pad has its own TopMetal2 and TopVia2 cuts over its vdd rail, so its stub ends on that
+# TopMetal2 with no via of its own.
 proc pin_boxes {inst name layer} {
     set transform [$inst getTransform]
     set boxes {}
@@ -191,10 +194,10 @@ set stub_width [um_to_dbu 10]
 set clearance [um_to_dbu 2]
 set vdd_wire [lindex [[[ord::get_db_block] findNet VDD] getSWires] 0]
 set vss_wire [lindex [[[ord::get_db_block] findNet VSS] getSWires] 0]
-set vdd_upright {}
-foreach box [$vdd_wire getWires] {
+set uprights {}
+foreach box [concat [$vdd_wire getWires] [$vss_wire getWires]] {
     if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
-        lappend vdd_upright [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend uprights [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 foreach box [$vss_wire getWires] {
@@ -229,13 +232,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     # VDD: from the far edge of the VDD ring out to the vdd rail
     set ring_inner [expr {$edge + $side * $vdd_near}]
     set rail_middle [expr {($y1 + $y2) / 2}]
+    set pad_landing [nearest_box [pin_boxes $inst vdd TopMetal2] $edge]
     odb::dbSBox_create $vdd_wire $top_metal2 [expr {$middle - $stub_width / 2}] [expr {min($ring_inner, $rail_middle)}] \
         [expr {$middle + $stub_width / 2}] [expr {max($ring_inner, $rail_middle)}] STRIPE
-    odb::dbSBox_create $vdd_wire [stub_via stub_vdd $stub_width [expr {$y2 - $y1}]] $middle $rail_middle STRIPE
+    if {$pad_landing eq "" || [lindex $pad_landing 1] > $rail_middle || [lindex $pad_landing 3] < $rail_middle} {
+        odb::dbSBox_create $vdd_wire [stub_via stub_vdd $stub_width [expr {$y2 - $y1}]] $middle $rail_middle STRIPE
+    }
 
-    # VSS: from the VSS ring across the VDD ring out to the vss rail, clear of the VDD straps
+    # VSS: from the VSS ring across the VDD ring out to the vss rail, clear of the straps
     lassign $vss_rail x1 y1 x2 y2
     set ring_middle [expr {$edge + $side * ($vss_near + $vss_far) / 2}]
+    set ring_edge [expr {$edge + $side * $vss_near}]
     set far_end [expr {$side > 0 ? $y2 : $y1}]
     set placed 0
     for {set step 0} {$step <= 30 && !$placed} {incr step} {
@@ -246,10 +253,10 @@ foreach inst [[ord::get_db_block] getInsts] {
             continue
         }
         set free 1
-        foreach strap $vdd_upright {
+        foreach strap $uprights {
             lassign $strap sx1 sy1 sx2 sy2
             if {$left < $sx2 + $clearance && $sx1 - $clearance < $right
-                && min($ring_middle, $far_end) < $sy2 && $sy1 < max($ring_middle, $far_end)} {
+                && min($ring_edge, $far_end) < $sy2 && $sy1 < max($ring_edge, $far_end)} {
                 set free 0
             }
         }
@@ -259,6 +266,9 @@ foreach inst [[ord::get_db_block] getInsts] {
             odb::dbSBox_create $vss_wire [stub_via stub_vss $stub_width $stub_width] $x $ring_middle STRIPE
             set placed 1
         }
+    }
+    if {!$placed} {
+        error "no room for a VSS stub clear of the straps in [$inst getName]"
     }
     incr joined
 }
