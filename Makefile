@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route final gds picture check-floorplan check-design ci-flow early bench four-state cases ci signoff check-utilization clock-report check-scan check-bist clean-flow
+.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench four-state cases ci signoff check-utilization clock-report check-scan check-bist clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -26,8 +26,10 @@ clock_tree: $(BUILD)/9_clock_tree.odb
 repair: $(BUILD)/10_repair.odb
 global_route: $(BUILD)/11_global_route.odb
 detail_route: $(BUILD)/12_detail_route.odb
+eco: $(BUILD)/12_eco_hold.odb
 final: $(BUILD)/13_final.odb
 gds: $(BUILD)/13_final.gds
+picture: $(REPORTS)/placement.png $(REPORTS)/final.png
 
 # Each stage runs again only when the content of its inputs changes. A digest lists the stage's
 # settings and the checksums of its files, and is rewritten only when that list differs, so make
@@ -113,13 +115,35 @@ $(BUILD)/12_detail_route.digest: $(BUILD)/11_global_route.odb FORCE
 $(BUILD)/12_detail_route.odb: $(BUILD)/12_detail_route.digest
 	$(OPENROAD) flow/detail_route.tcl | tee $(BUILD)/12_detail_route.log
 
-$(BUILD)/13_final.digest: $(BUILD)/12_detail_route.odb FORCE
-	$(call digest,kit floorplan decap,$(BUILD)/12_detail_route.odb flow/final.tcl flow/common.tcl)
+# ECO on the routed database in two rounds, setup at the slow corner and hold at the fast one,
+# each timed with parasitics extracted from the database before it
+CAPACITANCE_SCALE = $(shell echo 'source flow/settings.tcl; puts $$eco(capacitance_scale)' | tclsh)
+$(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/extract.tcl | tee $(BUILD)/$*_extract.log
+	grep -q '^\*C_UNIT 1 PF' $@
+	set -- $(CAPACITANCE_SCALE); while [ $$# -gt 0 ]; do \
+	    sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$2 PF/" $@ > $(BUILD)/$*_$$1.spef; shift 2; \
+	done
+
+$(BUILD)/12_eco_setup.digest: $(BUILD)/12_detail_route.spef FORCE
+	$(call digest,kit corners groute droute antenna decap eco,$(BUILD)/12_detail_route.odb $(BUILD)/12_detail_route.spef flow/eco.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_setup.odb: $(BUILD)/12_eco_setup.digest
+	ROUND=setup CORNER=slow INPUT=$(BUILD)/12_detail_route.odb SPEF=$(BUILD)/12_detail_route_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_setup.log
+
+$(BUILD)/12_eco_hold.digest: $(BUILD)/12_eco_setup.spef FORCE
+	$(call digest,kit corners groute droute antenna decap eco,$(BUILD)/12_eco_setup.odb $(BUILD)/12_eco_setup.spef flow/eco.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_hold.odb: $(BUILD)/12_eco_hold.digest
+	ROUND=hold CORNER=fast INPUT=$(BUILD)/12_eco_setup.odb SPEF=$(BUILD)/12_eco_setup_fast.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold.log
+
+$(BUILD)/13_final.digest: $(BUILD)/12_eco_hold.odb FORCE
+	$(call digest,kit floorplan decap,$(BUILD)/12_eco_hold.odb flow/final.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
 
-# GDS: the DEF streamed with the kit's cell layouts, then the seal ring, the kit's metal fill and
-# the Activ and GatPoly fill
+# GDS: the DEF streamed with the kit's cell layouts, then the seal ring, the kit's TopMetal1 and
+# TopMetal2 fill, and the Activ, GatPoly and Metal1 to Metal5 fill
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS_SETTINGS = $(shell echo 'source flow/settings.tcl; puts "--tech $$gds(tech) --map $$gds(map) --lef $$kit(tech_lef) $$kit(lefs) --gds $$gds(cells)"' | tclsh)
@@ -129,11 +153,16 @@ $(BUILD)/13_final.gds: $(BUILD)/13_final.def flow/stream_gds.py flow/fill.py
 	$(PYTHON) flow/stream_gds.py --def $(BUILD)/13_final.def --top lanesboro $(GDS_SETTINGS) --allow_empty '$(GDS_ALLOW_EMPTY)' \
 	    --out $(BUILD)/13_streamed.gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py $(DIE_SIZE) -rd input=$(BUILD)/13_streamed.gds -rd output=$(BUILD)/13_sealed.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/13_metal_fill.gds -rd no_activ $(BUILD)/13_sealed.gds
-	$(PYTHON) flow/fill.py --input $(BUILD)/13_metal_fill.gds --output $@
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/13_top_metal_fill.gds -rd no_activ -rd no_metal \
+	    $(BUILD)/13_sealed.gds
+	$(PYTHON) flow/fill.py --input $(BUILD)/13_top_metal_fill.gds --output $@
 
 $(REPORTS)/placement.png: $(BUILD)/7_detail_place.shapes flow/picture.py
 	$(PYTHON) flow/picture.py $< $@
+
+# the final layout, fill left out
+$(REPORTS)/final.png: $(BUILD)/13_final.gds flow/gds_picture.py
+	$(PYTHON) flow/gds_picture.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@
 
 # the checks on a database, the placed one unless ODB names another
 ODB ?= $(BUILD)/7_detail_place.odb

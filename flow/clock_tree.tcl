@@ -174,6 +174,62 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock(tree_cells
     -sink_clustering_enable -sink_clustering_size $clock(cluster_size) -sink_clustering_max_diameter $clock(cluster_diameter) \
     -distance_between_buffers $clock(tree_buffer_distance) -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# The builder leaves some tree buffers far from what they drive (990 um at the memory collars
+# behind the BIST clock gate, 300 to 500 um on the host clock), and those wires break the clock
+# slew limit. Each buffer of a built tree moves to the middle of its loads, the leaves first, and
+# long clock wires then get repeaters.
+proc tree_level {inst} {
+    if {[dict exists $::levels $inst]} {
+        return [dict get $::levels $inst]
+    }
+    set level 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [dict exists $::tree_buffers $load]} {
+            set level [expr {max($level, [tree_level $load] + 1)}]
+        }
+    }
+    dict set ::levels $inst $level
+    return $level
+}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [is_buffer [$inst getMaster]]} {
+        dict set tree_buffers $inst 1
+    }
+}
+set levels {}
+set order [lsort -integer -index 1 [lmap inst [dict keys $tree_buffers] {list $inst [tree_level $inst]}]]
+set moved 0
+foreach entry $order {
+    set inst [lindex $entry 0]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {!$count} {
+        continue
+    }
+    set master [$inst getMaster]
+    lassign [free_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) > [um_to_dbu $clock(relocate_distance)]} {
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        incr moved
+    }
+}
+puts "tree buffers moved to their loads: $moved"
+detailed_placement
+repair_clock_nets -max_wire_length $clock(max_wire_length)
+detailed_placement
+
 # constraints again with the tree built, so that port budgets follow it
 set ::clock_tree_built 1
 read_mode_sdc func

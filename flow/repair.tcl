@@ -25,7 +25,7 @@ if {$corner eq "slow"} {
     repair_design
     repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
 }
-repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(max_hold_buffer_pct)
+repair_timing -hold -hold_margin [dict get $repair(hold_margin) $mode] -max_buffer_percent $repair(max_hold_buffer_pct)
 
 # Hold at the output pads. Repair puts no buffer between a pad and its port, so delay cells go
 # ahead of the pad, one at a time, while the port still misses hold.
@@ -41,7 +41,7 @@ foreach bterm [$block getBTerms] {
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             continue
         }
-        for {set count 0} {$count < $repair(max_pad_delay_cells) && [get_property $port slack_min] < $repair(hold_margin)} {incr count} {
+        for {set count 0} {$count < $repair(max_pad_delay_cells) && [get_property $port slack_min] < [dict get $repair(hold_margin) $mode]} {incr count} {
             set net [$input getNet]
             foreach pin [$net getITerms] {
                 if {[$pin isOutputSignal]} {
@@ -64,15 +64,15 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-detailed_placement
+detailed_placement -max_displacement $repair(max_displacement)
 
 # A second pass for what legalization moved: new buffers are pushed aside where rows are full.
 estimate_parasitics -placement
 if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
 }
-repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(max_hold_buffer_pct)
-detailed_placement
+repair_timing -hold -hold_margin [dict get $repair(hold_margin) $mode] -max_buffer_percent $repair(max_hold_buffer_pct)
+detailed_placement -max_displacement $repair(max_displacement)
 check_placement -verbose
 connect_supplies
 

@@ -358,9 +358,12 @@ foreach chain $stitch(chains) {
 }
 close $report
 
-# Buffering: the scan enable, the long scan-in links and the tie cells, which synthesis shares
-# over the whole die. The enable's case analysis is lifted, or repair leaves its net alone.
-unset_case_analysis [get_ports $stitch(enable_port)]
+# Buffering: the test pins, the long scan-in links and the tie cells, which synthesis shares over
+# the whole die. Every mode holds the test pins constant, so their case analysis is lifted, or
+# repair leaves their nets alone (scan_mode's pad drove 2.4 ns slews after routing).
+foreach port [concat $stitch(enable_port) $stitch(held_ports)] {
+    unset_case_analysis [get_ports $port]
+}
 repair_tie_fanout -max_fanout $stitch(tie_fanout) [lindex $synth(tie_high) 0]/[lindex $synth(tie_high) 1]
 repair_tie_fanout -max_fanout $stitch(tie_fanout) [lindex $synth(tie_low) 0]/[lindex $synth(tie_low) 1]
 estimate_parasitics -placement

@@ -99,6 +99,7 @@ set stitch(chains) {
 }
 set stitch(enable_pad) u_pad_scan_enable
 set stitch(enable_port) scan_enable
+set stitch(held_ports) {scan_mode bist_enable}
 set stitch(tie_fanout) 8
 
 # Flops are ordered along horizontal bands of this height, east and west in turn; about the
@@ -124,15 +125,22 @@ set clock(cluster_size) 8
 set clock(cluster_diameter) 60
 set clock(tree_buffer_distance) 100
 set clock(end_share) 0.05
+set clock(relocate_distance) 50.0
+set clock(max_wire_length) 300.0
 
 # Timing repair after the tree, one mode and corner a session, in this order. Hold repair at the fast
 # corner cannot see setup at the slow one, so the last session repairs setup in func again.
 set repair(steps) {func-slow func-fast bist-slow bist-fast shift-slow shift-fast func-slow}
 set repair(setup_margin) 0.0
-set repair(hold_margin) 0.05
+# Shift hold at the scan inputs counts from the clock pin, ahead of the whole tree, and its delay
+# cells lost 0.14 ns to the routed wires, so shift keeps a wider margin.
+set repair(hold_margin) {func 0.05 bist 0.05 shift 0.15}
 set repair(max_hold_buffer_pct) 5
 set repair(pad_delay_cell) sg13g2_dlygate4sd3_1
 set repair(max_pad_delay_cells) 6
+# A buffer on a link across the empty corner starts far from any row, beyond the legalizer's
+# default reach of 500 sites and 100 rows.
+set repair(max_displacement) {1500 200}
 
 # Global routing on Metal1 to Metal5. Less of the lower layers is offered to the router, which
 # keeps detailed routing out of crowded Metal2; Metal1 is mostly the cells' pins and rails.
@@ -155,6 +163,14 @@ set decap(fill_cells) {sg13g2_fill_2 sg13g2_fill_1}
 
 # detailed routing
 set droute(layers) {Metal1 Metal5}
+
+# ECO on the routed database, timed with extracted parasitics; the capacitance is scaled by corner
+# as the kit's other extraction sets spread about the nominal rules
+set eco(rcx_rules) $kit(platform)/IHP_rcx_patterns.rules
+set eco(capacitance_scale) {slow 1.12 fast 0.88}
+set eco(setup_margin) 0.05
+set eco(hold_margin) 0.03
+set eco(antenna_rounds) 3
 
 # GDS from the kit's layer map and cell layouts; the SRAMs' bit-cell wrappers are empty by design
 set gds(tech) $kit(platform)/sg13g2.lyt

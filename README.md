@@ -31,6 +31,14 @@ latest measured result and the run that gave it.
 Runs are described in `runs/runs.rst`. The signoff command's verdict on the first routed
 GDS is SIGNOFF FAIL; every miss is listed in `signoff/pending`.
 
+## RTL freeze
+
+The RTL under `rtl/` is frozen at commit `73cf2f2`, the last commit that changed it. The
+first whole sign-off runs called for no RTL change: the gate-level failures from random starts
+were in the testbench's host-link monitor, which judged the link before reset had acted. After
+freeze an RTL change needs a reason from a report, a review or a failing test, named in its
+commit message.
+
 ## Tools
 
 The project needs these tools on the machine, with the IHP SG13G2 kit under `$PDK_ROOT` and
