@@ -96,10 +96,13 @@ proc eco_round {name edits} {
 }
 
 # Setup round at the slow corner: the antennas of the routed wires, slew, capacitance and fanout,
+# with a slew bound well inside Liberty's 2.5 ns so that the long wires behind size-1 gates get
+# buffers (they took 2.4 ns a stage on the BIST control paths),
 # setup, and hold, which the late gated clock at the memory collars misses at this corner too.
 # Hold round at the fast corner: hold alone.
 set edits(setup) {
     repair_antennas $antenna(diode) -iterations 1 -ratio_margin $antenna(ratio_margin)
+    set_max_transition $eco(max_slew) [current_design]
     repair_design
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
     repair_timing -hold -hold_margin $eco(hold_margin)

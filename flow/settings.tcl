@@ -169,6 +169,7 @@ set droute(layers) {Metal1 Metal5}
 set eco(rcx_rules) $kit(platform)/IHP_rcx_patterns.rules
 set eco(capacitance_scale) {slow 1.12 fast 0.88}
 set eco(setup_margin) 0.05
+set eco(max_slew) 1.0
 set eco(hold_margin) 0.03
 set eco(antenna_rounds) 3
 
