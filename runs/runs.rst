@@ -49,3 +49,12 @@ Runs
      - not finished
      - as r3
      - 004_signoff.rst
+   * - r5 ECO stage and whole sign-off
+     - sign-off (whole, recorded)
+     - -3.71
+     - -243.5
+     - -0.23 (shift, fast)
+     - 0
+     - 1,365 markers in the finished DRC parts, extra rules unfinished
+     - 1,396,765 cells and macros (54.6% of the L)
+     - 005_eco_signoff.rst

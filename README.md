@@ -8,28 +8,31 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/final_r3.png" width="320" alt="final GDS with seal ring and fill">
+<img src="runs/final_r5.png" width="320" alt="final GDS with seal ring, fill not drawn">
 
 The design is not signed off. The table gives each target of the specification with the
 latest measured result and the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | WNS +0.04 ns at placement; -1.97 ns after routing (sign-off) | r2, r4 |
-| Hold at slow and fast | no violation | -0.09 ns in shift at the fast corner, func and bist clean | r4 |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | -3.71 ns after the ECO stage (sign-off), BIST command fanout | r5 |
+| Hold at slow, typical and fast | no violation | -0.23 ns in shift at the fast corner, one scan input; func and bist clean | r5 |
+| Recovery and removal | no violation | -0.06 ns removal in shift at the fast corner; recovery met | r5 |
+| Clock slew at typical | at most 150 ps | 202 ps on 2 of 5,991 pins | r5 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
 | Cells | about 31,000 | 37,669 after synthesis, one butterfly | r1 |
-| Utilization over the L | 52% on the final database | 54.3% | r3 |
-| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.28%, 126 um at placement | r2 |
-| Routing | no marker, no antenna violation | 0 router markers, 12 antenna nets | r3, r4 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 26 of 30 and 15 of 20 | r4 |
-| IR drop | 1.6% at the workload's power | not measured: the final netlist did not read | r4 |
-| DRC, LVS, density | clean | LVS passes; DRC fails on density and 41 top-metal spacing markers | r4 |
+| Utilization over the L | 52% on the final database | 54.6% | r5 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.04%; 17 cells beyond 150 um (221 um worst) | r5 |
+| Routing | no marker, no antenna violation | 0 router markers, 0 antenna nets; the 54 ports on the bond pads' TopMetal2 fail the Metal5 top-layer limit | r5 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | r5 |
+| Gate-level simulation | every run on both netlists from random starts | pass | r5 |
+| IR drop | 1.6% at the workload's power | 0.65% on VDD, 0.50% on VSS | r5 |
+| DRC, LVS, density | clean | LVS passes; density passes; 430 fill-to-fill spacing markers (MnFil.b) in the own metal fill and 934 recommended pad exit-length markers; the deck's extra rules had not ended | r5 |
 
-Runs are described in `runs/runs.rst`. The signoff command's verdict on the first routed
-GDS is SIGNOFF FAIL; every miss is listed in `signoff/pending`.
+Runs are described in `runs/runs.rst`. The signoff command's verdict on the r5 GDS is
+SIGNOFF FAIL (DRC unfinished when recorded); every miss is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -61,7 +64,7 @@ database.
 ## Building
 
     make synth scan floorplan pdn global_place spares place   # flow stages, each with its checkpoint
-    make scan_chains clock_tree repair global_route detail_route final gds
+    make scan_chains clock_tree repair global_route detail_route eco final gds picture
     make signoff                                              # whole sign-off and the own checks
     make bench                                                # testbench on the RTL through sign-off
     make cases                                                # regenerates tests/cases from the model
