@@ -3,7 +3,7 @@ ECO stage and second whole sign-off
 
 Run r5 rebuilt the flow from a clean ``build/`` with ``make gds`` (2 h 37 min on 8 threads,
 with other runs beside it) and ran ``signoff run signoff/lanesboro.toml --record`` whole on
-its GDS. The flow now has an ECO stage between detailed routing and the final views, a
+its GDS (65 minutes, DRC the last to end). The flow now has an ECO stage between detailed routing and the final views, a
 changed clock tree, buffered test pins, new grid stubs at the north and south pads and
 its own Metal1 to Metal5 fill.
 
@@ -146,14 +146,13 @@ Results by check
      - fail: 35 slew and 18 capacitance misses at the slow corner, most at ECO fanout
        buffers
    * - drc
-     - not finished when this record was written, after the deck's extra rules had run 50
-       minutes on the new fill. Density, front end and wells are clean. The back end has 935
-       markers: 934 of the recommended pad exit-length rules (Pad.fR_M2 to Pad.fR_TM2) where
-       fill meets the bond pads, and one M1.e near the twiddle table's SRAM. MnFil.b (0.42 um
-       between fill shapes) has 430 markers between pieces of the own Metal2 to Metal5 fill.
+     - open: 431 markers, the one M1.e near the twiddle table's SRAM and 430 of MnFil.b
+       (0.42 um between fill shapes; 306 on Metal2, 103 on Metal3, 19 on Metal4, 2 on Metal5)
+       between pieces of the own fill. Density, TM1.b and TV2.b pass. The 934 pad exit-length
+       markers where a bond pad meets its I/O cell lie inside the kit's cells and are not
+       counted.
 
-The run's DRC had not ended when this record was written, so ``runs/signoff.csv`` is not
-written yet. Every other check had ended, and the run fails. Besides the misses above,
+The verdict is SIGNOFF FAIL, and ``runs/signoff.csv`` holds the run's figures. Besides the misses above,
 the run fails every check whose pending row no longer had a miss under it (antenna,
 parasitics, power, ir, gatesim, rtl, structure, crossings, equiv); those rows are removed. The pending list now holds the misses
 of this run.

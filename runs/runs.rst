@@ -55,6 +55,6 @@ Runs
      - -243.5
      - -0.23 (shift, fast)
      - 0
-     - 1,365 markers in the finished DRC parts, extra rules unfinished
+     - 431 DRC markers (430 fill spacing, one M1.e)
      - 1,396,765 cells and macros (54.6% of the L)
      - 005_eco_signoff.rst

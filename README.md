@@ -29,10 +29,10 @@ latest measured result and the run that gave it.
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | r5 |
 | Gate-level simulation | every run on both netlists from random starts | pass | r5 |
 | IR drop | 1.6% at the workload's power | 0.65% on VDD, 0.50% on VSS | r5 |
-| DRC, LVS, density | clean | LVS passes; density passes; 430 fill-to-fill spacing markers (MnFil.b) in the own metal fill and 934 recommended pad exit-length markers; the deck's extra rules had not ended | r5 |
+| DRC, LVS, density | clean | LVS passes; density passes; DRC 431 markers, 430 of them fill-to-fill spacing (MnFil.b) in the own metal fill | r5 |
 
 Runs are described in `runs/runs.rst`. The signoff command's verdict on the r5 GDS is
-SIGNOFF FAIL (DRC unfinished when recorded); every miss is listed in `signoff/pending`.
+SIGNOFF FAIL; every miss is listed in `signoff/pending`.
 
 ## RTL freeze
 
