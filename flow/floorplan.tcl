@@ -54,12 +54,70 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $floorplan(bond_pad) -offset $floorplan(bond_offset) $pads
 remove_io_rows
 
-# macros, found by master and instance path
+# macro positions, from the core box, the empty corner and the channels
+lassign $floorplan(core) left bottom right top
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [dbu_to_um [$site getWidth]]
+set row_height [dbu_to_um [$site getHeight]]
+proc on_grid {value origin step rounding} {
+    set steps [expr {($value - $origin) / $step}]
+    set steps [dict get [dict create floor [expr {floor($steps + 1e-6)}] ceil [expr {ceil($steps - 1e-6)}] \
+        round [expr {round($steps)}]] $rounding]
+    return [expr {$origin + $steps * $step}]
+}
+proc site_x {value rounding} {
+    return [on_grid $value $::left $::site_width $rounding]
+}
+proc row_y {value rounding} {
+    return [on_grid $value $::bottom $::row_height $rounding]
+}
+set db [ord::get_db]
+set bank [$db findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
+set bank_width [dbu_to_um [$bank getWidth]]
+set bank_height [dbu_to_um [$bank getHeight]]
+set table [$db findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
+set table_width [dbu_to_um [$table getWidth]]
+set table_height [dbu_to_um [$table getHeight]]
+set corner_left [dbu_to_um $corner_x]
+set corner_bottom [dbu_to_um $corner_y]
+set channel $floorplan(macro_channel)
+
+# working banks in two rows below the corner, the east arm's flush with the core's east edge
+set upper_y [row_y [expr {$corner_bottom - $floorplan(corner_clearance) - $bank_height}] floor]
+set lower_y [row_y [expr {$upper_y - $floorplan(bank_row_gap) - $bank_height}] round]
+set east_x [site_x [expr {$right - $bank_width}] floor]
+
+# sine tables turned in the west column, stacked about the middle of the engine's channel
+set table_x [site_x [expr {$left + $floorplan(west_column)}] ceil]
+set middle [expr {($lower_y + $bank_height + $upper_y) / 2.0}]
+set chirp_y [row_y [expr {$middle + $channel / 2.0}] ceil]
+set twiddle_y [row_y [expr {$middle - $channel / 2.0 - $table_width}] floor]
+set west_x [site_x [expr {$table_x + $table_height + $channel}] ceil]
+set middle_x [site_x [expr {$west_x + $bank_width + $channel}] ceil]
+
+# capture A at the top of the north arm, a channel short of the corner; the packet buffer in the
+# north-west corner beside the host pads
+set capture_x [site_x [expr {$corner_left - $channel - $bank_width}] floor]
+set capture_y [row_y [expr {$top - $bank_height}] floor]
+set buffer_y [row_y [expr {$top - $table_height}] floor]
+
+set slots [dict create \
+    north_capture [list $capture_x $capture_y] \
+    upper_west [list $west_x $upper_y] \
+    upper_east [list $east_x $upper_y] \
+    lower_west [list $west_x $lower_y] \
+    lower_middle [list $middle_x $lower_y] \
+    lower_east [list $east_x $lower_y] \
+    west_low [list $table_x $twiddle_y] \
+    west_high [list $table_x $chirp_y] \
+    north_west [list $left $buffer_y]]
 foreach macro $floorplan(macros) {
-    lassign $macro path master x y orient
+    lassign $macro path master slot orient
+    lassign [dict get $slots $slot] x y
     set inst [find_macro $path $master]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
+    puts [format "macro %s at (%.2f, %.2f) %s" $path $x $y $orient]
 }
 cut_rows -halo_width_x $floorplan(row_halo) -halo_width_y $floorplan(row_halo)
 

@@ -86,33 +86,59 @@ for {set x [expr {$core_left + $pitch / 2}]} {$x < $core_right} {incr x $pitch} 
     }
 }
 
-# Where a cell is still farther than the stated distance from every grid point (beside a macro
-# whose grid points moved to another of its sides), a group is added at that cell.
+# Where a cell, or a free stretch of row that repair can fill later, is still farther than the
+# cover distance from every grid point (beside a macro whose grid points moved to another of its
+# sides), a group is added there. The cover distance stays inside the stated one, since groups
+# are legalized off their points.
 set cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isCore]} {
         lappend cells [$inst getLocation]
     }
 }
-proc farthest_cell {cells points} {
-    set farthest {0.0 {}}
-    foreach cell $cells {
-        lassign $cell x y
-        set nearest {}
-        foreach point $points {
-            set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
-            }
-        }
-        if {$nearest > [lindex $farthest 0]} {
-            set farthest [list $nearest $cell]
-        }
+set sample [um_to_dbu $spares(row_sample)]
+set next_y 0
+foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+    set box [$row getBBox]
+    if {[$box yMin] < $next_y} {
+        continue
     }
-    return $farthest
+    set next_y [expr {[$box yMin] + $sample / 2}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $sample} {
+        lappend cells [list $x [$box yMin]]
+    }
 }
-while {[dbu_to_um [lindex [set farthest [farthest_cell $cells $points]] 0]] > $spares(max_distance)} {
+
+# nearest group point of each cell, kept up to date as points are added
+proc nearer {nearest cells point} {
+    lassign $point px py
+    set result {}
+    foreach distance $nearest cell $cells {
+        set to_point [expr {hypot($px - [lindex $cell 0], $py - [lindex $cell 1])}]
+        lappend result [expr {$distance eq "" || $to_point < $distance ? $to_point : $distance}]
+    }
+    return $result
+}
+set nearest [lrepeat [llength $cells] {}]
+foreach point $points {
+    set nearest [nearer $nearest $cells $point]
+}
+while 1 {
+    set index 0
+    set worst 0.0
+    set farthest {0.0 {}}
+    foreach distance $nearest {
+        if {$distance > $worst} {
+            set worst $distance
+            set farthest [list $distance [lindex $cells $index]]
+        }
+        incr index
+    }
+    if {[dbu_to_um $worst] <= $spares(cover_distance)} {
+        break
+    }
     lappend points [lindex $farthest 1]
+    set nearest [nearer $nearest $cells [lindex $farthest 1]]
 }
 set farthest [dbu_to_um [lindex $farthest 0]]
 set copies [expr {int(ceil($spares(min_area_pct) / 100.0 * $cell_area / ([llength $points] * $group_area)))}]

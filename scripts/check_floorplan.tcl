@@ -202,7 +202,7 @@ foreach {where prefix axis} {north u_pad_band_a_sample x east u_pad_band_b_sampl
 # macros: found by master and path, oriented as planned, clear of the corner, 80 um apart
 set macros {}
 foreach macro $floorplan(macros) {
-    lassign $macro path master x y orient
+    lassign $macro path master slot orient
     if {[catch {find_macro $path $master} inst]} {
         verdict 0 $inst
         continue

@@ -116,3 +116,9 @@ max = 32
 [[goal]]
 figure = "bench_engine_busy_pct"
 min = 90
+
+# outline at RTL freeze: 52% utilization over the L for about 1.40 mm2 of cells and macros
+# gives a core box near 1,770 um, and with 360 um of pad ring on each side a die of 2.5 mm
+[[goal]]
+figure = "die_area_um2"
+max = 6250000
