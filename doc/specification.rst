@@ -105,6 +105,14 @@ leaves a held core in reset. The link-reset stretch counter is also cleared only
 ``rst_n``. While ``scan_mode`` is high every asynchronous reset pin follows ``rst_n``
 directly, bypassing the synchronizers and the command resets.
 
+The core reset leaves its synchronizer (with the scan bypass) through one buffer and is
+carried to the three regions of the L (north arm, east arm, body) by branches of
+``sg13g2_buf_8`` buffers placed like the clock's, one every 200 um, each ending at the
+middle of its region's reset pins. Timing repair then fans each branch out to its pins with
+buffers of size 2 and larger, sized for the routed load. The whole tree is timed by
+recovery and removal at the slow and fast corners in every mode, and it adds no cycle to
+the release.
+
 The run bit (``CONTROL.run``) is cleared by every core reset and by BIST. SRAM contents are
 undefined after any core reset and after BIST, because an asynchronous reset can land inside
 an SRAM access window. The host must reload both sine tables before it sets the run bit
@@ -520,6 +528,11 @@ finished, and ``bist_fail`` with it if any comparison failed. Both hold until
 wait through the rest of each 512-address element. ``bist_select`` is held from the start
 of the run until it is done, and a ``bist_enable`` that falls early releases the memories
 within 2 cycles.
+
+The collars and the sequencer run on ``clk`` behind one clock gate. The layout holds one
+copy of that gate beside each memory's collar, all with the same enable, so that each gated
+tree stays local and is balanced with the ungated registers of its region. The copies do
+not change the logic.
 
 Unit interfaces
 ---------------

@@ -8,9 +8,9 @@ set reports $build/reports
 read_db $build/8_scan_chains.odb
 read_corner_libraries
 read_mode_sdc func
-source $kit(rc_script)
+set_wire_parasitics slow
 set_routing_layers -signal [join $route(signal_layers) -]
-set_dont_use $kit(dont_use)
+set_dont_use [concat $kit(dont_use) $route(dont_use)]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -87,7 +87,7 @@ proc buffer_path {name master points count input} {
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $::block "${name}_$i"]
+        set net [odb::dbNet_create $::block "${name}_${i}_out"]
         [$inst findITerm X] connect $net
     }
     return $net
@@ -109,9 +109,17 @@ foreach iterm [$root_net getITerms] {
 # trunk: from the pad's core pin to the distribution point
 set pad_pin [[[$block findInst $clock(root_pad)] findITerm p2c] getBBox]
 set trunk [list [list [expr {([$pad_pin xMin] + [$pad_pin xMax]) / 2}] [$pad_pin yMax]]]
-foreach point $clock(trunk_path) {
-    lappend trunk [um_point $point]
+lassign [lmap path $clock(trunk_channel) {[$block findInst $path] getBBox}] west east
+set channel_x [expr {([$west xMax] + [$east xMin]) / 2}]
+set upper_bottom $core_top
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] > [$west yMax] && [$box xMin] < [$west xMax] && [$box xMax] > [$west xMin]} {
+        set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+    }
 }
+lappend trunk [list $channel_x [expr {[$core yMin] + [um_to_dbu $clock(trunk_rise)]}]]
+lappend trunk [list $channel_x [expr {([$west yMax] + $upper_bottom) / 2}]]
 set trunk_count [expr {int(ceil([path_length $trunk] / double([um_to_dbu $clock(buffer_distance)])))}]
 set distribution_net [buffer_path clock_trunk $clock(trunk_cell) $trunk $trunk_count $root_net]
 set distribution_point [lindex $trunk end]
@@ -159,6 +167,124 @@ foreach region [dict keys $branches] {
 set lines [linsert $lines 0 [format "trunk: %.0f um, %d buffers, distribution point at %.0f %.0f" \
     [dbu_to_um [path_length $trunk]] $trunk_count [dbu_to_um [lindex $distribution_point 0]] [dbu_to_um [lindex $distribution_point 1]]]]
 write_report $reports/clock_trunk.txt [join $lines "\n"]
+
+# Core reset. The synchronizer's output leaves through a buffer beside it, and a branch of
+# buffers like the clock's reaches the middle of each region's reset pins; repair then fans each
+# branch out to its pins. Recovery and removal time the whole tree in every mode.
+set reset_net [$block findNet $clock(reset_net)]
+set fanout_buffers {}
+set nets [list $reset_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [[$iterm getInst] getMaster]]} {
+            lappend fanout_buffers [[$iterm getInst] getName]
+            lappend nets [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+}
+if {[llength $fanout_buffers]} {
+    remove_buffers {*}$fanout_buffers
+}
+set reset_net [$block findNet $clock(reset_net)]
+set reset_loads {}
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        dict lappend reset_loads [clock_region [$iterm getInst]] $iterm
+    } else {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+    }
+}
+set reset_root [buffer_path reset_root $clock(reset_cell) [list [list $driver_x $driver_y] [list $driver_x $driver_y]] 1 $reset_net]
+foreach iterm [concat {*}[dict values $reset_loads]] {
+    $iterm disconnect
+}
+set lines {}
+foreach region [dict keys $reset_loads] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [dict get $reset_loads $region] {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength [dict get $reset_loads $region]]
+    lassign [free_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]] tap_x tap_y
+    set path [list [list $driver_x $driver_y] [list $driver_x $tap_y] [list $tap_x $tap_y]]
+    set stages [expr {max(1, int(ceil([path_length $path] / double([um_to_dbu $clock(reset_buffer_distance)]))))}]
+    set tap [buffer_path reset_branch_$region $clock(reset_cell) $path $stages $reset_root]
+    foreach iterm [dict get $reset_loads $region] {
+        $iterm connect $tap
+    }
+    lappend lines [format "reset branch %s: %.0f um, %d buffers, %d pins" $region [dbu_to_um [path_length $path]] $stages $count]
+}
+write_report $reports/reset_tree.txt [join $lines "\n"]
+
+# The memory BIST clock gate is copied for each memory whose collar it clocks, and each copy stands
+# among its registers. A single gate gave one tree across the whole L, its registers spread over
+# 1.0 ns; the copies' trees stay local, and each copy is fed from the branch of its own region.
+set macro_centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+foreach gate [$block getInsts] {
+    if {![string match {sg13g2_*lgcp*} [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set groups {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest 0
+        set best {}
+        foreach centre $macro_centres {
+            set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $centre
+            }
+        }
+        dict lappend groups $nearest $iterm
+    }
+    set copy 0
+    dict for {centre loads} $groups {
+        if {$copy == 0} {
+            set cell $gate
+        } else {
+            set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copy"]
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set net [odb::dbNet_create $block "[$gate getName]_copy_${copy}_gclk"]
+            [$cell findITerm GCLK] connect $net
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lassign [free_point [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr copy
+    }
+    puts "clock gate [$gate getName]: $copy copies"
+}
 
 # Trees below the taps, below each clock gate and on the host clock. Only the listed nets get a
 # tree, so the trunk and branches stay as laid out above.
@@ -281,8 +407,11 @@ set lines {}
 foreach tap_net $tap_nets {
     set count [expr {round(($target - [dict get $means $tap_net]) / $stage_delay)}]
     set name [$tap_net getName]
-    set driver [$block findInst $name]
-    lassign [$driver getLocation] x y
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
     set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set net $tap_net
     for {set i 1} {$i <= $count} {incr i} {
@@ -290,7 +419,7 @@ foreach tap_net $tap_nets {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block "${name}_delay_$i"]
+        set net [odb::dbNet_create $block "${name}_delay_${i}_out"]
         [$inst findITerm X] connect $net
     }
     foreach iterm $loads {
@@ -301,27 +430,56 @@ foreach tap_net $tap_nets {
 }
 set branch_pins {}
 foreach inst [$block getInsts] {
-    if {[string match clock_trunk_* [$inst getName]] || [string match clock_branch_body_* [$inst getName]]} {
+    if {[string match clock_trunk_* [$inst getName]] || [string match clock_branch_* [$inst getName]]} {
         lappend branch_pins $inst
     }
 }
 foreach gate $gates {
     set registers [lmap inst [downstream_sinks [[$gate findITerm GCLK] getNet]] {expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] ? $inst : [continue]}}]
-    set gated_mean [mean_arrival $registers]
-    set wanted [expr {[late_arrival $gate CLK] - ($gated_mean - $target)}]
-    set best {}
-    foreach inst $branch_pins {
-        set error [expr {abs([late_arrival $inst A] - $wanted)}]
-        if {$best eq "" || $error < $best_error} {
-            set best $inst
-            set best_error $error
-        }
+    if {![llength $registers]} {
+        continue
     }
     set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$best findITerm A] getNet]
-    lappend lines [format "clock gate %s: registers at %.3f ns, fed from the input of %s" [$gate getName] \
-        $gated_mean [$best getName]]
+    set region [clock_region $gate]
+
+    # the feed whose arrival best matches, chosen again once from the measured result
+    for {set pass 0} {$pass < 2} {incr pass} {
+        estimate_parasitics -placement
+        set gated_mean [mean_arrival $registers]
+        if {abs($gated_mean - $target) < $stage_delay / 2} {
+            break
+        }
+        set wanted [expr {[late_arrival $gate CLK] - ($gated_mean - $target)}]
+        set best {}
+        foreach inst $branch_pins {
+            set name [$inst getName]
+            if {![string match clock_trunk_* $name] && ![string match clock_branch_body_* $name] && ![string match clock_branch_${region}_* $name]} {
+                continue
+            }
+            set error [expr {abs([late_arrival $inst A] - $wanted)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $inst
+                set best_error $error
+            }
+        }
+        $clock_pin disconnect
+        $clock_pin connect [[$best findITerm A] getNet]
+    }
+
+    # what is still early takes buffers ahead of the gate
+    estimate_parasitics -placement
+    set gated_mean [mean_arrival $registers]
+    set count [expr {round(($target - $gated_mean) / $stage_delay)}]
+    if {$count > 0} {
+        set location [$gate getLocation]
+        set feed [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect [buffer_path "[$gate getName]_delay" $clock(branch_cell) [list $location $location] $count $feed]
+        estimate_parasitics -placement
+        set gated_mean [mean_arrival $registers]
+    }
+    lappend lines [format "clock gate %s: registers at %.3f ns, fed from %s with %d buffers" [$gate getName] \
+        $gated_mean [[$clock_pin getNet] getName] [expr {max(0, $count)}]]
 }
 write_report $reports/clock_balance.txt [join $lines "\n"]
 detailed_placement

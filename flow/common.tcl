@@ -36,6 +36,105 @@ proc read_mode_sdc {mode} {
     }
 }
 
+# Wire parasitics ahead of extraction, by layer, with the capacitance scaled as the corner's
+# extraction scales it
+proc set_wire_parasitics {corner} {
+    set scale [dict get $::route(capacitance_scale) $corner]
+    foreach {layer resistance capacitance} $::route(layer_rc) {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {via resistance} $::route(via_resistance) {
+        set_layer_rc -via $via -resistance $resistance
+    }
+    lassign $::route(wire_rc) resistance capacitance
+    set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    lassign $::route(clock_wire_rc) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+}
+
+# Hold at the pads. Repair puts no buffer between a pad and its port, so delay cells go on the
+# core side of the pad, one at a time, while the port still misses hold: ahead of an output pad,
+# and behind an input pad ahead of all its loads. Clock inputs are left alone.
+proc delay_pads {margin estimate} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::repair(pad_delay_cell)]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set direction [$bterm getIoType]
+        set name [string map {\\ {}} [$bterm getName]]
+        if {$direction ni {INPUT OUTPUT} || $name in $clock_ports || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set port [get_ports $name]
+        foreach iterm [[$bterm getNet] getITerms] {
+            set pad [$iterm getInst]
+            set core_pin [$pad findITerm [expr {$direction eq "OUTPUT" ? "c2p" : "p2c"}]]
+            if {$core_pin eq "NULL" || [$core_pin getNet] eq "NULL"} {
+                continue
+            }
+            set slack [get_property $port slack_min]
+            for {set count 0} {$count < $::repair(max_pad_delay_cells) && $slack ne "INF" && $slack < $margin} {incr count} {
+                set net [$core_pin getNet]
+                set index 0
+                while {[$block findInst [set cell_name "pad_delay_[$pad getName]_$index"]] ne "NULL"} {
+                    incr index
+                }
+                set cell [odb::dbInst_create $block $master $cell_name]
+                set delayed [odb::dbNet_create $block "${cell_name}_out"]
+                if {$direction eq "OUTPUT"} {
+                    foreach pin [$net getITerms] {
+                        if {[$pin isOutputSignal]} {
+                            set location [[$pin getInst] getLocation]
+                        }
+                    }
+                    $core_pin disconnect
+                    [$cell findITerm A] connect $net
+                    [$cell findITerm X] connect $delayed
+                    $core_pin connect $delayed
+                } else {
+                    set box [$core_pin getBBox]
+                    set location [list [$box xMin] [$box yMin]]
+                    foreach pin [$net getITerms] {
+                        if {[$pin isInputSignal]} {
+                            $pin disconnect
+                            $pin connect $delayed
+                        }
+                    }
+                    [$cell findITerm A] connect $net
+                    [$cell findITerm X] connect $delayed
+                }
+                $cell setLocation {*}$location
+                $cell setPlacementStatus PLACED
+                uplevel #0 $estimate
+                set before $slack
+                set slack [get_property $port slack_min]
+
+                # a port held by case analysis reads the same slack however long its path
+                if {abs($slack - $before) < 0.001} {
+                    foreach pin [$delayed getITerms] {
+                        if {[$pin getInst] ne $cell} {
+                            $pin disconnect
+                            $pin connect $net
+                        }
+                    }
+                    odb::dbInst_destroy $cell
+                    odb::dbNet_destroy $delayed
+                    uplevel #0 $estimate
+                    break
+                }
+            }
+            if {$count} {
+                puts [format "%s: %d delay cells on the core side of the pad, hold slack %s ns" $name $count $slack]
+            }
+        }
+    }
+}
+
 proc dbu_to_um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -6,9 +6,9 @@ set reports $build/reports
 read_db $build/6_spares.odb
 read_libraries
 read_mode_sdc func
-source $kit(rc_script)
+set_wire_parasitics slow
 set_routing_layers -signal [join $route(signal_layers) -]
-set_dont_use $kit(dont_use)
+set_dont_use [concat $kit(dont_use) $route(dont_use)]
 set block [ord::get_db_block]
 
 # Legal placement, setup repair with ideal clocks on it, and legal placement again. Repair waits

@@ -6,6 +6,20 @@ set reports $build/reports
 read_db $build/11_global_route.odb
 read_libraries
 
+# The SRAMs' abstracts block Metal1 with one box, which the router keeps at minimum spacing,
+# while the layout has 0.6 um rails at the macro's edge that want 0.22 um (M1.e). A Metal1
+# obstruction a little wider than each SRAM keeps wires clear; the final stage takes it off.
+set block [ord::get_db_block]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set keepout [um_to_dbu $droute(macro_keepout)]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+            [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
+    }
+}
+
 # routing
 set_routing_layers -signal [join $droute(layers) -] -clock [join $groute(clock_layers) -]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1

@@ -4,6 +4,8 @@ set build $::env(BUILD)
 set reports $build/reports
 set round $::env(ROUND)
 set corner $::env(CORNER)
+set mode $::env(MODE)
+set tag ${round}_$mode
 
 # One corner a session, as in the repair after the tree: with two loaded, the forwarded clocks'
 # latency mixes them and the control ports read 6 ns of false hold misses.
@@ -12,12 +14,16 @@ foreach lib $corners($corner) {
     read_liberty $lib
 }
 set ::clock_tree_built 1
-read_mode_sdc func
+read_mode_sdc $mode
 set_propagated_clock [all_clocks]
-source $kit(rc_script)
-set_dont_use $kit(dont_use)
-read_spef $::env(SPEF)
+set_wire_parasitics $corner
+set_dont_use [concat $kit(dont_use) $route(dont_use)]
 set block [ord::get_db_block]
+
+# Every net takes the extracted parasitics, and a net that the edits make or change takes the
+# placement estimate in their place: the estimate sets the source that repair falls back on.
+estimate_parasitics -placement
+read_spef $::env(SPEF)
 
 proc timing_summary {} {
     with_output_to_variable summary {
@@ -31,12 +37,12 @@ proc timing_summary {} {
     }
     return $summary
 }
-write_report $reports/eco_${round}_before_timing.txt [timing_summary]
+write_report $reports/eco_${tag}_before_timing.txt "mode $mode, corner $corner\n[timing_summary]"
 with_output_to_variable paths {
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
     report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
 }
-write_report $reports/eco_${round}_before_paths.txt $paths
+write_report $reports/eco_${tag}_before_paths.txt $paths
 
 # each net's pins with their cells' places, to find the nets that the edits touch
 proc net_pins {} {
@@ -89,44 +95,86 @@ proc eco_round {name edits} {
     connect_supplies
     if {$touched} {
         set_routing_layers -signal [join $::droute(layers) -] -clock [join $::groute(clock_layers) -]
-        detailed_route -output_drc $::reports/eco_${::round}_route_drc.rpt -verbose 1
+        detailed_route -output_drc $::reports/eco_${::tag}_route_drc.rpt -verbose 1
     }
     set_routing_layers -signal [join $::groute(signal_layers) -] -clock [join $::groute(clock_layers) -]
     return $touched
 }
 
-# Setup round at the slow corner: the antennas of the routed wires, slew, capacitance and fanout,
-# with a slew bound well inside Liberty's 2.5 ns so that the long wires behind size-1 gates get
-# buffers (they took 2.4 ns a stage on the BIST control paths),
-# setup, and hold, which the late gated clock at the memory collars misses at this corner too.
-# Hold round at the fast corner: hold alone.
+# Parasitics of a round's routed result, extracted in a session of its own (extraction drops the
+# router's patches from the database that it reads) and scaled for the corner
+proc extract_round {odb} {
+    set spef [file rootname $odb].spef
+    exec env INPUT=$odb OUTPUT=$spef openroad -no_init -exit flow/extract.tcl > [file rootname $odb]_extract.log 2>@1
+    set scale [dict get $::eco(capacitance_scale) $::corner]
+    exec sed -i "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef
+    read_spef $spef
+    file delete $spef
+}
+
+# antennas that the new wires made
+proc repair_new_antennas {name} {
+    set antenna_nets [check_antennas -report_file $::reports/eco_${name}_antenna.rpt]
+    for {set count 1} {$antenna_nets > 0 && $count <= $::eco(antenna_rounds)} {incr count} {
+        eco_round ${name}_antenna_$count {
+            repair_antennas $antenna(diode) -iterations 1 -ratio_margin $antenna(ratio_margin)
+        }
+        set antenna_nets [check_antennas -report_file $::reports/eco_${name}_antenna.rpt]
+    }
+    return $antenna_nets
+}
+
+# Setup rounds at the slow corner: antennas, slew, capacitance and fanout (with a slew bound well
+# inside Liberty's 2.5 ns for the long wires), setup, and hold, which the late gated clock at the
+# memory collars misses at this corner too. Each round is routed and extracted afresh, and the
+# rounds repeat while the extracted setup slack improves; a round that makes it worse is not kept.
+# Hold rounds at the fast corner, one mode a session: the pads' delay cells and hold.
 set edits(setup) {
     repair_antennas $antenna(diode) -iterations 1 -ratio_margin $antenna(ratio_margin)
     set_max_transition $eco(max_slew) [current_design]
-    repair_design
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
     repair_timing -hold -hold_margin $eco(hold_margin)
+    report_worst_slack -max
 }
 set edits(hold) {
+    delay_pads $repair(pad_hold_margin) {}
     repair_timing -hold -hold_margin $eco(hold_margin)
 }
-set touched [eco_round $round $edits($round)]
-puts "nets touched by the ECO: $touched"
-
-# antennas that the new wires made
-set antenna_nets [check_antennas -report_file $reports/eco_${round}_antenna.rpt]
-for {set count 1} {$antenna_nets > 0 && $count <= $eco(antenna_rounds)} {incr count} {
-    eco_round ${round}_antenna_$count {
-        repair_antennas $antenna(diode) -iterations 1 -ratio_margin $antenna(ratio_margin)
+set lines [list [format "before: setup %.3f ns, hold %.3f ns (extracted)" [sta::worst_slack -max] [sta::worst_slack -min]]]
+set best_slack [sta::worst_slack -max]
+set best_odb $::env(INPUT)
+set rounds [expr {$round eq "setup" ? $eco(setup_rounds) : 1}]
+set touched 0
+set antenna_nets 0
+for {set index 1} {$index <= $rounds} {incr index} {
+    set name ${tag}_$index
+    set touched [eco_round $name $edits($round)]
+    set estimated [list [sta::worst_slack -max] [sta::worst_slack -min]]
+    set antenna_nets [repair_new_antennas $name]
+    check_placement -verbose
+    set odb [file rootname $::env(OUTPUT)]_$index.odb
+    write_db $odb
+    extract_round $odb
+    set slack [sta::worst_slack -max]
+    lappend lines [format "round %d: %d nets touched, %d antenna nets; estimated setup %.3f ns, hold %.3f ns; extracted setup %.3f ns, hold %.3f ns" \
+        $index $touched $antenna_nets {*}$estimated $slack [sta::worst_slack -min]]
+    if {$round ne "setup" || $slack > $best_slack + 0.01} {
+        set best_slack $slack
+        set best_odb $odb
     }
-    set antenna_nets [check_antennas -report_file $reports/eco_${round}_antenna.rpt]
+    if {$round eq "setup" && ($best_odb ne $odb || $slack >= 0)} {
+        break
+    }
 }
-check_placement -verbose
+lappend lines "kept: [file tail $best_odb]"
+write_report $reports/eco_${tag}_rounds.txt [join $lines "\n"]
+write_report $reports/eco_${tag}_after_timing.txt "mode $mode, corner $corner, extracted after round [expr {$index > $rounds ? $rounds : $index}] (kept: [file tail $best_odb])\n[timing_summary]"
 
 set markers 0
-if {[file exists $reports/eco_${round}_route_drc.rpt]} {
-    set markers [llength [regexp -all -inline {violation type} [exec cat $reports/eco_${round}_route_drc.rpt]]]
+if {[file exists $reports/eco_${tag}_route_drc.rpt]} {
+    set markers [llength [regexp -all -inline {violation type} [exec cat $reports/eco_${tag}_route_drc.rpt]]]
 }
-write_report $reports/eco_${round}_summary.txt "nets_touched $touched\nrouter_markers $markers\nantenna_nets $antenna_nets"
-report_cell_count $reports/eco_${round}_cells.txt
-write_db $::env(OUTPUT)
+write_report $reports/eco_${tag}_summary.txt "nets_touched $touched\nrouter_markers $markers\nantenna_nets $antenna_nets"
+report_cell_count $reports/eco_${tag}_cells.txt
+file copy -force $best_odb $::env(OUTPUT)

@@ -84,6 +84,27 @@ foreach net [$block getNets] {
 puts "nets renamed: $renamed"
 
 # hand-off views
+# the routing keep-outs around the SRAMs are not part of the layout
+set keepout [um_to_dbu $droute(macro_keepout)]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+            [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+    }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal1" && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $keepouts} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# signal ports on the bond pads' Metal5, the top signal layer
+source flow/terminals.tcl
+place_pad_terminals [lindex $route(signal_layers) end] $floorplan(bond_pad)
+
 write_db $build/13_final.odb
 write_def $build/13_final.def
 write_verilog $build/13_final.v

@@ -5,9 +5,9 @@ set build $::env(BUILD)
 read_db $build/4_pdn.odb
 read_libraries
 read_mode_sdc func
-source $kit(rc_script)
+set_wire_parasitics slow
 set_routing_layers -signal [join $route(signal_layers) -]
-set_dont_use $kit(dont_use)
+set_dont_use [concat $kit(dont_use) $route(dont_use)]
 
 # placement
 # Timing-driven placement stops in its rebuffering (an assertion in the required-time search) on

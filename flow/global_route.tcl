@@ -8,8 +8,8 @@ read_libraries
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
-source $kit(rc_script)
-set_dont_use $kit(dont_use)
+set_wire_parasitics slow
+set_dont_use [concat $kit(dont_use) $route(dont_use)]
 
 # routing layers and their share for the router
 set_routing_layers -signal [join $groute(signal_layers) -] -clock [join $groute(clock_layers) -]

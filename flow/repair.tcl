@@ -15,9 +15,9 @@ foreach lib $corners($corner) {
 set ::clock_tree_built 1
 read_mode_sdc $mode
 set_propagated_clock [all_clocks]
-source $kit(rc_script)
+set_wire_parasitics $corner
 set_routing_layers -signal [join $route(signal_layers) -]
-set_dont_use $kit(dont_use)
+set_dont_use [concat $kit(dont_use) $route(dont_use)]
 estimate_parasitics -placement
 
 # setup and electrical repair at the slow corner, hold at both
@@ -27,43 +27,8 @@ if {$corner eq "slow"} {
 }
 repair_timing -hold -hold_margin [dict get $repair(hold_margin) $mode] -max_buffer_percent $repair(max_hold_buffer_pct)
 
-# Hold at the output pads. Repair puts no buffer between a pad and its port, so delay cells go
-# ahead of the pad, one at a time, while the port still misses hold.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} {
-        continue
-    }
-    set port [get_ports [string map {\\ {}} [$bterm getName]]]
-    foreach iterm [[$bterm getNet] getITerms] {
-        set pad [$iterm getInst]
-        set input [$pad findITerm c2p]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            continue
-        }
-        for {set count 0} {$count < $repair(max_pad_delay_cells) && [get_property $port slack_min] < [dict get $repair(hold_margin) $mode]} {incr count} {
-            set net [$input getNet]
-            foreach pin [$net getITerms] {
-                if {[$pin isOutputSignal]} {
-                    set location [[$pin getInst] getLocation]
-                }
-            }
-            set name "pad_delay_[$pad getName]_$count"
-            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $repair(pad_delay_cell)] $name]
-            $cell setLocation {*}$location
-            $cell setPlacementStatus PLACED
-            $input disconnect
-            [$cell findITerm A] connect $net
-            set delayed [odb::dbNet_create $block $name]
-            [$cell findITerm X] connect $delayed
-            $input connect $delayed
-            estimate_parasitics -placement
-        }
-        if {$count} {
-            puts [format "%s: %d delay cells ahead of the pad, hold slack %.3f ns" [$bterm getName] $count [get_property $port slack_min]]
-        }
-    }
-}
+# hold at the pads, which repair cannot buffer
+delay_pads $repair(pad_hold_margin) {estimate_parasitics -placement}
 detailed_placement -max_displacement $repair(max_displacement)
 
 # A second pass for what legalization moved: new buffers are pushed aside where rows are full.

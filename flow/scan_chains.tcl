@@ -6,9 +6,9 @@ set reports $build/reports
 read_db $build/7_detail_place.odb
 read_libraries
 read_mode_sdc func
-source $kit(rc_script)
+set_wire_parasitics slow
 set_routing_layers -signal [join $route(signal_layers) -]
-set_dont_use $kit(dont_use)
+set_dont_use [concat $kit(dont_use) $route(dont_use)]
 set block [ord::get_db_block]
 
 proc pad_pin_net {pad pin} {
@@ -217,7 +217,7 @@ proc rewire_cone {chain out_net path in_net last_net} {
             }
             [$copy findITerm [[$iterm getMTerm] getName]] connect $net
         }
-        set copy_net [odb::dbNet_create $::block "scan_out_${chain}_$clones"]
+        set copy_net [odb::dbNet_create $::block "scan_out_${chain}_${clones}_out"]
         [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
         dict set replace [$output getNet] $copy_net
         incr clones

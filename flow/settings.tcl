@@ -28,8 +28,8 @@ set synth(tie_low) {sg13g2_tielo L_LO}
 set synth(buffer) {sg13g2_buf_1 A X}
 
 # floorplan: die and core box in um, the core box on the site and row grid
-set floorplan(die) {0 0 2445 2445}
-set floorplan(core) {360 359.1 2085.12 2082.78}
+set floorplan(die) {0 0 2496 2496}
+set floorplan(core) {360 359.1 2136.0 2135.7}
 set floorplan(empty_corner_fraction) {0.35 0.40}
 set floorplan(row_halo) 5.0
 set floorplan(min_channel) 80.0
@@ -47,22 +47,27 @@ set floorplan(pads_east) {u_pad_iovss_east u_pad_vss_east u_pad_vdd_east u_pad_i
 set floorplan(pads_west) {u_pad_vdd_west_0 u_pad_vss_west_0 u_pad_iovdd_west u_pad_host_tx_valid u_pad_host_tx_data_3 u_pad_host_tx_data_2 u_pad_host_tx_data_1 u_pad_host_tx_data_0 u_pad_host_tx_clk u_pad_host_rx_ready u_pad_vdd_west_1 u_pad_vss_west_1 u_pad_host_rx_clk u_pad_host_rx_valid u_pad_host_rx_data_3 u_pad_host_rx_data_2 u_pad_host_rx_data_1 u_pad_host_rx_data_0 u_pad_iovss_west}
 set floorplan(pads_south) {u_pad_iovdd_south_0 u_pad_vdd_south_0 u_pad_vss_south_0 u_pad_rst_n u_pad_scan_mode u_pad_scan_enable u_pad_iovss_south_0 u_pad_clk u_pad_iovdd_south_1 u_pad_bist_enable u_pad_bist_done u_pad_bist_fail u_pad_vdd_south_1 u_pad_vss_south_1 u_pad_iovss_south_1}
 
-# Macros: instance path, master, lower-left corner after orientation, orientation. Positions sit on the
-# site (0.48 um) and row (3.78 um) grid of the core box; the 80.16 um channels are 167 sites.
-# The upper row's second bank stands in the east arm, above band B's capture memory. Every wire
-# between the north arm and the rest crosses the upper row, which the SRAMs close on Metal2 and
-# Metal4; with both banks west of the corner the openings were 271 um wide for 2,200 nets, and
-# global routing overflowed there. Now the whole width from the first bank to the corner is open.
+# Macros by instance path and master, each with the slot that sets its position and its orientation.
+# The positions follow from the core box, the empty corner and the channels below, and are moved
+# onto the site and row grid. The working banks stand in two rows around the engine at the inside
+# corner, the lower row mirrored so that both rows face their pins into the channel between them.
+# The upper row's second bank stands in the east arm, above band B's capture memory: every wire
+# between the north arm and the rest crosses the upper row, and with both banks west of the corner
+# global routing overflowed there.
+set floorplan(macro_channel) 80.0
+set floorplan(bank_row_gap) 338.0
+set floorplan(corner_clearance) 9.0
+set floorplan(west_column) 110.88
 set floorplan(macros) {
-    {u_core.u_cond_a.u_capture.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 964.32 1890.00 R0}
-    {u_core.u_engine.u_work0.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 670.08 1190.70 R0}
-    {u_core.u_engine.u_work1.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1668.48 1190.70 R0}
-    {u_core.u_engine.u_work2.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 670.08 661.50 MX}
-    {u_core.u_engine.u_work3.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1166.88 661.50 MX}
-    {u_core.u_cond_b.u_capture.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist 1668.48 661.50 MX}
-    {u_core.u_engine.u_sine_twiddle.u_sram RM_IHPSG13_1P_256x32_c2_bm_bist 470.88 567.00 R90}
-    {u_core.u_engine.u_sine_chirp.u_sram RM_IHPSG13_1P_256x32_c2_bm_bist 470.88 1065.96 R90}
-    {u_core.u_host.u_packet_buffer.u_sram RM_IHPSG13_1P_256x32_c2_bm_bist 360.00 1961.82 R0}
+    {u_core.u_cond_a.u_capture.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist north_capture R0}
+    {u_core.u_engine.u_work0.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist upper_west R0}
+    {u_core.u_engine.u_work1.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist upper_east R0}
+    {u_core.u_engine.u_work2.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist lower_west MX}
+    {u_core.u_engine.u_work3.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist lower_middle MX}
+    {u_core.u_cond_b.u_capture.u_sram RM_IHPSG13_1P_512x32_c2_bm_bist lower_east MX}
+    {u_core.u_engine.u_sine_twiddle.u_sram RM_IHPSG13_1P_256x32_c2_bm_bist west_low R90}
+    {u_core.u_engine.u_sine_chirp.u_sram RM_IHPSG13_1P_256x32_c2_bm_bist west_high R90}
+    {u_core.u_host.u_packet_buffer.u_sram RM_IHPSG13_1P_256x32_c2_bm_bist north_west R0}
 }
 
 # tracks on the cells' grid, which the platform's tracks miss
@@ -109,12 +114,34 @@ set stitch(band_height) 30.0
 # signals route on Metal2 to Metal5, Metal1 serving the cells' pins
 set route(signal_layers) {Metal2 Metal5}
 
-# Clock tree. The trunk leaves the clk pad, runs north through the channel between the lower
-# working banks and ends at the distribution point between the four banks, beside the inside corner.
-# From there branches of equal buffer count reach a tap in each arm and in the body, and the tree
-# builder spreads each tap to its registers. Points are in um.
+# Wire parasitics ahead of extraction, in kilohm and picofarad per um, at nominal. The values are
+# fitted to the extraction of a routed database (17,833 nets of 20 um and more, scripts/calibrate_rc.py);
+# the platform's Metal5 capacitance was 2.4 times low, which left long nets 25 to 30% light. The
+# capacitance is scaled by corner as the extraction is.
+set route(layer_rc) {
+    Metal1 6.86452e-04 1.14470e-04
+    Metal2 4.38823e-04 1.52159e-04
+    Metal3 4.40498e-04 1.52528e-04
+    Metal4 4.33647e-04 1.53965e-04
+    Metal5 4.40263e-04 1.80477e-04
+}
+set route(via_resistance) {Via1 2.01e-2 Via2 2.01e-2 Via3 2.01e-2 Via4 2.01e-2 TopVia1 0.4e-3 TopVia2 0.22e-3}
+set route(wire_rc) {1.29812e-03 1.61940e-04}
+set route(clock_wire_rc) {1.29812e-03 1.61940e-04}
+set route(capacitance_scale) {slow 1.12 typ 1.0 fast 0.88}
+
+# Repair never buffers with a size-1 buffer: on the long reset and BIST nets those drove 0.2 to
+# 0.3 pF of routed wire at 1.5 to 2 ns a stage.
+set route(dont_use) {sg13g2_buf_1}
+
+# Clock tree. The trunk leaves the clk pad, runs along the core's south edge to the channel between
+# the two lower working banks west of the corner, north through it, and ends at the distribution
+# point in the middle of the channel between the bank rows, beside the inside corner. From there
+# branches of equal buffer count reach a tap in each arm and in the body, and the tree builder
+# spreads each tap to its registers.
 set clock(root_pad) u_pad_clk
-set clock(trunk_path) {{1127.04 380.0} {1127.04 1020.0}}
+set clock(trunk_channel) {u_core.u_engine.u_work2.u_sram u_core.u_engine.u_work3.u_sram}
+set clock(trunk_rise) 21.0
 set clock(trunk_cell) sg13g2_buf_16
 set clock(branch_cell) sg13g2_buf_16
 set clock(buffer_distance) 150.0
@@ -128,6 +155,11 @@ set clock(end_share) 0.05
 set clock(relocate_distance) 50.0
 set clock(max_wire_length) 300.0
 
+# the core reset's tree, built in the same stage
+set clock(reset_net) u_core.core_rst_n
+set clock(reset_cell) sg13g2_buf_8
+set clock(reset_buffer_distance) 200.0
+
 # Timing repair after the tree, one mode and corner a session, in this order. Hold repair at the fast
 # corner cannot see setup at the slow one, so the last session repairs setup in func again.
 set repair(steps) {func-slow func-fast bist-slow bist-fast shift-slow shift-fast func-slow}
@@ -136,6 +168,10 @@ set repair(setup_margin) 0.0
 # cells lost 0.14 ns to the routed wires, so shift keeps a wider margin.
 set repair(hold_margin) {func 0.05 bist 0.05 shift 0.15}
 set repair(max_hold_buffer_pct) 5
+# The ports' hold read 0.43 ns worse after routing than at placement (band_b_sample[1] in shift at
+# the fast corner), so the pads' delay cells take a wider margin; every port has half a period of
+# setup slack or more.
+set repair(pad_hold_margin) 0.5
 set repair(pad_delay_cell) sg13g2_dlygate4sd3_1
 set repair(max_pad_delay_cells) 6
 # A buffer on a link across the empty corner starts far from any row, beyond the legalizer's
@@ -148,7 +184,9 @@ set groute(signal_layers) {Metal1 Metal5}
 set groute(clock_layers) {Metal2 Metal5}
 set groute(adjustments) {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set groute(congestion_iterations) 100
-set groute(setup_margin) 0.0
+# The estimate from the global routes matches the extraction in total but not path by path
+# (0.4 ns either way on single endpoints), so repair here keeps a margin.
+set groute(setup_margin) 0.2
 set groute(hold_margin) 0.05
 
 # antenna repair after global routing, with a margin on the technology's ratios
@@ -163,13 +201,17 @@ set decap(fill_cells) {sg13g2_fill_2 sg13g2_fill_1}
 
 # detailed routing
 set droute(layers) {Metal1 Metal5}
+set droute(macro_keepout) 0.42
 
 # ECO on the routed database, timed with extracted parasitics; the capacitance is scaled by corner
 # as the kit's other extraction sets spread about the nominal rules
 set eco(rcx_rules) $kit(platform)/IHP_rcx_patterns.rules
 set eco(capacitance_scale) {slow 1.12 fast 0.88}
 set eco(setup_margin) 0.05
+set eco(setup_rounds) 3
 set eco(max_slew) 1.0
+set eco(slew_margin) 20
+set eco(cap_margin) 20
 set eco(hold_margin) 0.03
 set eco(antenna_rounds) 3
 
@@ -198,6 +240,8 @@ set place(setup_margin) 0.0
 set spares(pitch) 150.0
 set spares(min_area_pct) 1.5
 set spares(max_distance) 150.0
+set spares(cover_distance) 130.0
+set spares(row_sample) 30.0
 set spares(cells) {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_dfrbp_1 sg13g2_buf_1}
 set spares(tie) sg13g2_tielo
 set spares(tie_fanout) 7
