@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench four-state cases ci signoff check-utilization clock-report check-scan check-bist clean-flow
+.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist views pinout clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -106,7 +106,7 @@ $(BUILD)/10_repair.odb: $(BUILD)/10_repair.digest
 	cp $$input $@
 
 $(BUILD)/11_global_route.digest: $(BUILD)/10_repair.odb FORCE
-	$(call digest,kit sdc groute antenna decap,$(BUILD)/10_repair.odb flow/global_route.tcl flow/common.tcl $(FUNC_SDC))
+	$(call digest,kit sdc route groute antenna decap,$(BUILD)/10_repair.odb flow/global_route.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/11_global_route.odb: $(BUILD)/11_global_route.digest
 	$(OPENROAD) flow/global_route.tcl | tee $(BUILD)/11_global_route.log
 
@@ -126,19 +126,32 @@ $(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
 	done
 
 $(BUILD)/12_eco_setup.digest: $(BUILD)/12_detail_route.spef FORCE
-	$(call digest,kit corners groute droute antenna decap eco,$(BUILD)/12_detail_route.odb $(BUILD)/12_detail_route.spef flow/eco.tcl flow/common.tcl $(FUNC_SDC))
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_detail_route.odb $(BUILD)/12_detail_route.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/12_eco_setup.odb: $(BUILD)/12_eco_setup.digest
-	ROUND=setup CORNER=slow INPUT=$(BUILD)/12_detail_route.odb SPEF=$(BUILD)/12_detail_route_slow.spef OUTPUT=$@ \
+	ROUND=setup MODE=func CORNER=slow INPUT=$(BUILD)/12_detail_route.odb SPEF=$(BUILD)/12_detail_route_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_setup.log
 
-$(BUILD)/12_eco_hold.digest: $(BUILD)/12_eco_setup.spef FORCE
-	$(call digest,kit corners groute droute antenna decap eco,$(BUILD)/12_eco_setup.odb $(BUILD)/12_eco_setup.spef flow/eco.tcl flow/common.tcl $(FUNC_SDC))
+# hold at the fast corner, one mode a round, each on a fresh extraction of the round before
+$(BUILD)/12_eco_hold_func.digest: $(BUILD)/12_eco_setup.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_setup.odb $(BUILD)/12_eco_setup.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
+$(BUILD)/12_eco_hold_func.odb: $(BUILD)/12_eco_hold_func.digest
+	ROUND=hold MODE=func CORNER=fast INPUT=$(BUILD)/12_eco_setup.odb SPEF=$(BUILD)/12_eco_setup_fast.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold_func.log
+
+$(BUILD)/12_eco_hold_bist.digest: $(BUILD)/12_eco_hold_func.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_hold_func.odb $(BUILD)/12_eco_hold_func.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
+$(BUILD)/12_eco_hold_bist.odb: $(BUILD)/12_eco_hold_bist.digest
+	ROUND=hold MODE=bist CORNER=fast INPUT=$(BUILD)/12_eco_hold_func.odb SPEF=$(BUILD)/12_eco_hold_func_fast.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold_bist.log
+
+$(BUILD)/12_eco_hold.digest: $(BUILD)/12_eco_hold_bist.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_hold_bist.odb $(BUILD)/12_eco_hold_bist.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
 $(BUILD)/12_eco_hold.odb: $(BUILD)/12_eco_hold.digest
-	ROUND=hold CORNER=fast INPUT=$(BUILD)/12_eco_setup.odb SPEF=$(BUILD)/12_eco_setup_fast.spef OUTPUT=$@ \
+	ROUND=hold MODE=shift CORNER=fast INPUT=$(BUILD)/12_eco_hold_bist.odb SPEF=$(BUILD)/12_eco_hold_bist_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold.log
 
 $(BUILD)/13_final.digest: $(BUILD)/12_eco_hold.odb FORCE
-	$(call digest,kit floorplan decap,$(BUILD)/12_eco_hold.odb flow/final.tcl flow/common.tcl)
+	$(call digest,kit floorplan route droute decap,$(BUILD)/12_eco_hold.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
 
@@ -171,6 +184,17 @@ check-design:
 check-floorplan:
 	ODB=$(ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
+# Antenna ratios by region of the L on a routed database, and its diodes by region and by the stage
+# that added them (from the stage databases beside it). With BEFORE, an earlier routed database,
+# also the nets that failed there and what changed on them.
+ANTENNA_STAGES = 11_global_route 12_detail_route 12_eco_setup 12_eco_hold_func 12_eco_hold_bist 12_eco_hold
+.PHONY: antenna-report
+antenna-report:
+	mkdir -p $(REPORTS)
+	ODB=$(ODB) BEFORE=$(BEFORE) OUTPUT=$(REPORTS)/antenna_regions.txt \
+	    STAGES="$(foreach stage,$(ANTENNA_STAGES),$(if $(wildcard $(dir $(ODB))$(stage).odb),$(stage)))" \
+	    $(OPENROAD) -threads 4 scripts/antenna_report.tcl
+
 # the flow through global placement, with its checks
 ci-flow: $(BUILD)/5_global_place.odb
 	$(MAKE) check-design ODB=$(BUILD)/5_global_place.odb
@@ -183,7 +207,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state
+SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -203,6 +227,58 @@ check-scan:
 check-bist:
 	$(PYTHON) scripts/bist_netlist_check.py $(NETLIST) --work build/checks/bist
 
+# metal fill rules on a generated routed window filled by flow/fill.py, and the check's own failing case
+.PHONY: check-fill
+check-fill:
+	$(PYTHON) scripts/check_fill.py --window build/checks/fill
+	$(PYTHON) scripts/check_fill.py --self-test build/checks/fill_self_test
+
+# Hand-off views of the final database: GDS, netlists, abstract, SPEF and Liberty by corner, SDC by
+# mode. One session a view; each view is then read back by the tool that takes it, and a session
+# that fails or warns fails the target.
+VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
+VIEW_MODES = $(shell echo 'source flow/settings.tcl; puts [lsort [array names sdc]]' | tclsh)
+VIEW_CORNERS = $(shell echo 'source flow/settings.tcl; puts "$$corners(names) typ"' | tclsh)
+views: $(BUILD)/13_final.gds $(BUILD)/13_final.spef
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	cp $(BUILD)/13_final.gds $(VIEWS)/lanesboro.gds
+	cp $(BUILD)/13_final.spef $(VIEWS)/lanesboro_typ.spef
+	set -- $(CAPACITANCE_SCALE); while [ $$# -gt 0 ]; do cp $(BUILD)/13_final_$$1.spef $(VIEWS)/lanesboro_$$1.spef; shift 2; done
+	session() { \
+	    log=$(VIEWS_WORK)/$$1.log; shift; \
+	    env "$$@" $(OPENROAD) flow/views.tcl 2>&1 | tee $$log; \
+	    if grep -E '^(\[(WARNING|ERROR) |Warning: |Error: )' $$log; then echo "$$log: the session warns"; return 1; fi; \
+	}; \
+	session layout VIEW=layout; \
+	for mode in $(VIEW_MODES); do session sdc_$$mode VIEW=sdc MODE=$$mode; done; \
+	for corner in $(VIEW_CORNERS); do session model_$$corner VIEW=model CORNER=$$corner; done; \
+	session check_layout VIEW=check_layout; \
+	for corner in $(VIEW_CORNERS); do session check_func_$$corner VIEW=check_timing MODE=func CORNER=$$corner; done; \
+	for mode in $(filter-out func,$(VIEW_MODES)); do \
+	    session check_$${mode}_$(firstword $(VIEW_CORNERS)) VIEW=check_timing MODE=$$mode CORNER=$(firstword $(VIEW_CORNERS)); \
+	done; \
+	for corner in $(VIEW_CORNERS); do session check_model_$$corner VIEW=check_model CORNER=$$corner; done
+	ls -l $(VIEWS)
+
+# Pinout from the final database. The script must refuse settings that disagree with the database
+# on a pad's side or order, or with the RTL on a scan chain's pins: each case under
+# tests/cases/pinout moves or swaps pads or chain pins.
+pinout:
+	mkdir -p build/checks/pinout
+	for case in tests/cases/pinout/*.tcl; do \
+	    name=build/checks/pinout/$$(basename $$case .tcl); \
+	    if SETTINGS=$$case ODB=$(FINAL_ODB) OUTPUT=$$name.rst $(OPENROAD) scripts/pinout.tcl > $$name.log 2>&1; then \
+	        echo "FAIL pinout accepts $$case"; exit 1; \
+	    fi; \
+	    if ! grep -q '^FAIL pinout: ' $$name.log; then \
+	        cat $$name.log; echo "FAIL pinout stops on $$case for another reason"; exit 1; \
+	    fi; \
+	    grep '^FAIL' $$name.log; echo "PASS pinout refuses $$case"; \
+	done
+	ODB=$(FINAL_ODB) OUTPUT=doc/pinout.rst $(OPENROAD) scripts/pinout.tcl
+
 signoff: $(BUILD)/13_final.gds
 	failed=0; \
 	signoff run signoff/lanesboro.toml --out build/signoff-full || failed=1; \
@@ -216,6 +292,10 @@ bench:
 # stimulus and expected results, generated by the reference model
 cases:
 	$(PYTHON) model/cases.py tests/cases
+
+# each multicycle assertion of the bench, seen to fail on a run that breaks its relation
+multicycle-self-test:
+	$(PYTHON) scripts/multicycle_self_test.py --work build/checks/multicycle
 
 # no control output unknown after reset (Icarus, four-state), and the check's own failing case
 four-state:

@@ -74,12 +74,16 @@ print(f"Activ density {100.0 * activ.merged().area() / chip:.1f}%, GatPoly densi
 # lightly routed layers, and Metal2, which has little metal outside the core, takes 1.9 um (58%)
 # to stay above its global 35%. The narrow space between wires is cut at a 5 um step only, and
 # every piece of it at least 1 um wide stays.
+# Dropping the parts under 1 um wide leaves pieces as close as the neck that joined them, so the
+# pieces closer than the fill space are cut back from each other, and any pair still too close
+# after that is dropped.
 # The SRAMs are closed to fill up to Metal4, since their GDS leaves some bit-cell wrappers empty,
 # and the pad ring is closed on every layer.
 metal_layers = {1: 8, 2: 10, 3: 30, 4: 50, 5: 67}
 open_squares = {1: 1.6, 2: 1.9, 3: 1.6, 4: 1.6, 5: 1.6}
 space = 0.45
 filler_space = 0.6
+piece_space = 0.42
 min_width = 1.0
 open_width = 4.0
 
@@ -130,12 +134,17 @@ for level, number in metal_layers.items():
     processor.var("filler_space", um(filler_space))
     processor.var("half", um(min_width) / 2)
     processor.var("open_half", um(open_width) / 2)
+    processor.var("piece_space", um(piece_space))
+    processor.var("grid", um(0.005))
     processor.queue("""
         var free = (inside & _tile.sized(border)) - (drawn + pins).sized(space) - closed;
         var wide = free.sized(-open_half).sized(open_half);
         var narrow = free - wide.sized(filler_space);
-        var pieces = (wide & open_grid) + (narrow & narrow_grid);
-        _output(fill, pieces.sized(-half).sized(half) & _tile, false)
+        var pieces = ((wide & open_grid) + (narrow & narrow_grid)).sized(-half).sized(half);
+        var crowded = pieces.space_check(piece_space).polygons(1).extents().sized(piece_space).snapped(grid, grid);
+        var trimmed = (pieces - crowded).sized(-half).sized(half);
+        var spaced = trimmed - trimmed.interacting(trimmed.space_check(piece_space).polygons(1));
+        _output(fill, spaced & _tile, false)
     """)
     processor.execute(f"Metal{level} fill")
 
