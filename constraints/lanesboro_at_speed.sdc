@@ -41,13 +41,18 @@ set_input_delay -clock band_a_sample_clk -max 69.0 [get_ports {band_a_sample[*] 
 set_input_delay -clock band_a_sample_clk -min 0.0 [get_ports {band_a_sample[*] band_a_sample_iq}]
 # The capture registers load at the clk edge where phase becomes 12, twelve clk periods after the
 # sample clock edge that launched the word, and hold it until the next word is launched.
+# The testbench lanesboro_tb proves this with two assertions: capture_phase in cond (rtl/cond.v)
+# lets the capture register change only at that edge, and sample_hold in front_end_model
+# (tb/front_end_model.sv) requires the word at the pins to settle within 69 ns of its launch and
+# stand through that edge.
 set_multicycle_path 12 -setup -end -from [get_ports {band_a_sample[*] band_a_sample_iq}] -to [get_clocks clk]
 set_multicycle_path 11 -hold -end -from [get_ports {band_a_sample[*] band_a_sample_iq}] -to [get_clocks clk]
 
 # band B sample port
 set_input_delay -clock band_b_sample_clk -max 69.0 [get_ports {band_b_sample[*] band_b_sample_iq}]
 set_input_delay -clock band_b_sample_clk -min 0.0 [get_ports {band_b_sample[*] band_b_sample_iq}]
-# as band A: captured twelve clk periods after the launching sample clock edge
+# as band A: captured twelve clk periods after the launching sample clock edge, proved by the same
+# two assertions in u_cond_b and u_front_b
 set_multicycle_path 12 -setup -end -from [get_ports {band_b_sample[*] band_b_sample_iq}] -to [get_clocks clk]
 set_multicycle_path 11 -hold -end -from [get_ports {band_b_sample[*] band_b_sample_iq}] -to [get_clocks clk]
 
@@ -55,14 +60,17 @@ set_multicycle_path 11 -hold -end -from [get_ports {band_b_sample[*] band_b_samp
 set_output_delay -clock band_a_ctl_clk -max 23.0 [get_ports {band_a_ctl_data band_a_ctl_load}]
 set_output_delay -clock band_a_ctl_clk -min 0.0 [get_ports {band_a_ctl_data band_a_ctl_load}]
 # Control data and load change only at the clk edge where the control phase becomes 1, five clk
-# periods ahead of the next rising control-clock edge.
+# periods ahead of the next rising control-clock edge. The testbench lanesboro_tb proves this at the
+# pins with the assertions control_data_phase and control_load_phase in front_end_model
+# (tb/front_end_model.sv).
 set_multicycle_path 5 -setup -start -from [get_clocks clk] -to [get_ports {band_a_ctl_data band_a_ctl_load}]
 set_multicycle_path 4 -hold -start -from [get_clocks clk] -to [get_ports {band_a_ctl_data band_a_ctl_load}]
 
 # band B control port
 set_output_delay -clock band_b_ctl_clk -max 23.0 [get_ports {band_b_ctl_data band_b_ctl_load}]
 set_output_delay -clock band_b_ctl_clk -min 0.0 [get_ports {band_b_ctl_data band_b_ctl_load}]
-# as band A: launched five clk periods ahead of the capturing control-clock edge
+# as band A: launched five clk periods ahead of the capturing control-clock edge, proved by the same
+# two assertions in u_front_b
 set_multicycle_path 5 -setup -start -from [get_clocks clk] -to [get_ports {band_b_ctl_data band_b_ctl_load}]
 set_multicycle_path 4 -hold -start -from [get_clocks clk] -to [get_ports {band_b_ctl_data band_b_ctl_load}]
 

@@ -209,9 +209,20 @@ module cond (
             since_launch <= since_launch + 5'd1;
     end
 
+    // port and capture words one edge back
+    reg  [12:0] port_previous;
+    reg  [12:0] capture_previous;
+
+    always @(posedge clk) begin
+        port_previous    <= {sample_iq, sample};
+        capture_previous <= {sample_word_iq, sample_word};
+    end
+
     // the sample port's multicycle path: launched where phase becomes 0, loaded 12 edges later
     always @(posedge clk) begin
         if (rst_n) begin
+            capture_phase: assert ({sample_word_iq, sample_word} == ((phase == 5'd12) ? port_previous : capture_previous))
+                else $error("sample capture register changed at phase %0d", phase);
             assert (since_launch == phase)
                 else $error("sample clock phase %0d where %0d edges have passed since its rising edge", phase, since_launch);
             assert (sample_loaded == (phase == 5'd12))

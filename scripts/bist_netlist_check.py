@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import pathlib
 import re
 import sys
@@ -12,23 +13,19 @@ FAULTS = [
 ]
 
 
-def main():
-    parser = argparse.ArgumentParser(description="memory BIST on a gate-level netlist of lanesboro")
-    parser.add_argument("netlist")
-    parser.add_argument("--work", default="build/checks/bist")
-    arguments = parser.parse_args()
-    work = (ROOT / arguments.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
+def main(netlist, shown, work, summary):
     failures = 0
 
     def verdict(ok, text):
         nonlocal failures
-        print(("PASS " if ok else "FAIL ") + text)
+        line = ("PASS " if ok else "FAIL ") + text
+        print(line)
+        summary.append(line)
         failures += not ok
 
-    netlist = pathlib.Path(arguments.netlist).resolve()
     if not netlist.is_file():
         raise CheckError(f"{netlist} is missing")
+    summary.append(f"netlist {shown} sha256 {hashlib.sha256(netlist.read_bytes()).hexdigest()}")
     bench = ROOT / "scripts" / "bist_netlist_tb.sv"
     fault_models = [ROOT / "tb" / f"RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("512x32", "256x32")]
     for path in [bench, *fault_models]:
@@ -49,6 +46,12 @@ def main():
     # Verilog gives instances and nets one name space, and Verilator refuses a name used for both.
     shared = sorted(parsed.nets & set(parsed.instances))
     verdict(not shared, f"no instance shares its name with a net ({len(shared)} do: {shared[:4]})")
+
+    # the hand-off netlist is the one with the spare groups and the decap
+    spares = sum(name.startswith("spare_") for name in parsed.instances)
+    decaps = sum(cell.startswith("sg13g2_decap_") for cell, _ in parsed.instances.values())
+    verdict(spares > 0 and decaps > 0, f"the netlist carries spare cells and decap ({len(parsed.instances)} instances, "
+                                       f"{spares} spare, {decaps} decap)")
 
     def outcome(lines):
         endings = [line.strip() for line in lines if re.match(r"BIST (PASS|FAIL)$", line.strip())]
@@ -79,14 +82,32 @@ def main():
                                     work / f"bist_fault_{index}.log", 900))
         verdict(ok, f"BIST with {' '.join(fault)}, fail with done: {text}")
 
-    print(f"bist_netlist_check: {failures} failures")
-    return 1 if failures else 0
+    # the bench must refuse a stuck cell when it expects a clean run
+    ok, text = outcome(simulate(binary, ["+verilator+seed+1", *FAULTS[0]], work / "bist_fault_refused.log", 900))
+    verdict(not ok, f"BIST with {' '.join(FAULTS[0])} judged as a clean run is refused: {text}")
+
+    return failures
 
 
 if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="memory BIST on a gate-level netlist of lanesboro")
+    parser.add_argument("netlist")
+    parser.add_argument("--work", default="build/checks/bist")
+    arguments = parser.parse_args()
+    work = (ROOT / arguments.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+
+    # the lines kept for a run record, rewritten by every run
+    summary = []
     try:
-        sys.exit(main())
+        failures = main(pathlib.Path(arguments.netlist).resolve(), arguments.netlist, work, summary)
+        ending = f"bist_netlist_check: {failures} failures"
     except CheckError as error:
+        failures = 1
+        summary.append(f"FAIL {error}")
         print(f"FAIL {error}")
-        print("bist_netlist_check: could not run")
-        sys.exit(1)
+        ending = "bist_netlist_check: could not run"
+    print(ending)
+    (work / "summary.txt").write_text("\n".join([*summary, ending]) + "\n")
+    print(f"summary in {pathlib.Path(arguments.work) / 'summary.txt'}")
+    sys.exit(1 if failures else 0)

@@ -13,6 +13,7 @@ module front_end_model #(
 );
 
   localparam real VALID_DELAY_NS = 69.0;
+  localparam int CAPTURE_EDGE = 12;
   localparam int STREAM_DEPTH = 65536;
   localparam int COMMIT_DEPTH = 256;
 
@@ -53,6 +54,11 @@ module front_end_model #(
 
   logic [15:0] next_word = '0;
 
+  // the multicycle self-test delays the word past the input budget here
+  real valid_delay_ns = VALID_DELAY_NS;
+  realtime launched_at = 0;
+  realtime settled_at = 0;
+
   always @(posedge sample_clk) begin
     if (restart_pending) begin
       restart_pending = 1'b0;
@@ -69,11 +75,13 @@ module front_end_model #(
       next_word[12] = (word_index % 2) == 0;
       next_word[11:0] = 12'($urandom_range(2 * noise_amplitude, 0) - noise_amplitude);
     end
+    launched_at = $realtime;
     sample = 12'($urandom);
     sample_iq = 1'($urandom);
-    #(VALID_DELAY_NS);
+    #(valid_delay_ns);
     sample = next_word[11:0];
     sample_iq = next_word[12];
+    settled_at = $realtime;
   end
 
   // phase from the sample clock, which rises where the divider phase becomes 0
@@ -112,15 +120,23 @@ module front_end_model #(
         if (ctl_clk && (phase % 6) != 0) report($sformatf("control clock rises at phase %0d", phase));
         if (!ctl_clk && (phase % 6) != 3) report($sformatf("control clock falls at phase %0d", phase));
       end
-      if (ctl_data !== previous_ctl_data && (phase % 6) != 1) begin
-        report($sformatf("control data changes at phase %0d", phase));
-      end
-      if (ctl_load !== previous_ctl_load && (phase % 6) != 1) begin
-        report($sformatf("control load changes at phase %0d", phase));
-      end
       if (ctl_load && ctl_clk) report("control clock high during the load pulse");
       if (!ctl_load && previous_ctl_load && load_cycles != 6) begin
         report($sformatf("load pulse of %0d clk cycles", load_cycles));
+      end
+
+      // The control port's multicycle path starts at the edge where the control phase becomes 1,
+      // five clk periods before the control clock rises, so data and load may change only there.
+      control_data_phase: assert (ctl_data === previous_ctl_data || (phase % 6) == 1)
+        else $error("%s: control data changes at control phase %0d", NAME, phase % 6);
+      control_load_phase: assert (ctl_load === previous_ctl_load || (phase % 6) == 1)
+        else $error("%s: control load changes at control phase %0d", NAME, phase % 6);
+
+      // The sample port's multicycle path ends at the twelfth clk edge after the launching sample
+      // clock edge, so the word must stand from its 69 ns input delay through that edge.
+      if (phase == CAPTURE_EDGE) begin
+        sample_hold: assert (settled_at >= launched_at && settled_at - launched_at < VALID_DELAY_NS + 0.001)
+          else $error("%s: sample word not settled within %0.1f ns of its launching edge", NAME, VALID_DELAY_NS);
       end
     end
     load_cycles = ctl_load ? load_cycles + 1 : 0;
