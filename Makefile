@@ -127,9 +127,21 @@ $(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
 
 $(BUILD)/12_eco_setup.digest: $(BUILD)/12_detail_route.spef FORCE
 	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_detail_route.odb $(BUILD)/12_detail_route.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+# setup rounds at the slow corner, one a session, each on a fresh extraction of the one before,
+# while setup still misses and the last round improved it
+ECO_SETUP_ROUNDS = $(shell echo 'source flow/settings.tcl; puts $$eco(setup_rounds)' | tclsh)
 $(BUILD)/12_eco_setup.odb: $(BUILD)/12_eco_setup.digest
-	ROUND=setup MODE=func CORNER=slow INPUT=$(BUILD)/12_detail_route.odb SPEF=$(BUILD)/12_detail_route_slow.spef OUTPUT=$@ \
-	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_setup.log
+	input=$(BUILD)/12_detail_route.odb; spef=$(BUILD)/12_detail_route_slow.spef; \
+	for index in $$(seq $(ECO_SETUP_ROUNDS)); do \
+	    output=$(BUILD)/12_eco_setup_round$$index.odb; \
+	    ROUND=setup MODE=func CORNER=slow INDEX=$$index INPUT=$$input SPEF=$$spef OUTPUT=$$output \
+	        $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_setup_round$$index.log; \
+	    input=$$output; \
+	    grep -q '^next: again' $(REPORTS)/eco_setup_func_$${index}_round.txt || break; \
+	    $(MAKE) $(BUILD)/12_eco_setup_round$$index.spef; \
+	    spef=$(BUILD)/12_eco_setup_round$${index}_slow.spef; \
+	done; \
+	cp $$input $@
 
 # hold at the fast corner, one mode a round, each on a fresh extraction of the round before
 $(BUILD)/12_eco_hold_func.digest: $(BUILD)/12_eco_setup.spef FORCE
@@ -187,12 +199,13 @@ check-floorplan:
 # Antenna ratios by region of the L on a routed database, and its diodes by region and by the stage
 # that added them (from the stage databases beside it). With BEFORE, an earlier routed database,
 # also the nets that failed there and what changed on them.
-ANTENNA_STAGES = 11_global_route 12_detail_route 12_eco_setup 12_eco_hold_func 12_eco_hold_bist 12_eco_hold
+ANTENNA_STAGES = 11_global_route 12_detail_route $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) \
+    12_eco_setup 12_eco_hold_func 12_eco_hold_bist 12_eco_hold
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)
 	ODB=$(ODB) BEFORE=$(BEFORE) OUTPUT=$(REPORTS)/antenna_regions.txt \
-	    STAGES="$(foreach stage,$(ANTENNA_STAGES),$(if $(wildcard $(dir $(ODB))$(stage).odb),$(stage)))" \
+	    STAGES="$(strip $(foreach stage,$(ANTENNA_STAGES),$(if $(wildcard $(dir $(ODB))$(stage).odb),$(stage))))" \
 	    $(OPENROAD) -threads 4 scripts/antenna_report.tcl
 
 # the flow through global placement, with its checks
@@ -207,7 +220,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state views pinout
+SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state check-fill multicycle-self-test views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -302,7 +315,7 @@ four-state:
 	bash scripts/four_state_check.sh
 	bash scripts/four_state_check.sh --self-test
 
-ci: bench four-state ci-flow early
+ci: bench four-state check-fill ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)

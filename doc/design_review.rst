@@ -139,3 +139,45 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
      - SRAM contents are undefined after any core reset, and the host reloads both tables
        before it sets run.
      - ``reset_core``: tables reloaded before run
+
+Implementation findings
+-----------------------
+
+The implementation runs added these findings. Each row gives what was found, the fix, and
+the run or test that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 34 22
+
+   * - #
+     - Finding
+     - Fix
+     - Closed by
+   * - I1
+     - The ECO setup round of run r5 made setup worse (-2.14 ns before, -3.71 ns at
+       sign-off) and was kept. Its new nets carried no parasitics in the session, and the
+       result was not extracted before the stage ended.
+     - A net that the edits make or change takes the placement estimate while the rest keep
+       their extracted values. Each round is routed and extracted afresh, and is kept only
+       while the extracted setup slack improves.
+     - run r6, ``eco_setup_func_rounds.txt``
+   * - I2
+     - Repair built fanout trees of ``sg13g2_buf_1`` on the core reset and the BIST command
+       and control nets, from an estimate whose Metal5 capacitance was 2.4 times low. Those
+       buffers drove 0.2 to 0.3 pF of routed wire at 1.5 to 2 ns a stage.
+     - Wire parasitics fitted to the extraction (``scripts/calibrate_rc.py``), the corner's
+       capacitance scale before routing, no size-1 buffer in repair, and the core reset as a
+       planned branch tree.
+     - run r6, setup and recovery at the slow corner
+   * - I3
+     - The macro positions were typed coordinates, so a new outline left them behind.
+     - The floorplan script derives each position from the core box, the empty corner and
+       the channel widths.
+     - run r6 floorplan; ``check-floorplan`` in CI
+   * - I4
+     - The sample-port and control-port multicycle paths, between clocks generated from
+       ``clk`` and ``clk`` itself, had no proof of the relation that each states.
+     - Testbench assertions ``sample_hold``, ``capture_phase``, ``control_data_phase`` and
+       ``control_load_phase``.
+     - every bench run; ``make multicycle-self-test`` shows each one failing

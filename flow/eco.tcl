@@ -6,6 +6,7 @@ set round $::env(ROUND)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set tag ${round}_$mode
+set index [expr {[info exists ::env(INDEX)] ? $::env(INDEX) : 1}]
 
 # One corner a session, as in the repair after the tree: with two loaded, the forwarded clocks'
 # latency mixes them and the control ports read 6 ns of false hold misses.
@@ -20,9 +21,13 @@ set_wire_parasitics $corner
 set_dont_use [concat $kit(dont_use) $route(dont_use)]
 set block [ord::get_db_block]
 
-# Every net takes the extracted parasitics, and a net that the edits make or change takes the
-# placement estimate in their place: the estimate sets the source that repair falls back on.
-estimate_parasitics -placement
+# Every net takes the extracted parasitics. In the hold rounds a net that the edits make or
+# change takes the placement estimate in their place, since the estimate sets the source that
+# repair falls back on. repair_design refuses that state once global routing is incremental
+# (EST-0104), so the setup round estimates only after it.
+if {$round ne "setup"} {
+    estimate_parasitics -placement
+}
 read_spef $::env(SPEF)
 
 proc timing_summary {} {
@@ -37,12 +42,12 @@ proc timing_summary {} {
     }
     return $summary
 }
-write_report $reports/eco_${tag}_before_timing.txt "mode $mode, corner $corner\n[timing_summary]"
+write_report $reports/eco_${tag}_${index}_before_timing.txt "mode $mode, corner $corner\n[timing_summary]"
 with_output_to_variable paths {
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
     report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
 }
-write_report $reports/eco_${tag}_before_paths.txt $paths
+write_report $reports/eco_${tag}_${index}_before_paths.txt $paths
 
 # each net's pins with their cells' places, to find the nets that the edits touch
 proc net_pins {} {
@@ -124,57 +129,52 @@ proc repair_new_antennas {name} {
     return $antenna_nets
 }
 
-# Setup rounds at the slow corner: antennas, slew, capacitance and fanout (with a slew bound well
-# inside Liberty's 2.5 ns for the long wires), setup, and hold, which the late gated clock at the
-# memory collars misses at this corner too. Each round is routed and extracted afresh, and the
-# rounds repeat while the extracted setup slack improves; a round that makes it worse is not kept.
-# Hold rounds at the fast corner, one mode a session: the pads' delay cells and hold.
+# A setup round at the slow corner: slew, capacitance and fanout (with a slew bound inside
+# Liberty's 2.5 ns for the long wires), setup, and hold, which the gated clock at the memory
+# collars can miss at this corner too. The Makefile repeats it, one round a session, on a fresh
+# extraction while setup misses and improves. A hold round at the fast corner, one mode a
+# session: the pads' delay cells and hold. Antennas that the new wires make follow each round.
 set edits(setup) {
-    repair_antennas $antenna(diode) -iterations 1 -ratio_margin $antenna(ratio_margin)
     set_max_transition $eco(max_slew) [current_design]
     repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+    estimate_parasitics -placement
+    read_spef $::env(SPEF)
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
     repair_timing -hold -hold_margin $eco(hold_margin)
-    report_worst_slack -max
 }
 set edits(hold) {
     delay_pads $repair(pad_hold_margin) {}
     repair_timing -hold -hold_margin $eco(hold_margin)
 }
-set lines [list [format "before: setup %.3f ns, hold %.3f ns (extracted)" [sta::worst_slack -max] [sta::worst_slack -min]]]
-set best_slack [sta::worst_slack -max]
-set best_odb $::env(INPUT)
-set rounds [expr {$round eq "setup" ? $eco(setup_rounds) : 1}]
-set touched 0
-set antenna_nets 0
-for {set index 1} {$index <= $rounds} {incr index} {
-    set name ${tag}_$index
-    set touched [eco_round $name $edits($round)]
-    set estimated [list [sta::worst_slack -max] [sta::worst_slack -min]]
-    set antenna_nets [repair_new_antennas $name]
-    check_placement -verbose
-    set odb [file rootname $::env(OUTPUT)]_$index.odb
-    write_db $odb
-    extract_round $odb
-    set slack [sta::worst_slack -max]
-    lappend lines [format "round %d: %d nets touched, %d antenna nets; estimated setup %.3f ns, hold %.3f ns; extracted setup %.3f ns, hold %.3f ns" \
-        $index $touched $antenna_nets {*}$estimated $slack [sta::worst_slack -min]]
-    if {$round ne "setup" || $slack > $best_slack + 0.01} {
-        set best_slack $slack
-        set best_odb $odb
-    }
-    if {$round eq "setup" && ($best_odb ne $odb || $slack >= 0)} {
-        break
-    }
-}
-lappend lines "kept: [file tail $best_odb]"
-write_report $reports/eco_${tag}_rounds.txt [join $lines "\n"]
-write_report $reports/eco_${tag}_after_timing.txt "mode $mode, corner $corner, extracted after round [expr {$index > $rounds ? $rounds : $index}] (kept: [file tail $best_odb])\n[timing_summary]"
+set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
+set name ${tag}_$index
+set touched [eco_round $name $edits($round)]
+set estimated [list [sta::worst_slack -max] [sta::worst_slack -min]]
+set antenna_nets [repair_new_antennas $name]
+check_placement -verbose
+set odb [file rootname $::env(OUTPUT)]_edited.odb
+write_db $odb
+extract_round $odb
+set after [list [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# A round is kept unless it leaves setup or hold missing by more than before.
+lassign $before setup_before hold_before
+lassign $after setup_after hold_after
+set worse [expr {$setup_after < min($setup_before, 0.0) - 0.01 || $hold_after < min($hold_before, 0.0) - 0.01}]
+set again [expr {$round eq "setup" && !$worse && $setup_after < 0 && $setup_after > $setup_before + 0.01}]
+write_report $reports/eco_${name}_round.txt [join [list \
+    [format "before: setup %.3f ns, hold %.3f ns (extracted)" {*}$before] \
+    [format "edited: %d nets touched, %d antenna nets; estimated setup %.3f ns, hold %.3f ns" $touched $antenna_nets {*}$estimated] \
+    [format "after: setup %.3f ns, hold %.3f ns (extracted)" {*}$after] \
+    [expr {$worse ? "kept: the input, the round made timing worse" : "kept: the round"}] \
+    [expr {$again ? "next: again" : "next: done"}]] "\n"]
+write_report $reports/eco_${name}_after_timing.txt "mode $mode, corner $corner, extracted after the round\n[timing_summary]"
 
 set markers 0
 if {[file exists $reports/eco_${tag}_route_drc.rpt]} {
     set markers [llength [regexp -all -inline {violation type} [exec cat $reports/eco_${tag}_route_drc.rpt]]]
 }
-write_report $reports/eco_${tag}_summary.txt "nets_touched $touched\nrouter_markers $markers\nantenna_nets $antenna_nets"
-report_cell_count $reports/eco_${tag}_cells.txt
-file copy -force $best_odb $::env(OUTPUT)
+write_report $reports/eco_${name}_summary.txt "nets_touched $touched\nrouter_markers $markers\nantenna_nets $antenna_nets"
+report_cell_count $reports/eco_${name}_cells.txt
+file copy -force [expr {$worse ? $::env(INPUT) : $odb}] $::env(OUTPUT)
+file delete $odb

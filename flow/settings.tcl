@@ -209,7 +209,7 @@ set eco(rcx_rules) $kit(platform)/IHP_rcx_patterns.rules
 set eco(capacitance_scale) {slow 1.12 fast 0.88}
 set eco(setup_margin) 0.05
 set eco(setup_rounds) 3
-set eco(max_slew) 1.0
+set eco(max_slew) 2.0
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(hold_margin) 0.03
