@@ -150,16 +150,12 @@ $(BUILD)/12_eco_hold_func.odb: $(BUILD)/12_eco_hold_func.digest
 	ROUND=hold MODE=func CORNER=fast INPUT=$(BUILD)/12_eco_setup.odb SPEF=$(BUILD)/12_eco_setup_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold_func.log
 
-$(BUILD)/12_eco_hold_bist.digest: $(BUILD)/12_eco_hold_func.spef FORCE
+# The bist mode's hold is not repaired here: after routing it was clean in every run, and its
+# paths at the fast corner are the func mode's with the collars' gated clock.
+$(BUILD)/12_eco_hold.digest: $(BUILD)/12_eco_hold_func.spef FORCE
 	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_hold_func.odb $(BUILD)/12_eco_hold_func.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
-$(BUILD)/12_eco_hold_bist.odb: $(BUILD)/12_eco_hold_bist.digest
-	ROUND=hold MODE=bist CORNER=fast INPUT=$(BUILD)/12_eco_hold_func.odb SPEF=$(BUILD)/12_eco_hold_func_fast.spef OUTPUT=$@ \
-	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold_bist.log
-
-$(BUILD)/12_eco_hold.digest: $(BUILD)/12_eco_hold_bist.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_hold_bist.odb $(BUILD)/12_eco_hold_bist.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
 $(BUILD)/12_eco_hold.odb: $(BUILD)/12_eco_hold.digest
-	ROUND=hold MODE=shift CORNER=fast INPUT=$(BUILD)/12_eco_hold_bist.odb SPEF=$(BUILD)/12_eco_hold_bist_fast.spef OUTPUT=$@ \
+	ROUND=hold MODE=shift CORNER=fast INPUT=$(BUILD)/12_eco_hold_func.odb SPEF=$(BUILD)/12_eco_hold_func_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold.log
 
 $(BUILD)/13_final.digest: $(BUILD)/12_eco_hold.odb FORCE

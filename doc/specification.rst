@@ -669,14 +669,24 @@ Port budgets. Sample inputs have 102.6 ns (12 periods) for a 69 ns budget, the p
 wire. Control outputs have 42.7 ns for a 23 ns budget, clock-to-output, the output pad (about
 3.4 ns into 5 pF) and the wire. Host inputs have 16 ns of a 40 ns period, host outputs 20 ns.
 
-Die. The core box is 1,725 um square. With 40 um of core ring, 180 um pads, a 70 um bond
-pad and 70 um to the seal ring on each side, the die is about 2.45 mm. Each pad row stands
-140 um inside the die edge and leaves 1,805 um between corner cells, room for 22 pads of
-80 um. The fullest side carries 21 pads.
+Die. The first whole build (run r5) measured 1.40 mm2 of standard cells and SRAM (fill and
+decap aside), 54.6% of the L of a 1,725 um core box. At 52% that area needs an L of about
+2.69 mm2, and with the L at 86% of its box, a core box of about 1,770 um. The core box is
+therefore 1,776 um wide (3,700 sites) and 1,776.6 um high (470 rows). With 40 um of core ring,
+180 um pads, a 70 um bond pad and 70 um to the seal ring on each side, the die is 2,496 um
+square, 6.23 mm2 against the limit of 6.25 mm2. Each pad row stands 140 um inside the die
+edge and leaves 1,856 um between corner cells, room for 23 pads of 80 um. The fullest side
+carries 21 pads.
 
-L area. The northeast 35% by 40% of the core box is outside the core, so the L covers 86%
-of the box: 2.56 mm2 of 2.98 mm2. With about 0.70 mm2 of cells after scan and repair and
-0.63 mm2 of SRAM, utilization over the L is about 52%.
+L area. The northeast 35% by 40% of the core box (621.6 um by 710.6 um on the site and row
+grid) is outside the core, so the L is 2,713,508 um2 of the box's 3,155,242 um2. Run r6 placed
+1.34 mm2 of cells and SRAM (49.3%), and the clock tree, the reset tree, timing repair, hold
+repair and the pads' delay cells brought it to 1.415 mm2 (52.2%) at global routing. The final
+figure is in the README's table.
+
+Macro positions. The floorplan script derives every SRAM's position from the core box, the
+empty corner and three channel widths (80 um between macros side by side, 338 um between the
+two rows of working banks, 110.88 um west of the sine tables), so a new outline moves them.
 
 Floorplan
 ---------
