@@ -21,13 +21,10 @@ set_wire_parasitics $corner
 set_dont_use [concat $kit(dont_use) $route(dont_use)]
 set block [ord::get_db_block]
 
-# Every net takes the extracted parasitics. In the hold rounds a net that the edits make or
-# change takes the placement estimate in their place, since the estimate sets the source that
-# repair falls back on. repair_design refuses that state once global routing is incremental
-# (EST-0104), so the setup round estimates only after it.
-if {$round ne "setup"} {
-    estimate_parasitics -placement
-}
+# Every net takes the extracted parasitics. A net that the edits make or change takes the
+# placement estimate in their place, since the estimate sets the source that repair falls back
+# on. Repair refuses an estimate set before global routing turns incremental (EST-0104), so
+# each round estimates inside its edits and reads the extraction again.
 read_spef $::env(SPEF)
 
 proc timing_summary {} {
@@ -144,6 +141,8 @@ set edits(setup) {
 }
 set edits(hold) {
     delay_pads $repair(pad_hold_margin) {}
+    estimate_parasitics -placement
+    read_spef $::env(SPEF)
     repair_timing -hold -hold_margin $eco(hold_margin)
 }
 set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
