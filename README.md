@@ -8,39 +8,76 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/final_r5.png" width="320" alt="final GDS with seal ring, fill not drawn">
+<img src="runs/placement_r6.png" width="320" alt="placement of run r6">
 
-The design is not signed off. The table gives each target of the specification with the
-latest measured result and the run that gave it.
+**The design is not signed off.** Run r6, on the 2.5 mm outline, is the latest build; its
+whole sign-off is recorded in `runs/006_outline_closure.rst`, and every item still open is
+listed in `signoff/pending` and below. The table gives each target of the specification
+with the latest measured figure, the run that gave it and the commit that made it.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | -3.71 ns after the ECO stage (sign-off), BIST command fanout | r5 |
-| Hold at slow, typical and fast | no violation | -0.23 ns in shift at the fast corner, one scan input; func and bist clean | r5 |
-| Recovery and removal | no violation | -0.06 ns removal in shift at the fast corner; recovery met | r5 |
-| Clock slew at typical | at most 150 ps | 202 ps on 2 of 5,991 pins | r5 |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.207 ns (flow's own extraction after the ECO, func) | r6, c05ebf5 |
+| Hold at slow, typical and fast | no violation | +0.090 ns at slow after the ECO (flow's own extraction, func) | r6, c05ebf5 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
+| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r6, d889e3a |
 | Cells | about 31,000 | 37,669 after synthesis, one butterfly | r1 |
-| Utilization over the L | 52% on the final database | 54.6% | r5 |
-| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.04%; 17 cells beyond 150 um (221 um worst) | r5 |
-| Routing | no marker, no antenna violation | 0 router markers, 0 antenna nets; the 54 ports on the bond pads' TopMetal2 fail the Metal5 top-layer limit | r5 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | r5 |
-| Gate-level simulation | every run on both netlists from random starts | pass | r5 |
-| IR drop | 1.6% at the workload's power | 0.65% on VDD, 0.50% on VSS | r5 |
-| DRC, LVS, density | clean | LVS passes; density passes; DRC 431 markers, 430 of them fill-to-fill spacing (MnFil.b) in the own metal fill | r5 |
+| Utilization over the L | 52% on the final database | 52.2% at global routing (1.415 of 2.714 mm2) | r6, 8251eb2 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (9 survivors) | CI at 53354ad |
 
-Runs are described in `runs/runs.rst`. The signoff command's verdict on the r5 GDS is
-SIGNOFF FAIL; every miss is listed in `signoff/pending`.
+Runs are described in `runs/runs.rst`.
+
+## Open items and weaknesses
+
+Every row of `signoff/pending` is an item that the last whole sign-off run found open, with
+its figure and cause. In addition:
+
+- Utilization. The new outline was sized from run r5's 1.40 mm2 for 51.5%, but run r6's
+  repair uses no size-1 buffer, the core reset has its own tree and the BIST gate's copies
+  carry delay chains, so the cells and SRAM take 1.415 mm2 at global routing (52.2%). The die
+  is within 4 um of its limit, so the fix is in cell area, not outline.
+- Slew after the ECO. A few long detoured nets (such as the `o21ai_1` `_38561_` into
+  `u_multiply.data_real[5]_reg/D`, 0.2 pF of wire for 263 um of distance around the lower
+  bank row) keep a slew above the 2.0 ns bound. The ECO's `repair_design` judges each net with
+  its own estimate, not the extracted wire, so it resizes but does not buffer such a net.
+- Several RTL units were written after reading the reference model, which reduces the
+  testbench's independence from the RTL.
+- A half-bin carrier offset still gives adjacent-bin errors on many payloads, and the
+  specification does not yet state the tolerated carrier offset.
+- Nine mutant survivors remain (the mutant check passes at 26 of 30 and 14 of 20).
+- The estimate ahead of extraction matches the extraction in total but not path by path
+  (0.4 ns either way on single endpoints of run r5), so repair at global routing keeps a
+  0.2 ns margin.
+- The Liberty timing models of `make views` describe `host_rx_clk` to `host_tx_clk` as edge
+  arcs whose falling arc is -18 ns, so the host link's outputs read wrong from a model; host
+  timing at the next level should use the netlist with the SDC and SPEF views.
+
+## Hand-off views
+
+`make views` (run by `make signoff`) writes these from the final database into
+`build/flow/views/`, and reads each back with the tool that takes it; a read that fails or
+warns fails the target.
+
+| View | File |
+|---|---|
+| GDS with seal ring, fill, spares and decap | `lanesboro.gds` |
+| Netlist, and a power-aware copy with supply pins | `lanesboro.v`, `lanesboro_pg.v` |
+| SPEF by corner from the project's own extraction | `lanesboro_slow.spef`, `lanesboro_typ.spef`, `lanesboro_fast.spef` |
+| SDC by mode, written against the final netlist | `lanesboro_func.sdc`, `lanesboro_shift.sdc`, `lanesboro_bist.sdc` |
+| Liberty timing model in `func` by corner | `lanesboro_slow.lib`, `lanesboro_typ.lib`, `lanesboro_fast.lib` |
+| Abstract LEF (outline, pins, obstructions) | `lanesboro.lef` |
+
+`make pinout` writes `doc/pinout.rst` from the final database.
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at commit `73cf2f2`, the last commit that changed it. The
-first whole sign-off runs called for no RTL change: the gate-level failures from random starts
-were in the testbench's host-link monitor, which judged the link before reset had acted. After
-freeze an RTL change needs a reason from a report, a review or a failing test, named in its
-commit message.
+The RTL under `rtl/` was frozen at commit `73cf2f2`. The one later change, in 53354ad, adds
+the simulation-only assertion `capture_phase` and the two registers that it reads to
+`rtl/cond.v`, to prove the sample port's multicycle path; synthesis removes them and the
+netlist's logic is unchanged. After freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 ## Tools
 
@@ -65,7 +102,7 @@ database.
 
     make synth scan floorplan pdn global_place spares place   # flow stages, each with its checkpoint
     make scan_chains clock_tree repair global_route detail_route eco final gds picture
-    make signoff                                              # whole sign-off and the own checks
+    make signoff                                              # whole sign-off, the own checks, views and pinout
     make bench                                                # testbench on the RTL through sign-off
     make cases                                                # regenerates tests/cases from the model
 
