@@ -80,7 +80,7 @@ proc eco_round {name edits} {
     set before [net_pins]
     global_route -start_incremental
     uplevel #0 $edits
-    detailed_placement
+    detailed_placement -max_displacement $::repair(max_displacement)
     set touched 0
     dict for {net pins} [net_pins] {
         if {[dict exists $before $net] && [dict get $before $net] eq $pins} {

@@ -58,3 +58,12 @@ Runs
      - 431 DRC markers (430 fill spacing, one M1.e)
      - 1,396,765 cells and macros (54.6% of the L)
      - 005_eco_signoff.rst
+   * - r6 outline 2.5 mm and closure
+     - ECO hold rounds (sign-off to follow)
+     - +0.207 (own extraction after the ECO setup round)
+     - 0
+     - +0.045 (func, fast, own extraction)
+     - 0
+     - 0 router markers, 0 antenna nets after the ECO setup round
+     - 1,415,395 cells and macros at global routing (52.2% of the L)
+     - 006_outline_closure.rst

@@ -1,0 +1,118 @@
+Outline 2.5 mm and timing closure
+=================================
+
+Run r6 rebuilt the flow from synthesis on the new outline (die 2,496 um, core box 1,776 um)
+with ``make``, from a copy of the repository in a folder of its own, on 8 threads, and ran
+the sign-off groups side by side on its GDS. It changed the floorplan, the wire parasitics
+ahead of extraction, the core reset, the BIST clock gate, the pads' hold repair, the ECO
+stage, the metal fill, the SRAM edge keep-out and the signal ports.
+
+.. image:: placement_r6.png
+   :width: 480
+
+The final layout picture follows with the sign-off run.
+
+Outline
+-------
+
+The floorplan script now derives every macro position from the core box, the empty corner
+and the channel widths. At placement 1.34 mm2 of cells and SRAM stood on the 2.71 mm2 L
+(49.3%); the clock and reset trees, repair and the pads' delay cells brought it to 1.415 mm2
+(52.2%) at global routing, above the planned 51.5% because repair now uses no size-1 buffer,
+the core reset has its own tree and the BIST gate's copies carry delay chains.
+
+Wire parasitics
+---------------
+
+The r5 sign-off read setup -1.97 to -2.14 ns after routing where the flow's global-route
+estimate read 0.00 ns. A fit of 17,833 routed nets of r5 against their extraction
+(``scripts/calibrate_rc.py``) found the platform's Metal5 capacitance 2.4 times low
+(0.086 fF/um against 0.181), Metal2 to Metal4 within 7% of the slow extraction, and the
+wire resistance 1.5 to 6 times high. With the fitted values and the corner's capacitance
+scale the global-route estimate of r5 read -2.24 ns against -2.14 ns extracted (it read
+-0.70 ns with the platform's values). Repair also uses no ``sg13g2_buf_1`` any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics, r5 routed database, func at the slow corner
+     - WNS (ns)
+   * - global-route estimate, platform values
+     - -0.70
+   * - global-route estimate, fitted values
+     - -2.24
+   * - extraction (sign-off agreed)
+     - -2.14
+
+Core reset and the BIST clock
+-----------------------------
+
+The core reset leaves its synchronizer through one ``sg13g2_buf_8`` and reaches the three
+regions of the L over branches of the same cell every 200 um (``reports/reset_tree.txt``);
+repair fans each branch out. The tree stage first takes off the fanout buffers that placement
+repair had strung on the net, so that the branches start from the synchronizer.
+
+The single BIST clock gate gave one gated tree across the whole L, whose registers were
+clocked 1.0 ns apart (r5: 4.61 ns at one collar against a mean of 3.31). The gate is now
+copied once for each memory's collar, each copy among its registers, and each copy is fed
+from the branch of its region and brought to the mean of the ungated registers with buffers
+ahead of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree estimate at the slow corner, after balancing
+     - r6 gated registers
+     - r6 port registers on ``clk``
+   * - mean arrival
+     - 3.607 ns
+     - 3.666 ns
+   * - spread
+     - 0.148 ns
+     - 0.321 ns
+
+Timing through the stages
+-------------------------
+
+The flow now reads the same picture at every stage (func, slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - after repair (placement)
+     - placement estimate
+     - +0.06
+     - +0.35
+   * - global routing, after repair
+     - global-route estimate
+     - +0.18
+     - +0.06
+   * - detailed routing
+     - own extraction
+     - +0.154
+     - +0.135
+   * - ECO setup round (354 nets, 0 antenna nets left)
+     - own extraction
+     - +0.207
+     - +0.090
+   * - ECO hold round, func at the fast corner (80 nets)
+     - own extraction
+     - +5.181 (fast)
+     - -0.029 before, +0.045 after
+
+Stage errors met and fixed in this run
+--------------------------------------
+
+- ``repair_design`` stopped with EST-0104 ("inconsistent parasitics state") once a placement
+  estimate had been set and global routing was incremental; the setup round now estimates
+  after it. The first func hold round stopped the same way in ``repair_timing -hold``.
+- The shift hold round's legalization failed (DPL-0036) for three delay cells placed at the
+  input pads' core pins, beyond the default reach; the ECO now legalizes with the flow's
+  wider reach.
+
+Not yet done when this record was written: the shift hold round, the final stage, the GDS and
+the sign-off run on it.
