@@ -7,10 +7,10 @@ the sign-off groups side by side on its GDS. It changed the floorplan, the wire 
 ahead of extraction, the core reset, the BIST clock gate, the pads' hold repair, the ECO
 stage, the metal fill, the SRAM edge keep-out and the signal ports.
 
-.. image:: placement_r6.png
+.. image:: final_r6.png
    :width: 480
 
-The final layout picture follows with the sign-off run.
+Placement is in ``placement_r6.png``.
 
 Outline
 -------

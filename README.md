@@ -8,7 +8,7 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/placement_r6.png" width="320" alt="placement of run r6">
+<img src="runs/final_r6.png" width="320" alt="final GDS of run r6 with seal ring, fill not drawn">
 
 **The design is not signed off.** Run r6, on the 2.5 mm outline, is the latest build; its
 whole sign-off is recorded in `runs/006_outline_closure.rst`, and every item still open is
@@ -24,7 +24,8 @@ with the latest measured figure, the run that gave it and the commit that made i
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
 | Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r6, d889e3a |
 | Cells | about 31,000 | 37,669 after synthesis, one butterfly | r1 |
-| Utilization over the L | 52% on the final database | 52.2% at global routing (1.415 of 2.714 mm2) | r6, 8251eb2 |
+| Utilization over the L | 52% on the final database | 52.21% on the final database (1.417 of 2.714 mm2), own check | r6, 1463452 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.18%; farthest cell 111 um | r6, 1463452 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (9 survivors) | CI at 53354ad |
 
 Runs are described in `runs/runs.rst`.
