@@ -116,3 +116,68 @@ Stage errors met and fixed in this run
 
 Not yet done when this record was written: the shift hold round, the final stage, the GDS and
 the sign-off run on it.
+
+Sign-off
+--------
+
+The sign-off command ran on the r6 GDS in four groups side by side (``--only`` timing,
+layout, logic and DRC, each with its own ``--out``), since a whole run would not have ended
+within the session. The timing group ran with ``--record``.
+
+::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   22 of 28 items passed
+    FAIL  slack        63 of 64 items passed
+            fail pending/*: nothing fails under the pending row lanesboro:slack: remove the row
+    PASS  corners      15 of 15 items passed
+    PASS  constrained  26 of 26 items passed
+    OPEN  clocks       21 of 24 items passed
+            fail slew/func/typ_1p20V_25C: 214.88 ps (at most 150), u_core.u_demod_b.u_control.noise_log[1]_reg/CLK; 1 of 6004 pins over
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          30 of 30 items passed
+            fail slew/func/slow_1p08V_125C: 42 pins over; worst u_core.u_engine.u_butterfly.u_multiply.data_real[5]_reg/D 2.901 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_engine.u_sine_chirp.u_sram/A_DOUT[0] 65.77 fF (at most 64)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r5 (sign-off)
+     - r6 (sign-off)
+   * - setup WNS, func and bist at slow
+     - -3.71 ns
+     - +0.209 ns
+   * - hold WNS
+     - -0.23 ns (shift, fast)
+     - +0.045 ns (shift, fast)
+   * - removal
+     - -0.06 ns (shift, fast)
+     - met
+   * - clock slew at typical
+     - 202 ps on 2 pins
+     - 214.9 ps on 1 pin
+   * - port skew
+     - 1.31 ns against 1.2
+     - 0.51 ns, within the allowance
+   * - slew / capacitance pins over at slow
+     - 35 / 18
+     - 42 / 1
+   * - utilization over the L (own check)
+     - 54.6%
+     - 52.21%
+   * - cells beyond 150 um of a spare group (own check)
+     - 17
+     - 0 (farthest 111 um)
+
+The flow's own extraction and sign-off agree within 2 ps on setup (+0.207 against +0.209 ns)
+and within 1 ps on the fast corner's hold in func (+0.045 ns both).
+
+The slew misses sit on nets that the router detoured around the lower bank row (the
+``o21ai_1`` ``_38561_`` drives 0.2 pF for 263 um of distance). The ECO's ``repair_design``
+judges each net with its own estimate rather than the extracted wire, so it resized gates but
+did not buffer these nets; a targeted buffer step on the extracted violators is the next fix.
+The clock slew miss is one leaf register of band B's demodulator.
+
+The layout, logic and DRC groups and the own checks had not all ended when this record was
+committed; what ended is listed in the README's table.

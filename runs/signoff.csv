@@ -7,14 +7,14 @@ lanesboro,bench_workload_start_ns,296312
 lanesboro,cell_area_um2,769981
 lanesboro,core_area_um2,2.97355e+06
 lanesboro,die_area_um2,5.97802e+06
-lanesboro,excepted_endpoints,1204
+lanesboro,excepted_endpoints,1160
 lanesboro,exceptions,29
-lanesboro,hold_slack_ns,-0.229726
+lanesboro,hold_slack_ns,0.044643
 lanesboro,max_delays_ns,48.547
 lanesboro,multicycles,35
 lanesboro,period_ns,8.547
 lanesboro,power_mw,66.0884
-lanesboro,setup_slack_ns,-3.71387
+lanesboro,setup_slack_ns,0.209374
 lanesboro,synth_cells,37723
-lanesboro,timed_endpoints,49546
+lanesboro,timed_endpoints,49548
 lanesboro,wire_length_um,2.57319e+06

@@ -11,14 +11,17 @@ L-shaped core that leaves the northeast corner empty.
 <img src="runs/final_r6.png" width="320" alt="final GDS of run r6 with seal ring, fill not drawn">
 
 **The design is not signed off.** Run r6, on the 2.5 mm outline, is the latest build; its
-whole sign-off is recorded in `runs/006_outline_closure.rst`, and every item still open is
-listed in `signoff/pending` and below. The table gives each target of the specification
+sign-off, run in four groups side by side (timing, layout, logic, DRC), is recorded in
+`runs/006_outline_closure.rst`, and every item still open is listed in `signoff/pending` and
+below. Setup, hold, recovery and removal now pass in every mode at every corner. The table gives each target of the specification
 with the latest measured figure, the run that gave it and the commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.207 ns (flow's own extraction after the ECO, func) | r6, c05ebf5 |
-| Hold at slow, typical and fast | no violation | +0.090 ns at slow after the ECO (flow's own extraction, func) | r6, c05ebf5 |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.209 ns (sign-off, func and bist; the flow's own extraction read +0.207) | r6, 1463452 |
+| Hold at slow, typical and fast | no violation | +0.045 ns (sign-off, shift at the fast corner); recovery and removal met in every mode | r6, 1463452 |
+| Clock slew at typical | at most 150 ps | 214.9 ps on 1 of 6,004 pins; port skew 0.51 ns, within the macro allowance | r6, 1463452 |
+| Slew and capacitance | Liberty's limits | 42 pins over in slew at slow (2.90 ns worst), 1 SRAM output at 65.8 fF against 64 | r6, 1463452 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
