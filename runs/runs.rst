@@ -59,11 +59,11 @@ Runs
      - 1,396,765 cells and macros (54.6% of the L)
      - 005_eco_signoff.rst
    * - r6 outline 2.5 mm and closure
-     - ECO hold rounds (sign-off to follow)
-     - +0.207 (own extraction after the ECO setup round)
+     - GDS with seal ring and fill; sign-off in four groups
+     - +0.209 (sign-off; own extraction +0.207)
      - 0
-     - +0.045 (func, fast, own extraction)
+     - +0.045 (shift, fast, sign-off)
      - 0
-     - 0 router markers, 0 antenna nets after the ECO setup round
-     - 1,415,395 cells and macros at global routing (52.2% of the L)
+     - 0 router markers, 0 antenna nets; DRC see record
+     - 1,416,800 cells and macros (52.21% of the L)
      - 006_outline_closure.rst
