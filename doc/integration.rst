@@ -7,8 +7,7 @@ the host software and the test program must provide. The pins, packets and regis
 specified in the Lanesboro-HLC interface specification, and the place of every pad in the
 Lanesboro-HLC pinout, which ``make pinout`` writes from the final database.
 
-Figures that a run measures name that run. A placeholder of the form ``|r6:name|`` stands for
-a figure of run r6 that is not yet available. Figures marked as estimates rest on the kit's
+Figures that a run measures name that run. Figures marked as estimates rest on the kit's
 abstract views of the SRAMs or on the typical corner alone (see Estimates).
 
 Supplies and pads
@@ -187,9 +186,9 @@ Power and IR drop
 -----------------
 
 The workload for power keeps both bands acquiring with back-to-back transforms. In run r6
-it draws an estimated |r6:power_mw| mW at the typical corner (1.2 V, 25 C), |r6:pad_power_mw|
+it draws an estimated 68.7 mW at the typical corner (1.2 V, 25 C), 2.7
 mW of it in the pads. The estimated static IR drop at that power, fed from the six VDD and
-six VSS pads, is |r6:ir_drop_vdd_pct| percent on VDD and |r6:ir_drop_vss_pct| percent on
+six VSS pads, is 0.59 percent on VDD and 0.51 percent on
 VSS. The specification allows 2% at 1.25 times the workload's power, which is 1.6% at the
 workload's power.
 

@@ -181,3 +181,40 @@ The clock slew miss is one leaf register of band B's demodulator.
 
 The layout, logic and DRC groups and the own checks had not all ended when this record was
 committed; what ended is listed in the README's table.
+
+Static IR drop
+--------------
+
+Sign-off put the workload's power at 68.68 mW in run r6, in mode ``func`` at ``typ_1p20V_25C``, with the activity of the bench run ``test=workload`` over 859.7 us. The pads take 2.74 mW of it, and their own current is left out of the drop, which spreads 65.90 mW over each core rail.
+
+The specification allows 2% of static drop on each rail at 1.25 times the workload's power. Static drop is proportional to the current, so sign-off holds each rail to 1.6% at the workload's power (``ir_drop_pct``), and the drop at 1.25 times the power below is the measured drop scaled by 1.25.
+
+The sign-off configuration sets no ``[power] sources``, so each rail is fed over its pin shapes, the TopMetal2 openings of the bond pads of the core supply pads: 6 VDD (2 west, 2 south, 1 north, 1 east) and 6 VSS (2 west, 2 south, 1 north, 1 east).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop (r6)
+     - At 1.25 times the power
+     - Limit at the workload's power
+     - Worst place (um)
+     - Nearest feed
+   * - VDD
+     - 0.59% (7.09 mV), pass
+     - 0.74%
+     - 1.6%
+     - ``u_core.u_engine.u_sine_chirp.u_sram_5116`` (598, 1467)
+     - ``IO_BOND_u_pad_vdd_west_1``, 510 um away
+   * - VSS
+     - 0.51% (6.07 mV), pass
+     - 0.63%
+     - 1.6%
+     - ``hold8396`` (1381, 1001)
+     - ``IO_BOND_u_pad_vss_south_1``, 1075 um away
+
+The check's other lines and notes in run r6::
+
+    note: the pads' own current is left out
+    note: not analysed, since they feed no logic cell or macro: IOVDD, IOVSS
+    note: static, with ideal supplies: VDD over its 6 pin shapes on TopMetal2, at pads; VSS over its 6 pin shapes on TopMetal2, at pads

@@ -29,6 +29,8 @@ with the latest measured figure, the run that gave it and the commit that made i
 | Cells | about 31,000 | 37,669 after synthesis, one butterfly | r1 |
 | Utilization over the L | 52% on the final database | 52.21% on the final database (1.417 of 2.714 mm2), own check | r6, 1463452 |
 | Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.18%; farthest cell 111 um | r6, 1463452 |
+| IR drop | 1.6% at the workload's power | 0.59% on VDD, 0.51% on VSS (68.7 mW) | r6, 1463452 |
+| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r6, 1463452 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (9 survivors) | CI at 53354ad |
 
 Runs are described in `runs/runs.rst`.
