@@ -218,3 +218,44 @@ The check's other lines and notes in run r6::
     note: the pads' own current is left out
     note: not analysed, since they feed no logic cell or macro: IOVDD, IOVSS
     note: static, with ideal supplies: VDD over its 6 pin shapes on TopMetal2, at pads; VSS over its 6 pin shapes on TopMetal2, at pads
+
+Layout group
+------------
+
+::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  grid         11 of 11 items passed
+    PASS  macros       19 of 19 items passed
+
+``routing`` now passes its ``top_layer`` item: the 54 signal ports stand on the bond pads'
+Metal5, on the same node as their TopMetal2 (``flow/terminals.tcl``).
+
+Own checks on the final database
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-utilization``
+     - fail: 52.21% over the L against 52%; spares 2.18%, every cell within 150 um (111 um)
+   * - ``make clock-report``
+     - pass: north arm end 2.924 ns mean, 0.125 ns skew; east arm end 2.835 ns, 0.221 ns;
+       port registers on ``clk`` 2.911 ns, 0.272 ns (slow, extracted, func)
+   * - ``make check-scan``
+     - pass: 8 chains, 5,858 scan flops
+   * - ``make check-bist``
+     - pass: ``bist_done`` after 10,248 cycles from four starts, a stuck cell seen as
+       ``bist_fail``, on the final netlist with spares and decap
+   * - ``make four-state``, ``make check-fill``, ``make multicycle-self-test``
+     - pass
+   * - ``make views``, ``make pinout``
+     - pass: every view read back; ``doc/pinout.rst`` written from the r6 database
+
+The ``goals`` item read no figure in the logic group because the bench and placement ran
+in other groups; it is judged in a whole run only. A whole run with ``--record`` was not
+made this session, so ``runs/signoff.csv`` carries r6's timing figures and r5's others.
