@@ -259,3 +259,65 @@ Own checks on the final database
 The ``goals`` item read no figure in the logic group because the bench and placement ran
 in other groups; it is judged in a whole run only. A whole run with ``--record`` was not
 made this session, so ``runs/signoff.csv`` carries r6's timing figures and r5's others.
+
+Antenna ratios
+--------------
+
+The kit's antenna rules are given in the SG13G2 Layout Rules (Rev. 0.4), section 7.1
+Antenna Rules. Without a protection diode, the metal area connected to a gate, summed from
+Metal1 to TopMetal2, may be at most 200 times the gate area (Ant.b), and the via area from
+Via1 to TopVia2 at most 20 times (Ant.d). With a protection diode the limits are 20,000 and
+500 (Ant.e, Ant.f). Contacts are held to 20 (Ant.c) and GatPoly over field oxide to 200
+(Ant.a), and the protection diode is sized at 0.16 um2 (Ant.g).
+
+The router, ``repair_antennas`` and ``check_antennas`` apply the technology LEF's form of
+these rules, which ``scripts/antenna_report.tcl`` reads back from the database. Every metal
+layer has a cumulative ratio of 200 (``ANTENNACUMAREARATIO``) and every via layer a partial
+ratio of 20 (``ANTENNAAREARATIO``). A net that carries diffusion (a diode, or the drain of
+its driver) is held to the ``ANTENNACUMDIFFAREARATIO`` table instead, which rises from 200
+below 0.16 um2 of diffusion to 3,200 at 0.16 um2. The LEF's via rule is partial where the
+is 1.32 (Via4), so the difference does not matter here.
+
+The figures below were made by ``make antenna-report ODB=build/flow/13_final.odb
+BEFORE=build/flow/12_detail_route.odb`` on run r6 (``reports/antenna_regions.txt``).
+Global routing's repair placed 100 diodes and 74 jumpers on 63 nets; after detailed routing
+19 nets (20 pins) still broke the rule. The ECO's antenna rounds added 27 diodes in the setup
+round and 3 in the shift hold round, and rerouted the nets, which moved wire off Metal4 and
+Metal5 (17 nets with less Metal4, 15 with less Metal5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Failing nets, routed
+     - Worst share, routed
+     - Failing nets, final
+     - Worst share, final
+   * - inside corner (engine)
+     - 4
+     - 2.01 (Metal3, ``net2725``)
+     - 0
+     - 0.98 (Metal3, ``u_core.u_engine.stage2[1]``)
+   * - clock trunk and branches
+     - 0
+     - 0.31 (Metal2)
+     - 0
+     - 0.31 (Metal2)
+   * - north arm
+     - 7
+     - 1.83 (Metal3, ``net1301``)
+     - 0
+     - 0.96 (Metal4, ``net722``)
+   * - east arm
+     - 2
+     - 2.13 (Metal3, ``u_core.bist_work_data[60]``)
+     - 0
+     - 0.86 (Metal3)
+   * - rest of the L
+     - 6
+     - 1.84 (Metal4, ``net1299``)
+     - 0
+     - 0.95 (Metal4, ``net1074``)
+
+The kit's KLayout antenna deck was not run on the r6 GDS, so Ant.a, Ant.c and the cumulative
+via rule are checked only in the LEF's form; several nets end within 5% of the limit.
