@@ -229,6 +229,7 @@ Layout group
     PASS  routing      6 of 6 items passed
     PASS  grid         11 of 11 items passed
     PASS  macros       19 of 19 items passed
+    PASS  lvs          24 of 24 items passed
 
 ``routing`` now passes its ``top_layer`` item: the 54 signal ports stand on the bond pads'
 Metal5, on the same node as their TopMetal2 (``flow/terminals.tcl``).
