@@ -143,11 +143,19 @@ $(BUILD)/12_eco_setup.odb: $(BUILD)/12_eco_setup.digest
 	done; \
 	cp $$input $@
 
+# slew and capacitance as the extraction reads them at the slow corner, and the clock pins' slew:
+# a buffer on each net over its bound
+$(BUILD)/12_eco_electrical.digest: $(BUILD)/12_eco_setup.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_setup.odb $(BUILD)/12_eco_setup.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_electrical.odb: $(BUILD)/12_eco_electrical.digest
+	ROUND=electrical MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_setup.odb SPEF=$(BUILD)/12_eco_setup_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_electrical.log
+
 # hold at the fast corner, one mode a round, each on a fresh extraction of the round before
-$(BUILD)/12_eco_hold_func.digest: $(BUILD)/12_eco_setup.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_setup.odb $(BUILD)/12_eco_setup.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
+$(BUILD)/12_eco_hold_func.digest: $(BUILD)/12_eco_electrical.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_electrical.odb $(BUILD)/12_eco_electrical.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
 $(BUILD)/12_eco_hold_func.odb: $(BUILD)/12_eco_hold_func.digest
-	ROUND=hold MODE=func CORNER=fast INPUT=$(BUILD)/12_eco_setup.odb SPEF=$(BUILD)/12_eco_setup_fast.spef OUTPUT=$@ \
+	ROUND=hold MODE=func CORNER=fast INPUT=$(BUILD)/12_eco_electrical.odb SPEF=$(BUILD)/12_eco_electrical_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold_func.log
 
 # The bist mode's hold is not repaired here: after routing it was clean in every run, and its
@@ -196,7 +204,7 @@ check-floorplan:
 # that added them (from the stage databases beside it). With BEFORE, an earlier routed database,
 # also the nets that failed there and what changed on them.
 ANTENNA_STAGES = 11_global_route 12_detail_route $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) \
-    12_eco_setup 12_eco_hold_func 12_eco_hold_bist 12_eco_hold
+    12_eco_setup 12_eco_electrical 12_eco_hold_func 12_eco_hold_bist 12_eco_hold
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)
@@ -290,7 +298,7 @@ pinout:
 
 signoff: $(BUILD)/13_final.gds
 	failed=0; \
-	signoff run signoff/lanesboro.toml --out build/signoff-full || failed=1; \
+	signoff run signoff/lanesboro.toml --record --out build/signoff-full || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	exit $$failed
 

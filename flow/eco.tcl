@@ -139,11 +139,180 @@ set edits(setup) {
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
     repair_timing -hold -hold_margin $eco(hold_margin)
 }
+set edits(electrical) {
+    buffer_violators
+}
+proc electrical_count {} {
+    set count 0
+    foreach kind {max_slew max_capacitance} {
+        incr count [llength [check_rows $kind]]
+    }
+    incr count [expr {[llength [clock_pin_slews]] / 2}]
+    return $count
+}
 set edits(hold) {
     delay_pads $repair(pad_hold_margin) {}
     estimate_parasitics -placement
     read_spef $::env(SPEF)
     repair_timing -hold -hold_margin $eco(hold_margin)
+}
+# An electrical round at the slow corner, on the extraction: repair_design judges each net by its
+# own estimate, so nets that the router detoured (run r6: 42 pins up to 2.90 ns around the lower
+# bank row) and a macro output near its load limit kept their misses. Each pin over the bound in
+# the extraction gets a buffer on its net: beside the driver where the driver is a macro (its pin
+# then sees one short wire), else halfway between the driver and its loads' centre, so that each
+# half of the wire carries half the length. A register's clock pin over the bound at this corner
+# (a sink hung on a long branch of an upper tree net) gets a clock buffer beside its net's driver,
+# which then drives it and the other sinks within the cluster diameter of it: the upper net loses
+# that branch's wire, and the sink sits one buffer deeper, as its neighbours behind leaf buffers do.
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc check_rows {kind} {
+    # the report's own error stops the round (with_output_to_variable would swallow it)
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -$kind -violators -digits 4 -no_line_splits} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error "eco: report_check_types -$kind failed: $message"
+    }
+    if {[string trim $text] ne "" && ![regexp {\n-{20,}\n} $text]} {
+        error "eco: report_check_types -$kind gave no table: $text"
+    }
+    set rows {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s*\((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+            lappend rows [list $pin $limit $value]
+        } elseif {[regexp {^\S+\s+[-0-9.e+]+\s+[-0-9.e+]+\s+[-0-9.e+]+} $line]} {
+            error "eco: unparsed line of report_check_types -$kind: $line"
+        }
+    }
+    return $rows
+}
+proc clock_pin_slews {} {
+    set over {}
+    foreach sta_pin [all_registers -clock_pins] {
+        set slew [get_property $sta_pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "eco: no slew on [get_full_name $sta_pin]: $slew"
+        }
+        if {$slew > $::eco(clock_slew)} {
+            lappend over $sta_pin $slew
+        }
+    }
+    return [lsort -stride 2 -index 1 -real -decreasing $over]
+}
+proc buffer_violators {} {
+    set nets {}
+    set clock_pins {}
+    set skipped {}
+    foreach kind {max_slew max_capacitance} {
+        foreach row [check_rows $kind] {
+            lassign $row pin limit value
+            set sta_pin [get_pins -quiet $pin]
+            if {[llength $sta_pin] != 1} {
+                lappend skipped "$pin (a port)"
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $sta_pin]
+            set net [$iterm getNet]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "" || [[[$driver getInst] getMaster] isPad] || [llength [$net getBTerms]]} {
+                lappend skipped "$pin (pad or port net [$net getName])"
+                continue
+            }
+            set sta_net [get_nets -of_objects $sta_pin]
+            if {![dict exists $nets [$net getName]]} {
+                dict set nets [$net getName] [list $sta_net $driver "$kind $pin $value (limit $limit)"]
+            }
+        }
+    }
+    # OpenSTA's clock-path transition limit did not flag these pins (run r6's database), so the
+    # registers' and macros' clock pins are read one by one
+    foreach {sta_pin slew} [clock_pin_slews] {
+        set iterm [sta::sta_to_db_pin $sta_pin]
+        set net [$iterm getNet]
+        if {![dict exists $clock_pins [$net getName]]} {
+            dict set clock_pins [$net getName] [list [get_nets -of_objects $sta_pin] $iterm \
+                [format "clock pin %s %.4f (bound %.4f)" [get_full_name $sta_pin] $slew $::eco(clock_slew)]]
+        }
+    }
+    set lines {}
+    set count 0
+    dict for {name entry} $nets {
+        lassign $entry sta_net driver reason
+        set net [$driver getNet]
+        lassign [pin_center $driver] dx dy
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            set x $dx
+            set y $dy
+        } else {
+            set sum_x 0
+            set sum_y 0
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $driver} {
+                    lassign [pin_center $iterm] lx ly
+                    incr sum_x $lx
+                    incr sum_y $ly
+                    incr loads
+                }
+            }
+            set x [expr {($dx + $sum_x / $loads) / 2}]
+            set y [expr {($dy + $sum_y / $loads) / 2}]
+        }
+        set buffer eco_electrical_[incr count]
+        insert_buffer -net $sta_net -buffer_cell $::eco(electrical_buffer) -buffer_name $buffer \
+            -net_name ${buffer}_net -location [list [dbu_to_um $x] [dbu_to_um $y]]
+        lappend lines [format "%s on %s at (%.1f, %.1f): %s" $buffer $name [dbu_to_um $x] [dbu_to_um $y] $reason]
+    }
+    set reach [um_to_dbu $::clock(cluster_diameter)]
+    dict for {name entry} $clock_pins {
+        lassign $entry sta_net worst reason
+        lassign [pin_center $worst] x y
+        set driver ""
+        foreach iterm [[$worst getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "eco: clock net $name has no driver"
+        }
+        lassign [pin_center $driver] bx by
+        set loads {}
+        set names {}
+        foreach sta_pin [get_pins -of_objects $sta_net] {
+            set iterm [sta::sta_to_db_pin $sta_pin]
+            if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [pin_center $iterm] lx ly
+            if {abs($lx - $x) + abs($ly - $y) <= $reach} {
+                lappend loads $sta_pin
+                lappend names [get_full_name $sta_pin]
+            }
+        }
+        set buffer eco_clock_[incr count]
+        insert_buffer -net $sta_net -load_pins $loads -buffer_cell $::eco(clock_buffer) \
+            -buffer_name $buffer -net_name ${buffer}_net -location [list [dbu_to_um $bx] [dbu_to_um $by]]
+        lappend lines [format "%s on %s at (%.1f, %.1f) for %s: %s" $buffer $name [dbu_to_um $bx] [dbu_to_um $by] $names $reason]
+    }
+    foreach pin $skipped {
+        lappend lines "left: $pin"
+    }
+    write_report $::reports/eco_${::tag}_${::index}_buffers.txt [join $lines "\n"]
+}
+
+if {$round eq "electrical"} {
+    set_max_transition $eco(max_slew) [current_design]
+    set electrical_before [electrical_count]
 }
 set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
 set name ${tag}_$index
@@ -155,6 +324,11 @@ set odb [file rootname $::env(OUTPUT)]_edited.odb
 write_db $odb
 extract_round $odb
 set after [list [sta::worst_slack -max] [sta::worst_slack -min]]
+set electrical ""
+if {$round eq "electrical"} {
+    set electrical [format "electrical: %d pins over the bounds before, %d after (extracted; pad pins counted)" \
+        $electrical_before [electrical_count]]
+}
 
 # A round is kept unless it leaves setup or hold missing by more than before.
 lassign $before setup_before hold_before
@@ -165,6 +339,7 @@ write_report $reports/eco_${name}_round.txt [join [list \
     [format "before: setup %.3f ns, hold %.3f ns (extracted)" {*}$before] \
     [format "edited: %d nets touched, %d antenna nets; estimated setup %.3f ns, hold %.3f ns" $touched $antenna_nets {*}$estimated] \
     [format "after: setup %.3f ns, hold %.3f ns (extracted)" {*}$after] \
+    {*}[expr {$electrical eq "" ? {} : [list $electrical]}] \
     [expr {$worse ? "kept: the input, the round made timing worse" : "kept: the round"}] \
     [expr {$again ? "next: again" : "next: done"}]] "\n"]
 write_report $reports/eco_${name}_after_timing.txt "mode $mode, corner $corner, extracted after the round\n[timing_summary]"

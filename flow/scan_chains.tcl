@@ -366,6 +366,84 @@ foreach port [concat $stitch(enable_port) $stitch(held_ports)] {
 }
 repair_tie_fanout -max_fanout $stitch(tie_fanout) [lindex $synth(tie_high) 0]/[lindex $synth(tie_high) 1]
 repair_tie_fanout -max_fanout $stitch(tie_fanout) [lindex $synth(tie_low) 0]/[lindex $synth(tie_low) 1]
+
+# repair_tie_fanout leaves one tie cell beside each input, whatever its -max_fanout (run r6: 2,446
+# tiehi cells for 2,446 inputs, 17,752 um2, 2.2% of the cell area). Ties within a short reach of
+# each other are merged: one keeps its net and takes the other inputs, up to the fanout limit,
+# and moves to the centre of its inputs; the others go. The legalization below places it.
+proc share_ties {master radius max_fanout} {
+    set reach [um_to_dbu $radius]
+    set ties {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $master || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set net [[output_of $inst] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        lassign [$inst getLocation] x y
+        lappend ties [list $x $y $inst $net $loads]
+    }
+    set ties [lsort -integer -index 0 $ties]
+    set count [llength $ties]
+    set gone [dict create]
+    set kept 0
+    for {set i 0} {$i < $count} {incr i} {
+        if {[dict exists $gone $i]} {
+            continue
+        }
+        lassign [lindex $ties $i] x y keeper net loads
+        set fanout [llength $loads]
+        set near {}
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $ties $j] xj yj
+            if {$xj - $x > $reach} {
+                break
+            }
+            if {![dict exists $gone $j] && abs($yj - $y) <= $reach} {
+                lappend near [list [expr {abs($xj - $x) + abs($yj - $y)}] $j]
+            }
+        }
+        foreach pair [lsort -integer -index 0 $near] {
+            set j [lindex $pair 1]
+            lassign [lindex $ties $j] - - other other_net other_loads
+            if {[lindex $pair 0] > $reach || $fanout + [llength $other_loads] > $max_fanout} {
+                continue
+            }
+            foreach iterm $other_loads {
+                $iterm disconnect
+                $iterm connect $net
+                lappend loads $iterm
+            }
+            incr fanout [llength $other_loads]
+            odb::dbInst_destroy $other
+            odb::dbNet_destroy $other_net
+            dict set gone $j 1
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] lx ly
+            incr sum_x $lx
+            incr sum_y $ly
+        }
+        if {[llength $loads] > 1} {
+            $keeper setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        }
+        incr kept
+    }
+    puts [format "share_ties %s: %d ties before, %d after (reach %s um, fanout at most %d)" \
+        $master $count $kept $radius $max_fanout]
+}
+share_ties [lindex $synth(tie_high) 0] $stitch(tie_reach) $stitch(tie_fanout)
+share_ties [lindex $synth(tie_low) 0] $stitch(tie_reach) $stitch(tie_fanout)
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -7,7 +7,9 @@ set kit(slow_libs) [list $kit(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 set kit(stdcell_slow_lib) $kit(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set kit(rc_script) $kit(platform)/setRC.tcl
 set kit(site) CoreSite
-set kit(threads) 8
+# Runs repeat exactly only at one thread count; 12 of the machine's 15 cores leave room for a
+# sign-off group beside a run.
+set kit(threads) 12
 
 # the platform bars the clock-gate cells and the double-drive reset flop; the pads must never serve as logic
 set kit(dont_use) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -106,6 +108,8 @@ set stitch(enable_pad) u_pad_scan_enable
 set stitch(enable_port) scan_enable
 set stitch(held_ports) {scan_mode bist_enable}
 set stitch(tie_fanout) 8
+# tie cells merge within this reach (um, Manhattan between the ties beside their inputs)
+set stitch(tie_reach) 30.0
 
 # Flops are ordered along horizontal bands of this height, east and west in turn; about the
 # square root of twice the core area per flop keeps the links short.
@@ -213,6 +217,14 @@ set eco(max_slew) 2.0
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(hold_margin) 0.03
+# The electrical round: a net gets a buffer where its extracted slew is over eco(max_slew), or its
+# capacitance over the Liberty limit (the flow's extraction read the one miss of run r6 as
+# sign-off's did, 65.8 fF against 64), or a clock pin is over eco(clock_slew) at the slow
+# corner. Clock slews at slow were 1.35 to 1.77 times those at typical in run r6, so 0.18 ns at
+# slow is at most 133 ps at typical, against the 150 ps limit there.
+set eco(clock_slew) 0.18
+set eco(electrical_buffer) sg13g2_buf_4
+set eco(clock_buffer) sg13g2_buf_8
 set eco(antenna_rounds) 3
 
 # GDS from the kit's layer map and cell layouts; the SRAMs' bit-cell wrappers are empty by design
