@@ -234,6 +234,21 @@ Layout group
 ``routing`` now passes its ``top_layer`` item: the 54 signal ports stand on the bond pads'
 Metal5, on the same node as their TopMetal2 (``flow/terminals.tcl``).
 
+DRC group
+---------
+
+The DRC group ran on the r6 GDS with ``signoff run signoff/lanesboro.toml --only drc -j 4``
+(4,740 s; it did not end in the session that built r6 and was run again in the next)::
+
+    FAIL  drc          3 of 4 items passed, 4740 s
+            fail pending/*: nothing fails under the pending row lanesboro:drc: remove the row
+            note: not counted: 934 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+No marker is left that sign-off counts: the 430 MnFil.b markers of r5 went with the fill
+script's 0.42 um spacing between pieces, and the M1.e near the twiddle table's SRAM went with
+the Metal1 keep-out around the SRAMs in detailed routing. The only failing item is the stale
+pending row, which is removed.
+
 Own checks on the final database
 --------------------------------
 

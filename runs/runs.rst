@@ -64,6 +64,6 @@ Runs
      - 0
      - +0.045 (shift, fast, sign-off)
      - 0
-     - 0 router markers, 0 antenna nets; DRC see record
+     - 0 router markers, 0 antenna nets, DRC clean (sign-off)
      - 1,416,800 cells and macros (52.21% of the L)
      - 006_outline_closure.rst

@@ -32,7 +32,7 @@ with the latest measured figure, the run that gave it and the commit that made i
 | IR drop | 1.6% at the workload's power | 0.59% on VDD, 0.51% on VSS (68.7 mW) | r6, 1463452 |
 | Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r6, 1463452 |
 | Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets, LVS 24 of 24 | r6, 1463452 |
-| DRC | clean | running when this table was written; the r5 GDS had 431 markers, 430 of them in the own fill, now fixed | r5 |
+| DRC | clean | clean: no marker that sign-off counts (934 inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted); r5 had 431 | r6, 1463452 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (9 survivors) | CI at 53354ad |
 
 Runs are described in `runs/runs.rst`.
