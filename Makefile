@@ -26,7 +26,7 @@ clock_tree: $(BUILD)/9_clock_tree.odb
 repair: $(BUILD)/10_repair.odb
 global_route: $(BUILD)/11_global_route.odb
 detail_route: $(BUILD)/12_detail_route.odb
-eco: $(BUILD)/12_eco_hold.odb
+eco: $(BUILD)/12_eco_last.odb
 final: $(BUILD)/13_final.odb
 gds: $(BUILD)/13_final.gds
 picture: $(REPORTS)/placement.png $(REPORTS)/final.png
@@ -166,8 +166,16 @@ $(BUILD)/12_eco_hold.odb: $(BUILD)/12_eco_hold.digest
 	ROUND=hold MODE=shift CORNER=fast INPUT=$(BUILD)/12_eco_hold_func.odb SPEF=$(BUILD)/12_eco_hold_func_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold.log
 
-$(BUILD)/13_final.digest: $(BUILD)/12_eco_hold.odb FORCE
-	$(call digest,kit floorplan route droute decap,$(BUILD)/12_eco_hold.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
+# The electrical round once more on the hold rounds' result, whose new wires and diodes can
+# put a net over its bound again (run r7: an SRAM output at 70 fF against 64 after the first)
+$(BUILD)/12_eco_last.digest: $(BUILD)/12_eco_hold.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_last.odb: $(BUILD)/12_eco_last.digest
+	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_last.log
+
+$(BUILD)/13_final.digest: $(BUILD)/12_eco_last.odb FORCE
+	$(call digest,kit floorplan route droute decap,$(BUILD)/12_eco_last.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
 
@@ -204,7 +212,7 @@ check-floorplan:
 # that added them (from the stage databases beside it). With BEFORE, an earlier routed database,
 # also the nets that failed there and what changed on them.
 ANTENNA_STAGES = 11_global_route 12_detail_route $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) \
-    12_eco_setup 12_eco_electrical 12_eco_hold_func 12_eco_hold_bist 12_eco_hold
+    12_eco_setup 12_eco_electrical 12_eco_hold_func 12_eco_hold_bist 12_eco_hold 12_eco_last
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)
