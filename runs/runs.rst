@@ -67,3 +67,12 @@ Runs
      - 0 router markers, 0 antenna nets, DRC clean (sign-off)
      - 1,416,800 cells and macros (52.21% of the L)
      - 006_outline_closure.rst
+   * - r7 shared ties, electrical rounds, release run
+     - ``make signoff`` from a clean checkout; whole sign-off, recorded
+     - +0.0965 (sign-off; own extraction +0.097)
+     - 0
+     - +0.0341 (func and shift, fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets, DRC clean (sign-off)
+     - 1,403,074 cells and macros (51.71% of the L)
+     - 007_release_run.rst

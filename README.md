@@ -8,48 +8,52 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/final_r6.png" width="320" alt="final GDS of run r6 with seal ring, fill not drawn">
+<img src="runs/final_r7.png" width="320" alt="final GDS of run r7 with seal ring, fill not drawn">
 
-**The design is not signed off.** Run r6, on the 2.5 mm outline, is the latest build; its
-sign-off, run in four groups side by side (timing, layout, logic, DRC), is recorded in
-`runs/006_outline_closure.rst`, and every item still open is listed in `signoff/pending` and
-below. Setup, hold, recovery and removal now pass in every mode at every corner. The table gives each target of the specification
-with the latest measured figure, the run that gave it and the commit that made it.
+**Signed off: SIGNOFF PASS in run r7.** `make signoff` from a clean checkout (an empty
+`build/`) built the flow from synthesis to the filled GDS, ran the whole sign-off in every
+mode and corner (SIGNOFF PASS, 28 checks passed, figures in `runs/signoff.csv`) and every own
+check (all passed); the run is recorded in `runs/007_release_run.rst`. `signoff/pending` is
+empty. **Release 1.0 is not made yet:** the `signoff run --release` on the same database
+passed every check, the lock included, but `record`, since that checkout still carried the
+previous run's figures in `runs/signoff.csv`; it has to run again on the commit that records
+r7's figures. The table gives each target of the specification with its measured figure, the
+run that gave it and the commit that made it (r7's flow is commit 635dff4).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.209 ns (sign-off, func and bist; the flow's own extraction read +0.207) | r6, 1463452 |
-| Hold at slow, typical and fast | no violation | +0.045 ns (sign-off, shift at the fast corner); recovery and removal met in every mode | r6, 1463452 |
-| Clock slew at typical | at most 150 ps | 214.9 ps on 1 of 6,004 pins; port skew 0.51 ns, within the macro allowance | r6, 1463452 |
-| Slew and capacitance | Liberty's limits | 42 pins over in slew at slow (2.90 ns worst), 1 SRAM output at 65.8 fF against 64 | r6, 1463452 |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.0965 ns (sign-off, func and bist; the flow's own extraction read +0.097) | r7, 635dff4 |
+| Hold at slow, typical and fast | no violation | +0.0341 ns (sign-off, func and shift at the fast corner); removal +0.247 ns, recovery met | r7, 635dff4 |
+| Clock slew at typical | at most 150 ps | 88.4 ps, 0 of 6,004 pins over; port skew 0.496 ns against 0.5 (func), 0.514 against 1.2 (shift) | r7, 635dff4 |
+| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the 54 pad pins that face the board are judged by their tables' range) | r7, 635dff4 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
-| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r6, d889e3a |
-| Cells | about 31,000 | 37,669 after synthesis, one butterfly | r1 |
-| Utilization over the L | 52% on the final database | 52.21% on the final database (1.417 of 2.714 mm2), own check | r6, 1463452 |
-| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.18%; farthest cell 111 um | r6, 1463452 |
-| IR drop | 1.6% at the workload's power | 0.59% on VDD, 0.51% on VSS (68.7 mW) | r6, 1463452 |
-| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r6, 1463452 |
-| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets, LVS 24 of 24 | r6, 1463452 |
-| DRC | clean | clean: no marker that sign-off counts (934 inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted); r5 had 431 | r6, 1463452 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (9 survivors) | CI at 53354ad |
+| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r7, d889e3a |
+| Cells | about 31,000 | 37,687 after synthesis, one butterfly | r7 |
+| Utilization over the L | 52% on the final database | 51.71% on the final database (1.403 of 2.714 mm2), own check | r7, 635dff4 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.22%; farthest cell 112.7 um | r7, 635dff4 |
+| IR drop | 1.6% at the workload's power | 0.60% on VDD, 0.51% on VSS (68.7 mW) | r7, 635dff4 |
+| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r7, 635dff4 |
+| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets, LVS 24 of 24 | r7, 635dff4 |
+| DRC | clean | clean: no marker that sign-off counts (934 inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r7, 635dff4 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.5% lines, 94.4% branches; mutants pass (9 survivors) | r7 |
 
 Runs are described in `runs/runs.rst`.
 
 ## Open items and weaknesses
 
-Every row of `signoff/pending` is an item that the last whole sign-off run found open, with
-its figure and cause. In addition:
+`signoff/pending` is empty: the last whole sign-off run (r7) found no item open. Weaknesses
+that stay listed:
 
-- Utilization. The new outline was sized from run r5's 1.40 mm2 for 51.5%, but run r6's
-  repair uses no size-1 buffer, the core reset has its own tree and the BIST gate's copies
-  carry delay chains, so the cells and SRAM take 1.415 mm2 at global routing (52.2%). The die
-  is within 4 um of its limit, so the fix is in cell area, not outline.
-- Slew after the ECO. A few long detoured nets (such as the `o21ai_1` `_38561_` into
-  `u_multiply.data_real[5]_reg/D`, 0.2 pF of wire for 263 um of distance around the lower
-  bank row) keep a slew above the 2.0 ns bound. The ECO's `repair_design` judges each net with
-  its own estimate, not the extracted wire, so it resizes but does not buffer such a net.
+- The port skew on `clk` in func and bist is 0.496 ns against its 0.5 ns limit (r7), the
+  figure nearest its limit.
+- The ECO's setup round cannot see nets that the router detoured; in r7 it was discarded
+  (-0.110 to -0.147 ns by extraction, +0.151 by its estimate) and the electrical round after
+  it, which buffers extracted violators, brought setup to +0.100 ns. The electrical round
+  should run before the setup round.
+- The hold rounds and the last electrical round judge only their own corner; sign-off then
+  checked every mode and corner.
 - Several RTL units were written after reading the reference model, which reduces the
   testbench's independence from the RTL.
 - A half-bin carrier offset still gives adjacent-bin errors on many payloads, and the
