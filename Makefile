@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist views pinout clean-flow
+.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -166,12 +166,20 @@ $(BUILD)/12_eco_hold.odb: $(BUILD)/12_eco_hold.digest
 	ROUND=hold MODE=shift CORNER=fast INPUT=$(BUILD)/12_eco_hold_func.odb SPEF=$(BUILD)/12_eco_hold_func_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold.log
 
-# The electrical round once more on the hold rounds' result, whose new wires and diodes can
-# put a net over its bound again (run r7: an SRAM output at 70 fF against 64 after the first)
-$(BUILD)/12_eco_last.digest: $(BUILD)/12_eco_hold.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+# The diode round on the hold rounds' result: a diode beside each SRAM address and control input
+# (flow/eco_diodes.tcl), judged at the slow corner in func
+$(BUILD)/12_eco_diodes.digest: $(BUILD)/12_eco_hold.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair diodes,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/eco_diodes.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_diodes.odb: $(BUILD)/12_eco_diodes.digest
+	ROUND=diodes MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco_diodes.tcl | tee $(BUILD)/12_eco_diodes.log
+
+# The electrical round once more on the hold and diode rounds' result, whose new wires and diodes
+# can put a net over its bound again (run r7: an SRAM output at 70 fF against 64 after the first)
+$(BUILD)/12_eco_last.digest: $(BUILD)/12_eco_diodes.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_diodes.odb $(BUILD)/12_eco_diodes.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/12_eco_last.odb: $(BUILD)/12_eco_last.digest
-	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
+	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_diodes.odb SPEF=$(BUILD)/12_eco_diodes_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_last.log
 
 $(BUILD)/13_final.digest: $(BUILD)/12_eco_last.odb FORCE
@@ -212,7 +220,7 @@ check-floorplan:
 # that added them (from the stage databases beside it). With BEFORE, an earlier routed database,
 # also the nets that failed there and what changed on them.
 ANTENNA_STAGES = 11_global_route 12_detail_route $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) \
-    12_eco_setup 12_eco_electrical 12_eco_hold_func 12_eco_hold_bist 12_eco_hold 12_eco_last
+    12_eco_setup 12_eco_electrical 12_eco_hold_func 12_eco_hold_bist 12_eco_hold 12_eco_diodes 12_eco_last
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)
@@ -232,7 +240,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state check-fill multicycle-self-test views pinout
+SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck multicycle-self-test views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -254,6 +262,12 @@ check-bist:
 
 # metal fill rules on a generated routed window filled by flow/fill.py, and the check's own failing case
 .PHONY: check-fill
+# the kit's KLayout antenna deck and a stricter copy of it on the final GDS (about 50 minutes)
+ANTENNA_THREADS ?= 4
+antenna-deck: $(BUILD)/13_final.gds
+	$(PYTHON) scripts/antenna_deck.py --gds $(BUILD)/13_final.gds --top lanesboro --out build/checks/antenna \
+	    --threads $(ANTENNA_THREADS)
+
 check-fill:
 	$(PYTHON) scripts/check_fill.py --window build/checks/fill
 	$(PYTHON) scripts/check_fill.py --self-test build/checks/fill_self_test

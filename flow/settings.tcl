@@ -226,6 +226,12 @@ set eco(clock_slew) 0.18
 set eco(electrical_buffer) sg13g2_buf_4
 set eco(clock_buffer) sg13g2_buf_8
 set eco(antenna_rounds) 3
+# The ECO's diode round (flow/eco_diodes.tcl): SRAM inputs that take a diode, address and control
+# (the SRAM's own wiring on them takes 15 to 70 of the ratio in its LEF), not data, bit mask,
+# clock or A_DLY; and the distance from the SRAM's edge where a diode goes before legalisation,
+# past the rows' halo
+set diodes(macro_pins) {^A_(BIST_)?(ADDR\[[0-9]+\]|MEN|WEN|REN|EN)$}
+set diodes(macro_step) 5.5
 
 # GDS from the kit's layer map and cell layouts; the SRAMs' bit-cell wrappers are empty by design
 set gds(tech) $kit(platform)/sg13g2.lyt
