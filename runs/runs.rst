@@ -76,3 +76,21 @@ Runs
      - 0 router markers, 0 antenna nets, DRC clean (sign-off)
      - 1,403,074 cells and macros (51.71% of the L)
      - 007_release_run.rst
+   * - Release 1.0: ``signoff run --release`` on r7's build, commit e9d5e66
+     - release run, SIGNOFF PASS (30 passed)
+     - +0.0965 (sign-off)
+     - 0
+     - +0.0341 (sign-off)
+     - 0
+     - DRC clean (sign-off); the stricter antenna deck marks five nets into two SRAMs
+     - as r7
+     - 008_release_1_0.rst
+   * - r8 diode round on r7's build
+     - GDS; sign-off cut off unfinished
+     - +0.051 (own extraction)
+     - 0
+     - +0.140 (slow, own extraction)
+     - 0
+     - flow's antenna check 0 nets; not signed off
+     - not measured
+     - 008_release_1_0.rst

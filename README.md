@@ -10,15 +10,27 @@ L-shaped core that leaves the northeast corner empty.
 
 <img src="runs/final_r7.png" width="320" alt="final GDS of run r7 with seal ring, fill not drawn">
 
-**Signed off: SIGNOFF PASS in run r7.** `make signoff` from a clean checkout (an empty
-`build/`) built the flow from synthesis to the filled GDS, ran the whole sign-off in every
-mode and corner (SIGNOFF PASS, 28 checks passed, figures in `runs/signoff.csv`) and every own
-check (all passed); the run is recorded in `runs/007_release_run.rst`. `signoff/pending` is
-empty. **Release 1.0 is not made yet:** the `signoff run --release` on the same database
-passed every check, the lock included, but `record`, since that checkout still carried the
-previous run's figures in `runs/signoff.csv`; it has to run again on the commit that records
-r7's figures. The table gives each target of the specification with its measured figure, the
-run that gave it and the commit that made it (r7's flow is commit 635dff4).
+**Release 1.0 is commit e9d5e66, signed off: SIGNOFF PASS.** Run r7, `make signoff` from a
+clean checkout (an empty `build/`), built the flow from synthesis to the filled GDS, ran the
+whole sign-off in every mode and corner (SIGNOFF PASS, figures in `runs/signoff.csv`) and
+every own check (all passed); it is recorded in `runs/007_release_run.rst`. `signoff run
+signoff/lanesboro.toml --release` on commit e9d5e66 with r7's build then gave SIGNOFF PASS
+with 30 checks passed, the lock and the record among them (`runs/008_release_1_0.rst`).
+`signoff/pending` is empty.
+
+**The flow on main is one step past release 1.0 and is not signed off yet.** Commit 23744df
+adds a diode beside every SRAM address and control input (ECO stage `12_eco_diodes`) and the
+own check `make antenna-deck`, which runs the kit's KLayout antenna deck and a stricter copy
+of it on the final GDS: on release 1.0's GDS the kit's deck passes and the stricter copy marks
+five nets into the two sine SRAMs (ratios 209 to 253 against 200), a listed weakness of
+release 1.0. Run r8 built the diode stage on a copy of r7's build (setup +0.051 ns by the
+flow's extraction) and its sign-off was cut off; run r9, `make signoff` from a clean checkout
+of 23744df, is the run that decides it. Until a run on main is recorded here, the figures
+below are release 1.0's and `make signoff` on main will not reproduce them exactly: it adds
+the diode stage after the hold rounds.
+
+The table gives each target of the specification with its measured figure, the run that gave
+it and the commit that made it (r7's flow is commit 635dff4).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -46,6 +58,11 @@ Runs are described in `runs/runs.rst`.
 `signoff/pending` is empty: the last whole sign-off run (r7) found no item open. Weaknesses
 that stay listed:
 
+- Release 1.0's GDS passes the kit's KLayout antenna deck but not a stricter copy of it, in
+  which only a diode on the net at the layer protects a gate: five nets into the address and
+  control inputs of `u_sine_chirp` and `u_sine_twiddle` read cumulative ratios of 209 to 253
+  against 200 (`runs/008_release_1_0.rst`). Sign-off's antenna check, which reads the LEF's
+  antenna values, passes them. The diode stage on main answers it; it is not signed off yet.
 - The port skew on `clk` in func and bist is 0.496 ns against its 0.5 ns limit (r7), the
   figure nearest its limit.
 - The ECO's setup round cannot see nets that the router detoured; in r7 it was discarded
