@@ -169,7 +169,7 @@ $(BUILD)/12_eco_hold.odb: $(BUILD)/12_eco_hold.digest
 # The diode round on the hold rounds' result: a diode beside each SRAM address and control input
 # (flow/eco_diodes.tcl), judged at the slow corner in func
 $(BUILD)/12_eco_diodes.digest: $(BUILD)/12_eco_hold.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair diodes,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/eco_diodes.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+	$(call digest,kit corners route groute droute antenna decap eco repair macro_diode,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/eco_diodes.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/12_eco_diodes.odb: $(BUILD)/12_eco_diodes.digest
 	ROUND=diodes MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco_diodes.tcl | tee $(BUILD)/12_eco_diodes.log

@@ -3,7 +3,7 @@
 # and routes the edits and judges the result as for every other round.
 source flow/settings.tcl
 
-# A diode round: an sg13g2_antennanp beside each SRAM address and control input (diodes(macro_pins)).
+# A diode round: an sg13g2_antennanp beside each SRAM address and control input (macro_diode(pins)).
 # The SRAMs' LEF gives every input a gate area of 0.20 um2, and the router's antenna check takes the
 # driver's drain as protection once any layer joins it. A check of run r7's GDS with the kit's
 # antenna deck, made stricter so that only a diode protects, found five gates inside the two sine
@@ -16,7 +16,7 @@ proc macro_diodes {} {
     if {$master eq "NULL"} {
         error "eco: no master $::antenna(diode)"
     }
-    set step [um_to_dbu $::diodes(macro_step)]
+    set step [um_to_dbu $::macro_diode(step)]
     set lines {}
     set count 0
     foreach inst [$::block getInsts] {
@@ -27,7 +27,7 @@ proc macro_diodes {} {
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL" || ![regexp $::diodes(macro_pins) $pin]} {
+            if {![$iterm isInputSignal] || $net eq "NULL" || ![regexp $::macro_diode(pins) $pin]} {
                 continue
             }
             set protected 0
@@ -60,7 +60,7 @@ proc macro_diodes {} {
         }
     }
     if {$count == 0} {
-        error "eco: no SRAM pin matched diodes(macro_pins)"
+        error "eco: no SRAM pin matched macro_diode(pins)"
     }
     write_report $::reports/eco_${::tag}_${::index}_diodes.txt [join $lines "\n"]
 }

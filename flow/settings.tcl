@@ -230,8 +230,8 @@ set eco(antenna_rounds) 3
 # (the SRAM's own wiring on them takes 15 to 70 of the ratio in its LEF), not data, bit mask,
 # clock or A_DLY; and the distance from the SRAM's edge where a diode goes before legalisation,
 # past the rows' halo
-set diodes(macro_pins) {^A_(BIST_)?(ADDR\[[0-9]+\]|MEN|WEN|REN|EN)$}
-set diodes(macro_step) 5.5
+set macro_diode(pins) {^A_(BIST_)?(ADDR\[[0-9]+\]|MEN|WEN|REN|EN)$}
+set macro_diode(step) 5.5
 
 # GDS from the kit's layer map and cell layouts; the SRAMs' bit-cell wrappers are empty by design
 set gds(tech) $kit(platform)/sg13g2.lyt
