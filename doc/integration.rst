@@ -116,9 +116,9 @@ In scan shift every input, ``rst_n`` and the test pins included, is held to the 
 budgets above. Otherwise ``rst_n`` is asynchronous, and ``scan_mode``, ``scan_enable`` and
 ``bist_enable`` are static and carry no budget.
 
-In run r7 sign-off measured a worst setup slack of +0.0965 ns and a worst hold
-slack of +0.0341 ns over all modes and corners, with the registers on port paths
-at most 0.514 ns from their mean clock arrival (0.496 ns in func, against 0.5).
+In run r9 sign-off measured a worst setup slack of +0.0505 ns and a worst hold
+slack of +0.0327 ns over all modes and corners, with the registers on port paths
+at most 0.515 ns from their mean clock arrival (0.496 ns in func, against 0.5).
 
 Start-up
 --------
@@ -146,7 +146,7 @@ Test
 Memory BIST runs at speed while ``bist_enable`` is high, with ``scan_mode`` and
 ``scan_enable`` low and ``clk`` at 117 MHz. It tests all nine memories at once (March C-) and
 raises ``bist_done``, and ``bist_fail`` with it on any miscompare, 10,249 ``clk`` cycles after
-``bist_enable`` rises (the final netlist of run r7 was seen to finish after
+``bist_enable`` rises (the final netlist of run r9 was seen to finish after
 10,248 cycles). Both hold until ``bist_enable`` falls, so the tester may read them
 as levels.
 
@@ -168,7 +168,7 @@ tester holds it high during shift.
      - 5
      - 6
      - 7
-   * - Flops (r7)
+   * - Flops (r9)
      - 737
      - 737
      - 737
@@ -185,7 +185,7 @@ netlist, and patterns must be generated from that netlist. ``scan_mode``, ``scan
 Power and IR drop
 -----------------
 
-The workload for power keeps both bands acquiring with back-to-back transforms. In run r7
+The workload for power keeps both bands acquiring with back-to-back transforms. In run r9
 it draws an estimated 68.7 mW at the typical corner (1.2 V, 25 C), 2.7
 mW of it in the pads. The estimated static IR drop at that power, fed from the six VDD and
 six VSS pads, is 0.60 percent on VDD and 0.51 percent on

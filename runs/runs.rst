@@ -94,3 +94,21 @@ Runs
      - flow's antenna check 0 nets; not signed off
      - not measured
      - 008_release_1_0.rst
+   * - r9 diode stage, ``make signoff`` from a clean checkout
+     - whole sign-off, recorded; own checks (``antenna-deck`` fails)
+     - +0.0505 (sign-off; own extraction +0.051)
+     - 0
+     - +0.0327 (func and shift, fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets, DRC clean (sign-off); stricter antenna deck 1 net at 200.5
+     - 1,404,310 cells and macros (51.75% of the L)
+     - 009_diode_stage_run.rst
+   * - ``signoff run --release`` on r9's build, commit ad2810a
+     - release run, SIGNOFF PASS (30 passed); not a release (own ``antenna-deck`` fails)
+     - +0.0505 (sign-off)
+     - 0
+     - +0.0327 (sign-off)
+     - 0
+     - DRC clean (sign-off)
+     - as r9
+     - 009_diode_stage_run.rst

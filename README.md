@@ -8,64 +8,66 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/final_r7.png" width="320" alt="final GDS of run r7 with seal ring, fill not drawn">
+<img src="runs/final_r8.png" width="320" alt="final GDS of runs r8 and r9 with seal ring, fill not drawn">
 
 **Release 1.0 is commit e9d5e66, signed off: SIGNOFF PASS.** Run r7, `make signoff` from a
 clean checkout (an empty `build/`), built the flow from synthesis to the filled GDS, ran the
-whole sign-off in every mode and corner (SIGNOFF PASS, figures in `runs/signoff.csv`) and
-every own check (all passed); it is recorded in `runs/007_release_run.rst`. `signoff run
+whole sign-off in every mode and corner (SIGNOFF PASS) and every own check of that commit (all
+passed), with setup +0.0965 ns and hold +0.0341 ns (`runs/007_release_run.rst`). `signoff run
 signoff/lanesboro.toml --release` on commit e9d5e66 with r7's build then gave SIGNOFF PASS
 with 30 checks passed, the lock and the record among them (`runs/008_release_1_0.rst`).
-`signoff/pending` is empty.
 
-**The flow on main is one step past release 1.0 and is not signed off yet.** Commit 23744df
-adds a diode beside every SRAM address and control input (ECO stage `12_eco_diodes`) and the
-own check `make antenna-deck`, which runs the kit's KLayout antenna deck and a stricter copy
-of it on the final GDS: on release 1.0's GDS the kit's deck passes and the stricter copy marks
-five nets into the two sine SRAMs (ratios 209 to 253 against 200), a listed weakness of
-release 1.0. Run r8 built the diode stage on a copy of r7's build (setup +0.051 ns by the
-flow's extraction) and its sign-off was cut off; run r9, `make signoff` from a clean checkout
-of 23744df, is the run that decides it. Until a run on main is recorded here, the figures
-below are release 1.0's and `make signoff` on main will not reproduce them exactly: it adds
-the diode stage after the hold rounds.
-
-The table gives each target of the specification with its measured figure, the run that gave
-it and the commit that made it (r7's flow is commit 635dff4).
+**Main is signed off by `signoff` but is not a release: one own check fails.** Main adds to
+release 1.0 a diode beside every SRAM address and control input (ECO stage `12_eco_diodes`)
+and the own check `make antenna-deck`, which runs the kit's KLayout antenna deck and a
+stricter copy of it on the final GDS. Run r9, `make signoff` from a clean checkout of 087f943
+(`runs/009_diode_stage_run.rst`), gave SIGNOFF PASS (29 passed, figures in
+`runs/signoff.csv`) and every own check passed but `antenna-deck`: the kit's deck finds no
+marker, the stricter copy one net into `u_sine_twiddle` at a cumulative ratio of 200.5 against
+200 (on release 1.0's GDS it marked five nets, at 209 to 253). `signoff run
+--release` on commit ad2810a with r9's build gave SIGNOFF PASS as well (30 passed, the record
+included); the failing own check keeps main from being marked a release.
+`signoff/pending` is empty. The table gives each target of the specification with run r9's
+figure and the commit that made it; the commits on main after 087f943 change only records
+and documents, so main's flow is r9's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.0965 ns (sign-off, func and bist; the flow's own extraction read +0.097) | r7, 635dff4 |
-| Hold at slow, typical and fast | no violation | +0.0341 ns (sign-off, func and shift at the fast corner); removal +0.247 ns, recovery met | r7, 635dff4 |
-| Clock slew at typical | at most 150 ps | 88.4 ps, 0 of 6,004 pins over; port skew 0.496 ns against 0.5 (func), 0.514 against 1.2 (shift) | r7, 635dff4 |
-| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the 54 pad pins that face the board are judged by their tables' range) | r7, 635dff4 |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.0505 ns (sign-off, func and bist; the flow's own extraction read +0.051) | r9, 087f943 |
+| Hold at slow, typical and fast | no violation | +0.0327 ns (sign-off, func and shift at the fast corner); removal +0.247 ns, recovery met | r9, 087f943 |
+| Clock slew at typical | at most 150 ps | 88.6 ps, 0 of 6,004 pins over; port skew 0.496 ns against 0.5 (func), 0.515 against 1.2 (shift) | r9, 087f943 |
+| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the 54 pad pins that face the board are judged by their tables' range) | r9, 087f943 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
-| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r7, d889e3a |
-| Cells | about 31,000 | 37,687 after synthesis, one butterfly | r7 |
-| Utilization over the L | 52% on the final database | 51.71% on the final database (1.403 of 2.714 mm2), own check | r7, 635dff4 |
-| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.22%; farthest cell 112.7 um | r7, 635dff4 |
-| IR drop | 1.6% at the workload's power | 0.60% on VDD, 0.51% on VSS (68.7 mW) | r7, 635dff4 |
-| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r7, 635dff4 |
-| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets, LVS 24 of 24 | r7, 635dff4 |
-| DRC | clean | clean: no marker that sign-off counts (934 inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r7, 635dff4 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.5% lines, 94.4% branches; mutants pass (9 survivors) | r7 |
+| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r9, d889e3a |
+| Cells | about 31,000 | 37,687 after synthesis, one butterfly | r9 |
+| Utilization over the L | 52% on the final database | 51.75% on the final database (1.404 of 2.714 mm2), own check | r9, 087f943 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.21%; farthest cell 112.7 um | r9, 087f943 |
+| IR drop | 1.6% at the workload's power | 0.60% on VDD, 0.51% on VSS (68.7 mW) | r9, 087f943 |
+| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r9, 087f943 |
+| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck 0 markers, its stricter copy 1 net (own check, fails) | r9, 087f943 |
+| DRC | clean | clean: no marker that sign-off counts (934 inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r9, 087f943 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.5% lines, 94.4% branches; mutants 26 of 30 and 15 of 20 (9 survivors) | r9 |
 
 Runs are described in `runs/runs.rst`.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty: the last whole sign-off run (r7) found no item open. Weaknesses
-that stay listed:
+`signoff/pending` is empty: the last whole sign-off run (r9) found no item open. Open, and
+the weaknesses that stay listed:
 
-- Release 1.0's GDS passes the kit's KLayout antenna deck but not a stricter copy of it, in
-  which only a diode on the net at the layer protects a gate: five nets into the address and
-  control inputs of `u_sine_chirp` and `u_sine_twiddle` read cumulative ratios of 209 to 253
-  against 200 (`runs/008_release_1_0.rst`). Sign-off's antenna check, which reads the LEF's
-  antenna values, passes them. The diode stage on main answers it; it is not signed off yet.
-- The port skew on `clk` in func and bist is 0.496 ns against its 0.5 ns limit (r7), the
-  figure nearest its limit.
-- The ECO's setup round cannot see nets that the router detoured; in r7 it was discarded
+- Open: the own check `antenna-deck` fails on r9's GDS. The stricter copy of the kit's
+  antenna deck, in which only a diode joined to the gate at the layer protects it, marks two
+  gates of one net inside `u_sine_twiddle` near `A_ADDR[6]` and `A_BIST_ADDR[6]` at a
+  cumulative ratio of 200.5 against 200, reached at Metal2; the diode that the net carries
+  joins it above Metal2. The kit's deck and sign-off's antenna check pass it. On release 1.0's
+  GDS the stricter copy marked five nets into the two sine SRAMs at 209 to 253
+  (`runs/008_release_1_0.rst`), which the diode stage cleared.
+- The port skew on `clk` in func and bist is 0.496 ns against its 0.5 ns limit (r7 and r9),
+  the figure nearest its limit; setup is +0.0505 ns (r9), down from +0.0965 ns in release 1.0
+  after the diode stage's rerouting.
+- The ECO's setup round cannot see nets that the router detoured; in r7 and r9 it was discarded
   (-0.110 to -0.147 ns by extraction, +0.151 by its estimate) and the electrical round after
   it, which buffers extracted violators, brought setup to +0.100 ns. The electrical round
   should run before the setup round.
@@ -75,7 +77,7 @@ that stay listed:
   testbench's independence from the RTL.
 - A half-bin carrier offset still gives adjacent-bin errors on many payloads, and the
   specification does not yet state the tolerated carrier offset.
-- Nine mutant survivors remain (the mutant check passes at 26 of 30 and 14 of 20).
+- Nine mutant survivors remain (26 of 30 and 15 of 20 caught in r9, against 85% and 70%).
 - The estimate ahead of extraction matches the extraction in total but not path by path
   (0.4 ns either way on single endpoints of run r5), so repair at global routing keeps a
   0.2 ns margin.
@@ -132,6 +134,8 @@ database.
     make synth scan floorplan pdn global_place spares place   # flow stages, each with its checkpoint
     make scan_chains clock_tree repair global_route detail_route eco final gds picture
     make signoff                                              # whole sign-off, the own checks, views and pinout
+    make antenna-deck                                         # the kit's KLayout antenna deck and a stricter copy on the GDS
+    make antenna-report ODB=... BEFORE=...                    # antenna ratios by region and the diodes by stage
     make bench                                                # testbench on the RTL through sign-off
     make cases                                                # regenerates tests/cases from the model
 
