@@ -115,8 +115,7 @@ $(BUILD)/12_detail_route.digest: $(BUILD)/11_global_route.odb FORCE
 $(BUILD)/12_detail_route.odb: $(BUILD)/12_detail_route.digest
 	$(OPENROAD) flow/detail_route.tcl | tee $(BUILD)/12_detail_route.log
 
-# ECO on the routed database in two rounds, setup at the slow corner and hold at the fast one,
-# each timed with parasitics extracted from the database before it
+# ECO rounds on the routed database, each timed with parasitics extracted from the database before it
 CAPACITANCE_SCALE = $(shell echo 'source flow/settings.tcl; puts $$eco(capacitance_scale)' | tclsh)
 $(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/extract.tcl | tee $(BUILD)/$*_extract.log
@@ -125,13 +124,23 @@ $(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
 	    sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$2 PF/" $@ > $(BUILD)/$*_$$1.spef; shift 2; \
 	done
 
-$(BUILD)/12_eco_setup.digest: $(BUILD)/12_detail_route.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_detail_route.odb $(BUILD)/12_detail_route.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+# The electrical round first, on the extraction of the routed database: a buffer on each net over its
+# slew or capacitance bound, the detoured ones included, so that the setup rounds after it start
+# from nets that their estimate can judge (run r7: a setup round ahead of it read +0.151 ns and
+# the extraction -0.147 ns, its worst gate driving 0.175 pF of detoured wire)
+$(BUILD)/12_eco_electrical.digest: $(BUILD)/12_detail_route.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_detail_route.odb $(BUILD)/12_detail_route.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_electrical.odb: $(BUILD)/12_eco_electrical.digest
+	ROUND=electrical MODE=func CORNER=slow INPUT=$(BUILD)/12_detail_route.odb SPEF=$(BUILD)/12_detail_route_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_electrical.log
+
 # setup rounds at the slow corner, one a session, each on a fresh extraction of the one before,
-# while setup still misses and the last round improved it
+# while setup is short of its target and the last round improved it
 ECO_SETUP_ROUNDS = $(shell echo 'source flow/settings.tcl; puts $$eco(setup_rounds)' | tclsh)
+$(BUILD)/12_eco_setup.digest: $(BUILD)/12_eco_electrical.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_electrical.odb $(BUILD)/12_eco_electrical.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/12_eco_setup.odb: $(BUILD)/12_eco_setup.digest
-	input=$(BUILD)/12_detail_route.odb; spef=$(BUILD)/12_detail_route_slow.spef; \
+	input=$(BUILD)/12_eco_electrical.odb; spef=$(BUILD)/12_eco_electrical_slow.spef; \
 	for index in $$(seq $(ECO_SETUP_ROUNDS)); do \
 	    output=$(BUILD)/12_eco_setup_round$$index.odb; \
 	    ROUND=setup MODE=func CORNER=slow INDEX=$$index INPUT=$$input SPEF=$$spef OUTPUT=$$output \
@@ -143,19 +152,26 @@ $(BUILD)/12_eco_setup.odb: $(BUILD)/12_eco_setup.digest
 	done; \
 	cp $$input $@
 
-# slew and capacitance as the extraction reads them at the slow corner, and the clock pins' slew:
-# a buffer on each net over its bound
-$(BUILD)/12_eco_electrical.digest: $(BUILD)/12_eco_setup.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_setup.odb $(BUILD)/12_eco_setup.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
-$(BUILD)/12_eco_electrical.odb: $(BUILD)/12_eco_electrical.digest
-	ROUND=electrical MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_setup.odb SPEF=$(BUILD)/12_eco_setup_slow.spef OUTPUT=$@ \
-	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_electrical.log
+# The diode round on the setup rounds' result: a diode beside each SRAM address and control input
+# (flow/eco_diodes.tcl), judged at the slow corner in func
+$(BUILD)/12_eco_diodes.digest: $(BUILD)/12_eco_setup.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair macro_diode,$(BUILD)/12_eco_setup.odb $(BUILD)/12_eco_setup.spef flow/eco.tcl flow/eco_diodes.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_diodes.odb: $(BUILD)/12_eco_diodes.digest
+	ROUND=diodes MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_setup.odb SPEF=$(BUILD)/12_eco_setup_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco_diodes.tcl | tee $(BUILD)/12_eco_diodes.log
+
+# a setup round on the diode round's rerouted nets (run r9: 46 ps lost there with no round after it)
+$(BUILD)/12_eco_diode_setup.digest: $(BUILD)/12_eco_diodes.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_diodes.odb $(BUILD)/12_eco_diodes.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_diode_setup.odb: $(BUILD)/12_eco_diode_setup.digest
+	ROUND=setup MODE=func CORNER=slow INDEX=diodes INPUT=$(BUILD)/12_eco_diodes.odb SPEF=$(BUILD)/12_eco_diodes_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_diode_setup.log
 
 # hold at the fast corner, one mode a round, each on a fresh extraction of the round before
-$(BUILD)/12_eco_hold_func.digest: $(BUILD)/12_eco_electrical.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_electrical.odb $(BUILD)/12_eco_electrical.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
+$(BUILD)/12_eco_hold_func.digest: $(BUILD)/12_eco_diode_setup.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_diode_setup.odb $(BUILD)/12_eco_diode_setup.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
 $(BUILD)/12_eco_hold_func.odb: $(BUILD)/12_eco_hold_func.digest
-	ROUND=hold MODE=func CORNER=fast INPUT=$(BUILD)/12_eco_electrical.odb SPEF=$(BUILD)/12_eco_electrical_fast.spef OUTPUT=$@ \
+	ROUND=hold MODE=func CORNER=fast INPUT=$(BUILD)/12_eco_diode_setup.odb SPEF=$(BUILD)/12_eco_diode_setup_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold_func.log
 
 # The bist mode's hold is not repaired here: after routing it was clean in every run, and its
@@ -166,24 +182,16 @@ $(BUILD)/12_eco_hold.odb: $(BUILD)/12_eco_hold.digest
 	ROUND=hold MODE=shift CORNER=fast INPUT=$(BUILD)/12_eco_hold_func.odb SPEF=$(BUILD)/12_eco_hold_func_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold.log
 
-# The diode round on the hold rounds' result: a diode beside each SRAM address and control input
-# (flow/eco_diodes.tcl), judged at the slow corner in func
-$(BUILD)/12_eco_diodes.digest: $(BUILD)/12_eco_hold.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair macro_diode,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/eco_diodes.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
-$(BUILD)/12_eco_diodes.odb: $(BUILD)/12_eco_diodes.digest
-	ROUND=diodes MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
-	    $(OPENROAD) flow/eco_diodes.tcl | tee $(BUILD)/12_eco_diodes.log
-
-# The electrical round once more on the hold and diode rounds' result, whose new wires and diodes
-# can put a net over its bound again (run r7: an SRAM output at 70 fF against 64 after the first)
-$(BUILD)/12_eco_last.digest: $(BUILD)/12_eco_diodes.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_diodes.odb $(BUILD)/12_eco_diodes.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+# The electrical round once more on the later rounds' result, whose new wires and diodes can put a
+# net over its bound again (run r7: an SRAM output at 70 fF against 64 after the first)
+$(BUILD)/12_eco_last.digest: $(BUILD)/12_eco_hold.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/12_eco_last.odb: $(BUILD)/12_eco_last.digest
-	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_diodes.odb SPEF=$(BUILD)/12_eco_diodes_slow.spef OUTPUT=$@ \
+	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_last.log
 
 $(BUILD)/13_final.digest: $(BUILD)/12_eco_last.odb FORCE
-	$(call digest,kit floorplan route droute decap,$(BUILD)/12_eco_last.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
+	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_last.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
 
@@ -219,8 +227,9 @@ check-floorplan:
 # Antenna ratios by region of the L on a routed database, and its diodes by region and by the stage
 # that added them (from the stage databases beside it). With BEFORE, an earlier routed database,
 # also the nets that failed there and what changed on them.
-ANTENNA_STAGES = 11_global_route 12_detail_route $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) \
-    12_eco_setup 12_eco_electrical 12_eco_hold_func 12_eco_hold_bist 12_eco_hold 12_eco_diodes 12_eco_last
+ANTENNA_STAGES = 11_global_route 12_detail_route 12_eco_electrical \
+    $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) 12_eco_setup 12_eco_diodes \
+    12_eco_diode_setup 12_eco_hold_func 12_eco_hold 12_eco_last
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)

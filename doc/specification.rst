@@ -642,6 +642,14 @@ scan output through that multiplexer, and scan insertion places the chain betwee
 Sizes and margins
 -----------------
 
+Cell count. The planned size is about 38,700 cells with one butterfly, as corrected after the
+first synthesis. The first estimate was about 31,000, and the planned cells per unit added up
+to about 27,000 with one butterfly and 30,500 with two. The trial synthesis (run r1) measured 37,669
+cells with one butterfly and 44,766 with two, so ``BUTTERFLIES`` is 1. The host unit came to
+8,315 cells against 4,200, because its two 64-byte FIFOs are built of flip-flops with their
+read multiplexers, and the engine to 10,412 against 9,000, of which the complex multiply takes
+4,830.
+
 Transform time. With one butterfly a 512-point transform needs ``9 x 256 = 2,304``
 butterfly cycles. Each of the eight stage boundaries waits for the pipeline (read, register,
 three multiply stages, write, at most 8 cycles), and the last stage drains into the peak

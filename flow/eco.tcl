@@ -126,14 +126,15 @@ proc repair_new_antennas {name} {
     return $antenna_nets
 }
 
-# A setup round at the slow corner: slew, capacitance and fanout (with a slew bound inside
-# Liberty's 2.5 ns for the long wires), setup, and hold, which the gated clock at the memory
-# collars can miss at this corner too. The Makefile repeats it, one round a session, on a fresh
-# extraction while setup misses and improves. A hold round at the fast corner, one mode a
-# session: the pads' delay cells and hold. Antennas that the new wires make follow each round.
+# A setup round at the slow corner: setup, and hold, which the gated clock at the memory collars
+# can miss at this corner too. The electrical round ahead of the first setup round has buffered
+# every net over its bound, so this round changes only what setup needs, and every net that it
+# does not change keeps its extracted parasitics. The Makefile repeats it, one round a session, on
+# a fresh extraction while setup is short of eco(setup_target) and improves. A hold round at the
+# fast corner, one mode a session: the pads' delay cells and hold. Antennas that the new wires make
+# follow each round.
 set edits(setup) {
     set_max_transition $eco(max_slew) [current_design]
-    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
     estimate_parasitics -placement
     read_spef $::env(SPEF)
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
@@ -330,11 +331,15 @@ if {$round eq "electrical"} {
         $electrical_before [electrical_count]]
 }
 
-# A round is kept unless it leaves setup or hold missing by more than before.
+# A round is kept unless it leaves setup or hold missing by more than before, and a setup round
+# also unless it leaves setup worse.
 lassign $before setup_before hold_before
 lassign $after setup_after hold_after
 set worse [expr {$setup_after < min($setup_before, 0.0) - 0.01 || $hold_after < min($hold_before, 0.0) - 0.01}]
-set again [expr {$round eq "setup" && !$worse && $setup_after < 0 && $setup_after > $setup_before + 0.01}]
+if {$round eq "setup" && $setup_after < $setup_before} {
+    set worse 1
+}
+set again [expr {$round eq "setup" && !$worse && $setup_after < $eco(setup_target) && $setup_after > $setup_before + 0.01}]
 write_report $reports/eco_${name}_round.txt [join [list \
     [format "before: setup %.3f ns, hold %.3f ns (extracted)" {*}$before] \
     [format "edited: %d nets touched, %d antenna nets; estimated setup %.3f ns, hold %.3f ns" $touched $antenna_nets {*}$estimated] \

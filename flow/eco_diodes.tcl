@@ -1,5 +1,5 @@
-# The ECO's diode round (ROUND=diodes), run between the hold rounds and the last electrical round:
-# this file adds the round's edits and then runs flow/eco.tcl, which reads the database, places
+# The ECO's diode round (ROUND=diodes), run after the setup rounds and ahead of the setup round on
+# its result: this file adds the round's edits and then runs flow/eco.tcl, which reads the database, places
 # and routes the edits and judges the result as for every other round.
 source flow/settings.tcl
 
@@ -10,7 +10,10 @@ source flow/settings.tcl
 # SRAMs over the cumulative ratio of 200 (209 to 253), each beside the SRAM's address and control
 # pins, where the gate inside the SRAM is smaller than the LEF says and the SRAM's own Metal2 wiring already
 # takes a large part of the ratio (the LEF's ANTENNAMAXAREACAR: 15 to 70 on these pins, 4 to 10 on
-# data and bit-mask pins). A diode on the net's pin side protects the gate at every layer.
+# data and bit-mask pins). A diode protects the gate only from the layer at which it joins the
+# net. Each pin takes a diode of its own, even where the net carries one already, since a diode
+# elsewhere on the net joins the pin's wire above the pin's Metal2 at best (run r9: A_WEN of two
+# SRAMs was left so).
 proc macro_diodes {} {
     set master [[ord::get_db] findMaster $::antenna(diode)]
     if {$master eq "NULL"} {
@@ -19,6 +22,7 @@ proc macro_diodes {} {
     set step [um_to_dbu $::macro_diode(step)]
     set lines {}
     set count 0
+    set spans {}
     foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -28,16 +32,6 @@ proc macro_diodes {} {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             if {![$iterm isInputSignal] || $net eq "NULL" || ![regexp $::macro_diode(pins) $pin]} {
-                continue
-            }
-            set protected 0
-            foreach other [$net getITerms] {
-                if {[[[$other getInst] getMaster] getName] eq $::antenna(diode)} {
-                    set protected 1
-                }
-            }
-            if {$protected} {
-                lappend lines "left: [$inst getName]/$pin on [$net getName] (a diode on the net already)"
                 continue
             }
             # out of the macro across its nearest edge, past the rows' halo
@@ -51,6 +45,14 @@ proc macro_diodes {} {
                 2 { set y [expr {[$box yMin] - $step - [$master getHeight]}] }
                 3 { set y [expr {[$box yMax] + $step}] }
             }
+            set along [expr {$edge < 2 ? $y : $x}]
+            set key [list $inst $edge]
+            if {[dict exists $spans $key]} {
+                lassign [dict get $spans $key] low high
+                dict set spans $key [list [expr {min($low, $along)}] [expr {max($high, $along)}]]
+            } else {
+                dict set spans $key [list $along $along]
+            }
             set diode [odb::dbInst_create $::block $master macro_diode_[incr count]]
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED
@@ -61,6 +63,28 @@ proc macro_diodes {} {
     }
     if {$count == 0} {
         error "eco: no SRAM pin matched macro_diode(pins)"
+    }
+
+    # Metal2 keep-out in the halo in front of each pin group, so that every route leaves these
+    # pins upward within macro_diode(keepout)'s first distance
+    set metal2 [[ord::get_db_tech] findLayer Metal2]
+    lassign [lmap value $::macro_diode(keepout) {um_to_dbu $value}] near far
+    set margin [um_to_dbu 2.0]
+    dict for {key span} $spans {
+        lassign $key inst edge
+        lassign $span low high
+        set box [$inst getBBox]
+        set low [expr {$low - $margin}]
+        set high [expr {$high + $margin}]
+        switch $edge {
+            0 { set rect [list [expr {[$box xMin] - $far}] $low [expr {[$box xMin] - $near}] $high] }
+            1 { set rect [list [expr {[$box xMax] + $near}] $low [expr {[$box xMax] + $far}] $high] }
+            2 { set rect [list $low [expr {[$box yMin] - $far}] $high [expr {[$box yMin] - $near}]] }
+            3 { set rect [list $low [expr {[$box yMax] + $near}] $high [expr {[$box yMax] + $far}]] }
+        }
+        odb::dbObstruction_create $::block $metal2 {*}$rect
+        lappend lines [format "metal2 keep-out beside %s: (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] \
+            {*}[lmap value $rect {dbu_to_um $value}]]
     }
     write_report $::reports/eco_${::tag}_${::index}_diodes.txt [join $lines "\n"]
 }

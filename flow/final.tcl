@@ -94,10 +94,24 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
     }
 }
+set pin_keepout [um_to_dbu [lindex $macro_diode(keepout) 1]]
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "Metal1" && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $keepouts} {
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "Metal1" && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $keepouts} {
         odb::dbObstruction_destroy $obstruction
+        continue
+    }
+
+    # the diode round's Metal2 keep-outs in front of the SRAM pins
+    foreach inst [$block getInsts] {
+        set macro [$inst getBBox]
+        if {$layer eq "Metal2" && [[$inst getMaster] isBlock] && [$box xMin] >= [$macro xMin] - $pin_keepout && \
+            [$box xMax] <= [$macro xMax] + $pin_keepout && [$box yMin] >= [$macro yMin] - $pin_keepout && \
+            [$box yMax] <= [$macro yMax] + $pin_keepout} {
+            odb::dbObstruction_destroy $obstruction
+            break
+        }
     }
 }
 

@@ -211,11 +211,13 @@ set droute(macro_keepout) 0.42
 # as the kit's other extraction sets spread about the nominal rules
 set eco(rcx_rules) $kit(platform)/IHP_rcx_patterns.rules
 set eco(capacitance_scale) {slow 1.12 fast 0.88}
-set eco(setup_margin) 0.05
+# Setup rounds repair to eco(setup_margin) and repeat while setup is short of eco(setup_target):
+# the estimate of the nets that a round changes misses their routed detours (run r7: +0.151 ns
+# estimated, -0.147 ns extracted).
+set eco(setup_margin) 0.3
+set eco(setup_target) 0.2
 set eco(setup_rounds) 3
 set eco(max_slew) 2.0
-set eco(slew_margin) 20
-set eco(cap_margin) 20
 set eco(hold_margin) 0.03
 # The electrical round: a net gets a buffer where its extracted slew is over eco(max_slew), or its
 # capacitance over the Liberty limit (the flow's extraction read the one miss of run r6 as
@@ -232,6 +234,12 @@ set eco(antenna_rounds) 3
 # past the rows' halo
 set macro_diode(pins) {^A_(BIST_)?(ADDR\[[0-9]+\]|MEN|WEN|REN|EN)$}
 set macro_diode(step) 5.5
+# Metal2 is kept out of the halo in front of those pins, from 2.0 um beyond the SRAM's edge to the
+# rows: a route then leaves each pin upward at once, and the pin's Metal2 stays inside the
+# stricter deck's budget. The SRAM's own Metal2 takes 16 to 71 of the ratio of 200 on these pins,
+# which leaves 26 to 37 um2 outside (scripts/sram_antenna.py); the deck's ratio of 200.5 on
+# A_BIST_ADDR[6] of the twiddle table in run r9 puts about 29 um2 of Metal2 past that pin.
+set macro_diode(keepout) {2.0 4.8}
 
 # GDS from the kit's layer map and cell layouts; the SRAMs' bit-cell wrappers are empty by design
 set gds(tech) $kit(platform)/sg13g2.lyt
