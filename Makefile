@@ -182,12 +182,21 @@ $(BUILD)/12_eco_hold.odb: $(BUILD)/12_eco_hold.digest
 	ROUND=hold MODE=shift CORNER=fast INPUT=$(BUILD)/12_eco_hold_func.odb SPEF=$(BUILD)/12_eco_hold_func_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold.log
 
+# The port clock round on the hold rounds' result: each register on a port path that the tree
+# clocks well past the registers' mean takes an earlier clock net (flow/eco_port_clock.tcl), and
+# the stage fails if the extraction then leaves one beyond the limit
+$(BUILD)/12_eco_port_clock.digest: $(BUILD)/12_eco_hold.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair port_clock,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/eco_port_clock.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_port_clock.odb: $(BUILD)/12_eco_port_clock.digest
+	ROUND=port_clock MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco_port_clock.tcl | tee $(BUILD)/12_eco_port_clock.log
+
 # The electrical round once more on the later rounds' result, whose new wires and diodes can put a
 # net over its bound again (run r7: an SRAM output at 70 fF against 64 after the first)
-$(BUILD)/12_eco_last.digest: $(BUILD)/12_eco_hold.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_last.digest: $(BUILD)/12_eco_port_clock.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_port_clock.odb $(BUILD)/12_eco_port_clock.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/12_eco_last.odb: $(BUILD)/12_eco_last.digest
-	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
+	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_port_clock.odb SPEF=$(BUILD)/12_eco_port_clock_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_last.log
 
 $(BUILD)/13_final.digest: $(BUILD)/12_eco_last.odb FORCE
@@ -229,7 +238,7 @@ check-floorplan:
 # also the nets that failed there and what changed on them.
 ANTENNA_STAGES = 11_global_route 12_detail_route 12_eco_electrical \
     $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) 12_eco_setup 12_eco_diodes \
-    12_eco_diode_setup 12_eco_hold_func 12_eco_hold 12_eco_last
+    12_eco_diode_setup 12_eco_hold_func 12_eco_hold 12_eco_port_clock 12_eco_last
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)

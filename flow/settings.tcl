@@ -241,6 +241,16 @@ set macro_diode(step) 5.5
 # A_BIST_ADDR[6] of the twiddle table in run r9 puts about 29 um2 of Metal2 past that pin.
 set macro_diode(keepout) {2.0 4.8}
 
+# The ECO's port clock round (flow/eco_port_clock.tcl): the data ports whose registers must stand
+# within the limit of their mean clock arrival at the slow corner (3% of the period or 0.5 ns with
+# macros, whichever is larger), the aim 0.1 ns inside it, and the distance past the mean at which
+# a register takes an earlier clock net, of at most the kit's fanout
+set port_clock(ports) {band_a_sample* band_b_sample* band_a_ctl_* band_b_ctl_* bist_done bist_fail}
+set port_clock(limit) 0.5
+set port_clock(margin) 0.1
+set port_clock(window) 0.2
+set port_clock(max_fanout) 8
+
 # GDS from the kit's layer map and cell layouts; the SRAMs' bit-cell wrappers are empty by design
 set gds(tech) $kit(platform)/sg13g2.lyt
 set gds(map) $kit(platform)/sg13g2.map
