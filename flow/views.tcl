@@ -47,6 +47,79 @@ proc read_corner {corner} {
     }
 }
 
+# A clock generated on an output port would make that port the related pin of its own arcs. The
+# model times a forwarded clock as an output of its source clock, and the next level generates it
+# again on the model's pin.
+proc drop_output_clocks {} {
+    set outputs [lmap port [all_outputs] {get_full_name $port}]
+    foreach defined_clock [all_clocks] {
+        foreach source [get_property $defined_clock sources] {
+            if {[get_full_name $source] in $outputs} {
+                puts "[get_name $defined_clock] left out for the model"
+                delete_generated_clock $defined_clock
+                break
+            }
+        }
+    }
+}
+
+# clocks defined on an input port, by port name
+proc port_clocks {} {
+    set clocks {}
+    foreach defined_clock [all_clocks] {
+        set sources [get_property $defined_clock sources]
+        if {![$defined_clock is_generated] && [llength $sources] == 1} {
+            dict set clocks [get_full_name [lindex $sources 0]] $defined_clock
+        }
+    }
+    return $clocks
+}
+
+# the worst path from one edge of a clock to one transition of an output: its startpoint and its
+# arrival after that edge
+proc launch_delay {defined_clock edge port transition} {
+    set path_end [find_timing_paths -unconstrained -path_delay max -${edge}_from $defined_clock -${transition}_to $port]
+    if {![llength $path_end]} {
+        return {}
+    }
+    set waveform [$defined_clock waveform]
+    set edge_time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
+    set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+    return [list [get_full_name [get_property $path_end startpoint]] [expr {$arrival - $edge_time}]]
+}
+
+# timing groups of one pin in a model as OpenSTA writes it, one statement a line: first and last
+# line, related pin and timing type of each
+proc timing_groups {lines pin} {
+    set groups {}
+    set depth 0
+    set pin_depth -1
+    set index -1
+    foreach line $lines {
+        incr index
+        if {$pin_depth < 0 && [string trim $line] eq "pin(\"$pin\") \{"} {
+            set pin_depth $depth
+        } elseif {$pin_depth >= 0 && $depth == $pin_depth + 1 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+            set first $index
+            set related {}
+            set type {}
+        } elseif {$pin_depth >= 0 && $depth == $pin_depth + 2} {
+            regexp {^\s*related_pin\s*:\s*"([^"]*)"} $line -> related
+            regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+        }
+        incr depth [regexp -all {\{} $line]
+        incr depth -[regexp -all {\}} $line]
+        if {$pin_depth >= 0 && $depth == $pin_depth + 1 && [regexp {^\s*\}} $line] && [info exists first]} {
+            lappend groups [list $first $index $related $type]
+            unset first
+        }
+        if {$pin_depth >= 0 && $depth == $pin_depth} {
+            break
+        }
+    }
+    return $groups
+}
+
 switch $view {
     layout {
         # netlists with spares, decap and fill cells, and the abstract with pads and obstructions
@@ -91,24 +164,63 @@ switch $view {
         }
         read_mode_sdc model
 
-        # A clock generated on an output port would make that port the related pin of its own
-        # arcs. The model times a forwarded clock as an output launched by its source clock, and
-        # the next level generates it again on the model's pin.
-        set outputs [lmap port [all_outputs] {get_full_name $port}]
-        foreach defined_clock [all_clocks] {
-            foreach source [get_property $defined_clock sources] {
-                if {[get_full_name $source] in $outputs} {
-                    puts "[get_name $defined_clock] left out for the model"
-                    delete_generated_clock $defined_clock
-                    break
-                }
-            }
-        }
+        drop_output_clocks
         set_propagated_clock [all_clocks]
         read_spef $views/lanesboro_$corner.spef
         report_worst_slack -max
         report_worst_slack -min
-        write_timing_model -library_name lanesboro_$corner -cell_name lanesboro $views/lanesboro_$corner.lib
+        write_timing_model -library_name lanesboro_$corner -cell_name lanesboro $work/$corner/clocked.lib
+
+        # An output that a clock reaches through buffers and a pad alone carries that clock
+        # forwarded. write_timing_model states such a path as rising_edge and falling_edge arcs,
+        # each with both output transitions, and the transition opposite to its edge holds no
+        # delay of the path (about -18 ns on host_tx_clk). With the source clock deleted, the
+        # writer states the path as a combinational arc, which replaces those two.
+        set forwarded {}
+        dict for {source_port defined_clock} [port_clocks] {
+            foreach port [all_outputs] {
+                if {[sta::is_clock [sta::get_port_pin $port]] && [lindex [launch_delay $defined_clock rise $port rise] 0] eq $source_port} {
+                    dict set forwarded [get_full_name $port] $source_port
+                }
+            }
+        }
+        foreach source_port [lsort -unique [dict values $forwarded]] {
+            delete_clock [dict get [port_clocks] $source_port]
+        }
+        write_timing_model -library_name lanesboro_$corner -cell_name lanesboro $work/$corner/forwarded.lib
+
+        set in [open $work/$corner/clocked.lib]
+        set lines [split [read $in] "\n"]
+        close $in
+        set in [open $work/$corner/forwarded.lib]
+        set forwarded_lines [split [read $in] "\n"]
+        close $in
+        dict for {port source_port} $forwarded {
+            set replaced {}
+            foreach group [lreverse [timing_groups $lines $port]] {
+                lassign $group first last related type
+                if {$related eq $source_port} {
+                    lappend replaced $type
+                    set lines [lreplace $lines $first $last]
+                    set at $first
+                }
+            }
+            set combinational {}
+            foreach group [timing_groups $forwarded_lines $port] {
+                lassign $group first last related type
+                if {$related eq $source_port && $type eq "combinational"} {
+                    set combinational [lrange $forwarded_lines $first $last]
+                }
+            }
+            if {![llength $replaced] || ![llength $combinational]} {
+                error "$port: forwarded from $source_port, but the models hold [join $replaced {, }] and [llength $combinational] combinational lines"
+            }
+            set lines [linsert $lines $at {*}$combinational]
+            puts "$source_port to $port: write_timing_model states [join [lsort $replaced] { and }] arcs, replaced by the combinational arc written without the clock on $source_port"
+        }
+        set out [open $views/lanesboro_$corner.lib w]
+        puts -nonewline $out [join $lines "\n"]
+        close $out
     }
     check_layout {
         # The power-aware netlist is read on the cells' LEF alone, as LVS and chip assembly read

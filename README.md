@@ -81,9 +81,14 @@ the weaknesses that stay listed:
 - The estimate ahead of extraction matches the extraction in total but not path by path
   (0.4 ns either way on single endpoints of run r5), so repair at global routing keeps a
   0.2 ns margin.
-- The Liberty timing models of `make views` describe `host_rx_clk` to `host_tx_clk` as edge
-  arcs whose falling arc is -18 ns, so the host link's outputs read wrong from a model; host
-  timing at the next level should use the netlist with the SDC and SPEF views.
+- OpenSTA's `write_timing_model` states `host_tx_clk`, which is `host_rx_clk` forwarded
+  through buffers and a pad, as `rising_edge` and `falling_edge` arcs whose opposite
+  transitions hold no delay (-18 ns at slow). `make views` therefore takes that arc from a
+  second model written without the `host_rx_clk` clock, where it is a positive combinational
+  delay. The models carry no OCV derate, and the next level's derate restores it on their
+  delay arcs but not on their setup and hold arcs, which read about 0.25 ns (host inputs) to
+  0.5 ns (sample inputs) optimistic against the derated netlist before routing, so margins
+  smaller than that at those ports should be timed on the netlist with the SDC and SPEF views.
 
 ## Hand-off views
 
