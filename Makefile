@@ -297,6 +297,11 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_MODES = $(shell echo 'source flow/settings.tcl; puts [lsort [array names sdc]]' | tclsh)
 VIEW_CORNERS = $(shell echo 'source flow/settings.tcl; puts "$$corners(names) typ"' | tclsh)
+# Each model arc is compared with the netlist at the board's load. Both are OpenSTA on the same
+# parasitics, the model rounds its values to 0.00001 ns and its tables are read as the timer reads
+# them, so a correct arc agrees to that rounding (0.00001 ns at most on a routed database with
+# extraction). 1 ps leaves room for the rounding alone.
+MODEL_TOLERANCE_NS = 0.001
 views: $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -316,7 +321,23 @@ views: $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	for mode in $(filter-out func,$(VIEW_MODES)); do \
 	    session check_$${mode}_$(firstword $(VIEW_CORNERS)) VIEW=check_timing MODE=$$mode CORNER=$(firstword $(VIEW_CORNERS)); \
 	done; \
-	for corner in $(VIEW_CORNERS); do session check_model_$$corner VIEW=check_model CORNER=$$corner; done
+	for corner in $(VIEW_CORNERS); do session check_model_$$corner VIEW=check_model CORNER=$$corner; done; \
+	for corner in $(VIEW_CORNERS); do \
+	    session compare_model_$$corner VIEW=compare_model CORNER=$$corner TOLERANCE=$(MODEL_TOLERANCE_NS); \
+	done; \
+	for case in tests/cases/views/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    arc=$$(tclsh $$case $(VIEWS)/lanesboro_$(firstword $(VIEW_CORNERS)).lib $(VIEWS_WORK)/$$name.lib); \
+	    if VIEW=compare_model CORNER=$(firstword $(VIEW_CORNERS)) MODEL=$(VIEWS_WORK)/$$name.lib TOLERANCE=$(MODEL_TOLERANCE_NS) \
+	        $(OPENROAD) flow/views.tcl > $(VIEWS_WORK)/$$name.log 2>&1; then \
+	        echo "FAIL the model comparison accepts $$case"; exit 1; \
+	    fi; \
+	    if [ "$$(grep '^FAIL' $(VIEWS_WORK)/$$name.log)" != "$$(grep -F "FAIL model arc: $$arc " $(VIEWS_WORK)/$$name.log)" ] \
+	        || ! grep -qF "FAIL model arc: $$arc " $(VIEWS_WORK)/$$name.log; then \
+	        cat $(VIEWS_WORK)/$$name.log; echo "FAIL the model comparison stops on $$case for another reason than $$arc"; exit 1; \
+	    fi; \
+	    grep '^FAIL' $(VIEWS_WORK)/$$name.log; echo "PASS the model comparison refuses $$case"; \
+	done
 	ls -l $(VIEWS)
 
 # Pinout from the final database. The script must refuse settings that disagree with the database

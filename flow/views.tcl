@@ -120,6 +120,163 @@ proc timing_groups {lines pin} {
     return $groups
 }
 
+# Every timing group of a model as OpenSTA writes it, one statement a line, with its tables. A line
+# of another form, an attribute or table that a timing group should not hold, a two-dimensional
+# table or other units stop the read.
+proc read_model {file} {
+    set in [open $file]
+    set lines [split [read $in] "\n"]
+    close $in
+    set groups {}
+    set arcs {}
+    set templates {}
+    set units {}
+    set number 0
+    foreach line $lines {
+        incr number
+        set where "$file:$number"
+        set group [lindex $groups end 0]
+        if {[regexp {^\s*$} $line]} {
+            continue
+        }
+        if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$} $line -> name argument]} {
+            if {$group eq "timing" && $name ni {cell_rise cell_fall rise_transition fall_transition rise_constraint fall_constraint}} {
+                error "$where: table $name not read"
+            }
+            switch $name {
+                pin {
+                    set pin $argument
+                }
+                timing {
+                    set arc [dict create pin $pin related_pin {} timing_sense {} tables {}]
+                }
+                lu_table_template {
+                    set template $argument
+                }
+            }
+            if {$group eq "timing"} {
+                set table [dict create template $argument index {} values {}]
+            }
+            lappend groups [list $name $argument]
+            continue
+        }
+        if {[regexp {^\s*\}\s*$} $line]} {
+            if {![llength $groups]} {
+                error "$where: brace without a group"
+            }
+            set groups [lrange $groups 0 end-1]
+            if {$group eq "timing"} {
+                if {![dict exists $arc timing_type]} {
+                    error "$where: timing group of $pin without a type"
+                }
+                lappend arcs $arc
+            } elseif {[lindex $groups end 0] eq "timing"} {
+                if {![llength [dict get $table values]]} {
+                    error "$where: table $group without values"
+                }
+                dict set arc tables $group $table
+            }
+            continue
+        }
+        if {[regexp {^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;?\s*$} $line -> attribute value]} {
+            if {$group eq "timing"} {
+                if {$attribute ni {related_pin timing_type timing_sense}} {
+                    error "$where: timing attribute $attribute not read"
+                }
+                dict set arc $attribute $value
+            } elseif {[llength [lindex $groups end-1]] && [lindex $groups end-1 0] eq "timing"} {
+                error "$where: table attribute $attribute not read"
+            } elseif {$group eq "lu_table_template" && $attribute eq "variable_1"} {
+                dict set templates $template $value
+            } elseif {$group eq "lu_table_template" && $attribute ne "variable_1"} {
+                error "$where: template $template has $attribute"
+            } elseif {$group eq "library" && $attribute eq "time_unit"} {
+                dict set units time $value
+            }
+            continue
+        }
+        if {[regexp {^\s*(\w+)\s*\(\s*(.*?)\s*\)\s*;\s*$} $line -> attribute value]} {
+            if {[lindex $groups end-1 0] eq "timing"} {
+                if {$attribute ni {index_1 values}} {
+                    error "$where: table attribute $attribute not read"
+                }
+                if {![regexp {^"([^"]*)"$} $value -> numbers]} {
+                    error "$where: $attribute of more than one row"
+                }
+                set numbers [lmap item [split $numbers ,] {string trim $item}]
+                foreach item $numbers {
+                    if {![string is double -strict $item]} {
+                        error "$where: $item is not a number"
+                    }
+                }
+                dict set table [dict get {index_1 index values values} $attribute] $numbers
+            } elseif {$group eq "library" && $attribute eq "capacitive_load_unit"} {
+                dict set units capacitance $value
+            }
+            continue
+        }
+        error "$where: line not read: [string trim $line]"
+    }
+    if {[llength $groups]} {
+        error "$file: [llength $groups] groups not closed"
+    }
+    if {[dict get $units time] ne "1ns" || [dict get $units capacitance] ne "1,pF"} {
+        error "$file: units $units, not ns and pF"
+    }
+    foreach arc $arcs {
+        dict for {name table} [dict get $arc tables] {
+            set template [dict get $table template]
+            if {$template ne "scalar" && [dict get $templates $template] ne "total_output_net_capacitance"} {
+                error "$file: [dict get $arc pin] $name is indexed by [dict get $templates $template]"
+            }
+            if {[llength [dict get $table index]] != ($template eq "scalar" ? 0 : [llength [dict get $table values]])} {
+                error "$file: [dict get $arc pin] $name has [llength [dict get $table values]] values for [llength [dict get $table index]] loads"
+            }
+        }
+    }
+    return $arcs
+}
+
+# a table's value at one load, by linear interpolation as the timer reads it, and beyond its
+# ends by the nearest two points
+proc table_value {table load} {
+    set index [dict get $table index]
+    set values [dict get $table values]
+    if {![llength $index]} {
+        return [lindex $values 0]
+    }
+    set i 0
+    while {$i < [llength $index] - 2 && $load > [lindex $index $i+1]} {
+        incr i
+    }
+    lassign [lrange $index $i $i+1] x0 x1
+    lassign [lrange $values $i $i+1] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# The largest setup or hold margin that an input's transition sets at registers captured on one
+# edge of a clock, as write_timing_model defines it: the path from the port, the capturing clock's
+# latency and the library check.
+proc check_margin {port transition defined_clock edge check} {
+    set delay [dict get {setup max hold min} $check]
+    set margin {}
+    foreach path_end [find_timing_paths -path_delay $delay -${transition}_from $port -${edge}_to $defined_clock \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        if {!([$path_end is_check] || [$path_end is_path_delay]) || [$path_end check_role] ne $check} {
+            continue
+        }
+        set points [get_property $path_end points]
+        set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set latency [sta::time_sta_ui [$path_end target_clk_delay]]
+        set library [sta::time_sta_ui [$path_end margin]]
+        set value [expr {$check eq "setup" ? $data - $latency + $library : $latency - $data + $library}]
+        if {$margin eq "" || $value > $margin} {
+            set margin $value
+        }
+    }
+    return $margin
+}
+
 switch $view {
     layout {
         # netlists with spares, decap and fill cells, and the abstract with pads and obstructions
@@ -401,6 +558,167 @@ switch $view {
         report_worst_slack -max
         report_worst_slack -min
         puts "lanesboro_$corner.lib: [llength $pins] pins, as lanesboro.lef"
+    }
+    compare_model {
+        # Each arc of the model at the host, sample and control ports against the final netlist
+        # with the corner's parasitics, timed as the model was written: the functional constraints
+        # without the board's drivers and without the clocks generated on outputs.
+        set corner $::env(CORNER)
+        set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$views/lanesboro_$corner.lib"}]
+        set tolerance $::env(TOLERANCE)
+        set arcs [read_model $model]
+
+        read_kit_lefs
+        read_corner $corner
+        read_verilog $views/lanesboro.v
+        suppress_message ORD 2011
+        link_design lanesboro
+        unsuppress_message ORD 2011
+        set sdc(model) [lmap file $sdc(func) {file join $work $corner [file tail $file]}]
+        read_mode_sdc model
+        drop_output_clocks
+        set_propagated_clock [all_clocks]
+        read_spef $views/lanesboro_$corner.spef
+
+        # write_timing_model leaves out the derates (its arcs are the same with and without
+        # them), and the level that reads the model applies its own, so the netlist is timed
+        # without them here.
+        unset_timing_derate
+
+        set clocks [port_clocks]
+        set scope {^(host_.*|band_[ab]_sample(\[\d+\]|_iq|_clk)|band_[ab]_ctl_(clk|data|load))$}
+        set inputs {}
+        set outputs {}
+        foreach port [concat [all_inputs] [all_outputs]] {
+            set name [get_full_name $port]
+            if {![regexp $scope $name] || [dict exists $clocks $name]} {
+                continue
+            }
+            if {[get_property $port direction] eq "input"} {
+                lappend inputs $port
+            } else {
+                lappend outputs $port
+            }
+        }
+
+        # the netlist's arcs at these ports, keyed as the model names them
+        set netlist {}
+        dict for {source_port defined_clock} $clocks {
+            if {![regexp $scope $source_port]} {
+                continue
+            }
+            set report $work/$corner/latency_[get_name $defined_clock].txt
+            report_clock_latency -clock [get_clocks [get_name $defined_clock]] -digits 5 > $report
+            set in [open $report]
+            set latency [read $in]
+            close $in
+            set transition {}
+            foreach line [split $latency "\n"] {
+                if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+                    if {$from ne $to} {
+                        error "[get_name $defined_clock]: clock latency from $from to $to"
+                    }
+                    set transition $to
+                } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> early late]} {
+                    dict set netlist [list $source_port {} min_clock_tree_path cell_$transition] [list $early 0]
+                    dict set netlist [list $source_port {} max_clock_tree_path cell_$transition] [list $late 0]
+                } elseif {![regexp {^(Clock \S+|\s+min\s+max|\s*\S+\s+\S+ source latency|\s*\S+\s+(\S+\s+)?network latency \S+|-+|\s*\S+ skew|\s*)$} $line]} {
+                    error "[get_name $defined_clock]: clock latency line not read: $line"
+                }
+            }
+        }
+
+        # The inputs are timed as the writer times them, from an arrival at 0 on the default
+        # arrival clock, so that exceptions on their board clock leave the arcs alone.
+        unset_input_delay $inputs
+        set_input_delay 0 $inputs
+        sta::set_use_default_arrival_clock 1
+
+        set data_inputs [lmap port [all_inputs] {expr {[dict exists $clocks [get_full_name $port]] ? [continue] : $port}}]
+        foreach port $outputs {
+            set name [get_full_name $port]
+            set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+            dict for {source_port defined_clock} $clocks {
+                foreach edge {rise fall} {
+                    foreach transition {rise fall} {
+                        set launch [launch_delay $defined_clock $edge $port $transition]
+                        if {![llength $launch]} {
+                            continue
+                        }
+                        lassign $launch startpoint delay
+                        set type [expr {$startpoint eq $source_port ? "combinational" : "[dict get {rise rising fall falling} $edge]_edge"}]
+                        dict set netlist [list $name $source_port $type cell_$transition] [list $delay $load]
+                    }
+                }
+            }
+            foreach transition {rise fall} {
+                set path_end [find_timing_paths -unconstrained -path_delay max -from $data_inputs -${transition}_to $port]
+                if {[llength $path_end]} {
+                    set points [get_property $path_end points]
+                    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+                    set key [list $name [get_full_name [get_property $path_end startpoint]] combinational cell_$transition]
+                    dict set netlist $key [list $delay $load]
+                }
+            }
+        }
+        foreach port $inputs {
+            set name [get_full_name $port]
+            dict for {source_port defined_clock} $clocks {
+                foreach edge {rise fall} {
+                    foreach transition {rise fall} {
+                        foreach check {setup hold} {
+                            set margin [check_margin $port $transition $defined_clock $edge $check]
+                            if {$margin ne ""} {
+                                dict set netlist [list $name $source_port ${check}_[dict get {rise rising fall falling} $edge] ${transition}_constraint] [list $margin 0]
+                            }
+                        }
+                    }
+                }
+            }
+        }
+
+        # each of the model's delays and constraints against the netlist's, and the other way
+        set compared 0
+        set failed 0
+        set largest 0.0
+        foreach arc $arcs {
+            if {![regexp $scope [dict get $arc pin]]} {
+                continue
+            }
+            dict for {table_name table} [dict get $arc tables] {
+                if {[string match *_transition $table_name]} {
+                    continue
+                }
+                set key [list [dict get $arc pin] [dict get $arc related_pin] [dict get $arc timing_type] $table_name]
+                if {![dict exists $netlist $key]} {
+                    puts "FAIL model arc: $key has no path in the netlist"
+                    incr failed
+                    continue
+                }
+                lassign [dict get $netlist $key] expected load
+                set value [table_value $table $load]
+                set difference [expr {$value - $expected}]
+                if {abs($difference) > abs($largest)} {
+                    set largest $difference
+                    set largest_key $key
+                }
+                if {abs($difference) > $tolerance} {
+                    puts [format "FAIL model arc: %s is %.4f ns, the netlist %.4f ns" $key $value $expected]
+                    incr failed
+                }
+                dict unset netlist $key
+                incr compared
+            }
+        }
+        dict for {key value} $netlist {
+            puts [format "FAIL model arc: %s missing, the netlist %.4f ns" $key [lindex $value 0]]
+            incr failed
+        }
+        if {$failed} {
+            error "[file tail $model]: $failed arcs at the host, sample and control ports fail against the netlist"
+        }
+        puts [format "[file tail $model]: %d arcs at the host, sample and control ports within %s ns of the netlist, the largest difference %.5f ns (%s)" \
+            $compared $tolerance $largest $largest_key]
     }
     default {
         error "unknown view $view"

@@ -86,9 +86,10 @@ the weaknesses that stay listed:
   transitions hold no delay (-18 ns at slow). `make views` therefore takes that arc from a
   second model written without the `host_rx_clk` clock, where it is a positive combinational
   delay. The models carry no OCV derate, and the next level's derate restores it on their
-  delay arcs but not on their setup and hold arcs, which read about 0.25 ns (host inputs) to
-  0.5 ns (sample inputs) optimistic against the derated netlist before routing, so margins
-  smaller than that at those ports should be timed on the netlist with the SDC and SPEF views.
+  delay arcs but not on their setup and hold arcs, which read 0.22 to 0.44 ns (host inputs)
+  and 0.36 to 0.50 ns (sample inputs) optimistic against the derated netlist at slow on a
+  detail-routed database, so margins smaller than that at those ports should be timed on the
+  netlist with the SDC and SPEF views.
 
 ## Hand-off views
 
@@ -104,6 +105,12 @@ warns fails the target.
 | SDC by mode, written against the final netlist | `lanesboro_func.sdc`, `lanesboro_shift.sdc`, `lanesboro_bist.sdc` |
 | Liberty timing model in `func` by corner | `lanesboro_slow.lib`, `lanesboro_typ.lib`, `lanesboro_fast.lib` |
 | Abstract LEF (outline, pins, obstructions) | `lanesboro.lef` |
+
+Each Liberty model is then compared arc by arc with the final netlist, its SPEF and the `func`
+constraints at the same corner, at the host, sample and control ports, with the derates left
+out as the model has none. An arc more than 1 ps off, a missing arc or a line that the
+comparison cannot read fails the target, and the case under `tests/cases/views/`, which moves
+one arc by 0.5 ns, must fail it.
 
 `make pinout` writes `doc/pinout.rst` from the final database.
 
