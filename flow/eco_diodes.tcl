@@ -70,6 +70,8 @@ proc macro_diodes {} {
     set metal2 [[ord::get_db_tech] findLayer Metal2]
     lassign [lmap value $::macro_diode(keepout) {um_to_dbu $value}] near far
     set margin [um_to_dbu 2.0]
+    set wall_width [um_to_dbu 0.3]
+    set wall_clearance [um_to_dbu 0.6]
     dict for {key span} $spans {
         lassign $key inst edge
         lassign $span low high
@@ -85,6 +87,31 @@ proc macro_diodes {} {
         odb::dbObstruction_create $::block $metal2 {*}$rect
         lappend lines [format "metal2 keep-out beside %s: (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] \
             {*}[lmap value $rect {dbu_to_um $value}]]
+
+        # The strip between the edge and the keep-out, where the pins are reached, is closed at both
+        # ends of the group, beside no other pin, so that no Metal2 runs along the edge out of it.
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            lassign [pin_center $iterm] x y
+            lappend pins [expr {$edge < 2 ? $y : $x}]
+        }
+        foreach {end direction} [list $low -1 $high 1] {
+            set wall $end
+            while {[llength [lmap pin $pins {expr {abs($pin - $wall) < $wall_clearance ? $pin : [continue]}}]]} {
+                set wall [expr {$wall + $direction * $wall_clearance}]
+            }
+            set a [expr {$wall - $wall_width / 2}]
+            set b [expr {$wall + $wall_width / 2}]
+            switch $edge {
+                0 { set rect [list [expr {[$box xMin] - $near}] $a [$box xMin] $b] }
+                1 { set rect [list [$box xMax] $a [expr {[$box xMax] + $near}] $b] }
+                2 { set rect [list $a [expr {[$box yMin] - $near}] $b [$box yMin]] }
+                3 { set rect [list $a [$box yMax] $b [expr {[$box yMax] + $near}]] }
+            }
+            odb::dbObstruction_create $::block $metal2 {*}$rect
+            lappend lines [format "metal2 wall beside %s: (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] \
+                {*}[lmap value $rect {dbu_to_um $value}]]
+        }
     }
     write_report $::reports/eco_${::tag}_${::index}_diodes.txt [join $lines "\n"]
 }
