@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
+.PHONY: sram-pin-ratios synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -258,7 +258,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck multicycle-self-test views pinout
+SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -285,6 +285,24 @@ ANTENNA_THREADS ?= 4
 antenna-deck: $(BUILD)/13_final.gds
 	$(PYTHON) scripts/antenna_deck.py --gds $(BUILD)/13_final.gds --top lanesboro --out build/checks/antenna \
 	    --threads $(ANTENNA_THREADS)
+
+# Per-layer cumulative antenna ratios of the SRAM address and control inputs on a routed database:
+# the SRAM's own gates and metal from its GDS, the routes and diodes from the database; fails on a
+# pin over 200 (scripts/sram_pin_ratios.py)
+SRAM_MASTERS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ROUTED_ODB ?= $(FINAL_ODB)
+sram-pin-ratios:
+	mkdir -p build/checks/sram_pins
+	for master in $(SRAM_MASTERS); do \
+	    $(PYTHON) scripts/sram_antenna.py --gds $(SRAM_KIT)/gds/$$master.gds --lef $(SRAM_KIT)/lef/$$master.lef \
+	        --cell $$master --out build/checks/sram_pins/$$master.txt; \
+	done
+	ODB=$(ROUTED_ODB) PINS=build/checks/sram_pins/pins.txt DEF=build/checks/sram_pins/routed.def \
+	    $(OPENROAD) scripts/sram_pin_routes.tcl
+	$(PYTHON) scripts/sram_pin_ratios.py --def build/checks/sram_pins/routed.def --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    --pins build/checks/sram_pins/pins.txt --out build/checks/sram_pins/ratios.txt \
+	    --inside $(foreach master,$(SRAM_MASTERS),$(master)=build/checks/sram_pins/$(master).txt)
 
 check-fill:
 	$(PYTHON) scripts/check_fill.py --window build/checks/fill
