@@ -167,11 +167,22 @@ $(BUILD)/12_eco_diode_setup.odb: $(BUILD)/12_eco_diode_setup.digest
 	ROUND=setup MODE=func CORNER=slow INDEX=diodes INPUT=$(BUILD)/12_eco_diodes.odb SPEF=$(BUILD)/12_eco_diodes_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_diode_setup.log
 
+# The port clock round on the setup rounds' result: each register on a port path that the tree
+# clocks well past the registers' mean takes an earlier clock net (flow/eco_port_clock.tcl), and
+# the stage fails if the extraction then leaves one beyond the limit. It runs ahead of the hold
+# rounds, since a register moved earlier launches earlier (run r10: hold -0.032 ns at the slow
+# corner when the round ran after them).
+$(BUILD)/12_eco_port_clock.digest: $(BUILD)/12_eco_diode_setup.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair port_clock,$(BUILD)/12_eco_diode_setup.odb $(BUILD)/12_eco_diode_setup.spef flow/eco.tcl flow/eco_port_clock.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_port_clock.odb: $(BUILD)/12_eco_port_clock.digest
+	ROUND=port_clock MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_diode_setup.odb SPEF=$(BUILD)/12_eco_diode_setup_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco_port_clock.tcl | tee $(BUILD)/12_eco_port_clock.log
+
 # hold at the fast corner, one mode a round, each on a fresh extraction of the round before
-$(BUILD)/12_eco_hold_func.digest: $(BUILD)/12_eco_diode_setup.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_diode_setup.odb $(BUILD)/12_eco_diode_setup.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
+$(BUILD)/12_eco_hold_func.digest: $(BUILD)/12_eco_port_clock.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_port_clock.odb $(BUILD)/12_eco_port_clock.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(ALL_SDC))
 $(BUILD)/12_eco_hold_func.odb: $(BUILD)/12_eco_hold_func.digest
-	ROUND=hold MODE=func CORNER=fast INPUT=$(BUILD)/12_eco_diode_setup.odb SPEF=$(BUILD)/12_eco_diode_setup_fast.spef OUTPUT=$@ \
+	ROUND=hold MODE=func CORNER=fast INPUT=$(BUILD)/12_eco_port_clock.odb SPEF=$(BUILD)/12_eco_port_clock_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold_func.log
 
 # The bist mode's hold is not repaired here: after routing it was clean in every run, and its
@@ -182,21 +193,12 @@ $(BUILD)/12_eco_hold.odb: $(BUILD)/12_eco_hold.digest
 	ROUND=hold MODE=shift CORNER=fast INPUT=$(BUILD)/12_eco_hold_func.odb SPEF=$(BUILD)/12_eco_hold_func_fast.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_hold.log
 
-# The port clock round on the hold rounds' result: each register on a port path that the tree
-# clocks well past the registers' mean takes an earlier clock net (flow/eco_port_clock.tcl), and
-# the stage fails if the extraction then leaves one beyond the limit
-$(BUILD)/12_eco_port_clock.digest: $(BUILD)/12_eco_hold.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair port_clock,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/eco_port_clock.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
-$(BUILD)/12_eco_port_clock.odb: $(BUILD)/12_eco_port_clock.digest
-	ROUND=port_clock MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
-	    $(OPENROAD) flow/eco_port_clock.tcl | tee $(BUILD)/12_eco_port_clock.log
-
 # The electrical round once more on the later rounds' result, whose new wires and diodes can put a
 # net over its bound again (run r7: an SRAM output at 70 fF against 64 after the first)
-$(BUILD)/12_eco_last.digest: $(BUILD)/12_eco_port_clock.spef FORCE
-	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_port_clock.odb $(BUILD)/12_eco_port_clock.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_last.digest: $(BUILD)/12_eco_hold.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair clock,$(BUILD)/12_eco_hold.odb $(BUILD)/12_eco_hold.spef flow/eco.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
 $(BUILD)/12_eco_last.odb: $(BUILD)/12_eco_last.digest
-	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_port_clock.odb SPEF=$(BUILD)/12_eco_port_clock_slow.spef OUTPUT=$@ \
+	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_last.log
 
 $(BUILD)/13_final.digest: $(BUILD)/12_eco_last.odb FORCE
@@ -238,7 +240,7 @@ check-floorplan:
 # also the nets that failed there and what changed on them.
 ANTENNA_STAGES = 11_global_route 12_detail_route 12_eco_electrical \
     $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) 12_eco_setup 12_eco_diodes \
-    12_eco_diode_setup 12_eco_hold_func 12_eco_hold 12_eco_port_clock 12_eco_last
+    12_eco_diode_setup 12_eco_port_clock 12_eco_hold_func 12_eco_hold 12_eco_last
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)

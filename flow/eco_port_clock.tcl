@@ -1,5 +1,5 @@
-# The ECO's port clock round (ROUND=port_clock), run after the hold rounds and ahead of the last
-# electrical round: this file adds the round's edits, runs flow/eco.tcl on them, and then judges
+# The ECO's port clock round (ROUND=port_clock), run after the setup round that follows the diode
+# round and ahead of the hold rounds: this file adds the round's edits, runs flow/eco.tcl on them, and then judges
 # the port registers' clock arrivals on the round's own extraction.
 source flow/settings.tcl
 
@@ -138,8 +138,13 @@ proc driver_arrival {net} {
     return [iterm_arrival $driver]
 }
 
+# A register moved earlier launches earlier, so hold follows at this corner; the hold rounds after
+# this one repair the fast corner.
 set edits(port_clock) {
     balance_port_clocks
+    estimate_parasitics -placement
+    read_spef $::env(SPEF)
+    repair_timing -hold -hold_margin $eco(hold_margin)
 }
 
 source flow/eco.tcl
