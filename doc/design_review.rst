@@ -181,3 +181,45 @@ the run or test that closes it.
      - Testbench assertions ``sample_hold``, ``capture_phase``, ``control_data_phase`` and
        ``control_load_phase``.
      - every bench run; ``make multicycle-self-test`` shows each one failing
+   * - I5
+     - The diode round's diodes joined the SRAM address and control nets above the pins'
+       Metal2, and the router could run Metal2 from a pin along the SRAM's edge. In run r9 the
+       stricter antenna deck marked ``A_BIST_ADDR[6]`` of the twiddle table at 200.5 against
+       200 at Metal2, about 29 um2 of Metal2 past a pin whose budget is 29.2 um2.
+     - Metal2 is kept out of the halo in front of each SRAM's control pins, from 2 um past the
+       edge, and the strip along the edge is closed at both ends of the pin group, so every
+       route leaves these pins upward. ``make sram-pin-ratios`` holds each of them under 200 at
+       every layer.
+     - run r10, ``make antenna-deck`` and ``make sram-pin-ratios``
+   * - I6
+     - The diode round skipped a pin whose net already carried a diode elsewhere (``A_WEN`` of
+       the band A capture memory and of the twiddle table in run r9), although such a diode
+       protects the pin only from the layer at which it joins.
+     - Every SRAM address and control pin takes a diode of its own.
+     - run r10, ``eco_diodes_func_1_diodes.txt``
+   * - I7
+     - The ECO's setup round was discarded in runs r7 and r9. It ran ahead of the electrical
+       round, so its estimate could not see the nets that the router had detoured (+0.151 ns
+       estimated, -0.147 ns extracted), and the diode round's rerouting then cost 46 ps with
+       no setup round after it.
+     - The electrical round runs first, the setup rounds keep the extraction of every net that
+       they do not change and repeat toward a 0.2 ns target, and a setup round follows the
+       diode round. A round that leaves setup worse is not kept.
+     - run r10, ``eco_setup_func_*_round.txt``
+   * - I8
+     - The port skew on ``clk`` stood at its 0.5 ns bound (0.496 ns in runs r7 and r9, and
+       0.521 ns after detailed routing in run r10). Four registers, band B's control data and
+       load and both control clock dividers, hang deep on the body tap's tree, which the tree's
+       estimate put 0.2 ns past the port registers' mean and routing 0.5 ns.
+     - The ECO's port clock round moves each port register more than 0.2 ns past the mean onto
+       the net of its own clock path that puts it nearest the mean, on the extraction, and fails
+       the stage if one is left beyond 0.5 ns.
+     - run r10, sign-off ``clocks``
+   * - I9
+     - The Liberty models of ``make views`` stated ``host_rx_clk`` to ``host_tx_clk`` as edge
+       arcs whose opposite transitions held -18 ns, which moved the host outputs' capture edge
+       22 ns early at the next level.
+     - The forwarded clock is taken from a second model written without the ``host_rx_clk``
+       clock, as a positive combinational arc, and ``make views`` compares every arc at the
+       host, sample and control ports with the final netlist within 1 ps.
+     - run r10, ``make views``

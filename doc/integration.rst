@@ -116,9 +116,10 @@ In scan shift every input, ``rst_n`` and the test pins included, is held to the 
 budgets above. Otherwise ``rst_n`` is asynchronous, and ``scan_mode``, ``scan_enable`` and
 ``bist_enable`` are static and carry no budget.
 
-In run r9 sign-off measured a worst setup slack of +0.0505 ns and a worst hold
-slack of +0.0327 ns over all modes and corners, with the registers on port paths
-at most 0.515 ns from their mean clock arrival (0.496 ns in func, against 0.5).
+In run r10 sign-off measured a worst setup slack of +0.3208 ns and a worst hold
+slack of +0.0325 ns over all modes and corners, with the registers on port paths
+at most 0.212 ns from their mean clock arrival in func and bist (against 0.5) and
+0.540 ns in shift (against 1.2).
 
 Start-up
 --------
@@ -146,7 +147,7 @@ Test
 Memory BIST runs at speed while ``bist_enable`` is high, with ``scan_mode`` and
 ``scan_enable`` low and ``clk`` at 117 MHz. It tests all nine memories at once (March C-) and
 raises ``bist_done``, and ``bist_fail`` with it on any miscompare, 10,249 ``clk`` cycles after
-``bist_enable`` rises (the final netlist of run r9 was seen to finish after
+``bist_enable`` rises (the final netlist of run r10 was seen to finish after
 10,248 cycles). Both hold until ``bist_enable`` falls, so the tester may read them
 as levels.
 
@@ -168,7 +169,7 @@ tester holds it high during shift.
      - 5
      - 6
      - 7
-   * - Flops (r9)
+   * - Flops (r10)
      - 737
      - 737
      - 737
@@ -185,7 +186,7 @@ netlist, and patterns must be generated from that netlist. ``scan_mode``, ``scan
 Power and IR drop
 -----------------
 
-The workload for power keeps both bands acquiring with back-to-back transforms. In run r9
+The workload for power keeps both bands acquiring with back-to-back transforms. In run r10
 it draws an estimated 68.7 mW at the typical corner (1.2 V, 25 C), 2.7
 mW of it in the pads. The estimated static IR drop at that power, fed from the six VDD and
 six VSS pads, is 0.60 percent on VDD and 0.51 percent on
@@ -195,8 +196,9 @@ workload's power.
 Estimates
 ---------
 
-* The SRAMs are seen only through the kit's Liberty and LEF views. Their read timing, their
-  power and the antenna figures at their pins rest on those views, and the fast view is
+* The SRAMs are seen only through the kit's Liberty and LEF views, except for the antenna
+  figures at their address and control pins, which ``make sram-pin-ratios`` takes from the
+  SRAM's GDS. Their read timing and power rest on those views, and the fast view is
   characterized at -55 C where the cells are at -40 C.
 * Power is computed at the typical corner only, from activity without cell delays, so glitch
   power is left out. No figure is given for the slow or fast corner or for peak current.

@@ -112,3 +112,12 @@ Runs
      - DRC clean (sign-off)
      - as r9
      - 009_diode_stage_run.rst
+   * - r10 new ECO order, diode keep-outs, port clock round; ``make signoff`` from a clean checkout
+     - whole sign-off, recorded; every own check passes
+     - +0.3208 (sign-off; own extraction +0.321)
+     - 0
+     - +0.0325 (func and shift, fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets, DRC clean (sign-off); both antenna decks 0 markers
+     - 1,404,357 cells and macros (51.75% of the L)
+     - 010_release_1_1_run.rst

@@ -8,76 +8,77 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/final_r8.png" width="320" alt="final GDS of runs r8 and r9 with seal ring, fill not drawn">
+<img src="runs/final_r10.png" width="320" alt="final GDS of run r10 with seal ring, fill not drawn">
+
+**Run r10 is signed off: SIGNOFF PASS, and every own check passes.** Run r10, `make gds` and
+`make signoff` from a clean checkout (an empty `build/`, brought forward twice between ECO stages,
+as `runs/010_release_1_1_run.rst` states), built the flow from synthesis to the filled GDS, ran
+the whole sign-off in every mode and corner (SIGNOFF PASS, 29 passed, figures in
+`runs/signoff.csv`) and every own check of this commit beside it, all passing, `antenna-deck`
+(the kit's deck and its stricter copy, 0 markers each) and `sram-pin-ratios` included. It adds
+to release 1.0 a diode of its own beside every SRAM address and control input, with Metal2 kept
+out of the halo in front of those pins so that every route leaves them upward; the ECO's rounds
+in a new order (electrical, setup, diodes, setup, port clock, hold, electrical); a port clock
+round that balances the registers on port paths; and Liberty models whose forwarded host clock
+and port arcs match the netlist. The table gives each target of the specification with run
+r10's figure.
 
 **Release 1.0 is commit e9d5e66, signed off: SIGNOFF PASS.** Run r7, `make signoff` from a
-clean checkout (an empty `build/`), built the flow from synthesis to the filled GDS, ran the
-whole sign-off in every mode and corner (SIGNOFF PASS) and every own check of that commit (all
-passed), with setup +0.0965 ns and hold +0.0341 ns (`runs/007_release_run.rst`). `signoff run
-signoff/lanesboro.toml --release` on commit e9d5e66 with r7's build then gave SIGNOFF PASS
-with 30 checks passed, the lock and the record among them (`runs/008_release_1_0.rst`).
-
-**Main is signed off by `signoff` but is not a release: one own check fails.** Main adds to
-release 1.0 a diode beside every SRAM address and control input (ECO stage `12_eco_diodes`)
-and the own check `make antenna-deck`, which runs the kit's KLayout antenna deck and a
-stricter copy of it on the final GDS. Run r9, `make signoff` from a clean checkout of 087f943
-(`runs/009_diode_stage_run.rst`), gave SIGNOFF PASS (29 passed, figures in
-`runs/signoff.csv`) and every own check passed but `antenna-deck`: the kit's deck finds no
-marker, the stricter copy one net into `u_sine_twiddle` at a cumulative ratio of 200.5 against
-200 (on release 1.0's GDS it marked five nets, at 209 to 253). `signoff run
---release` on commit ad2810a with r9's build gave SIGNOFF PASS as well (30 passed, the record
-included); the failing own check keeps main from being marked a release.
-`signoff/pending` is empty. The table gives each target of the specification with run r9's
-figure and the commit that made it; the commits on main after 087f943 change only records
-and documents, so main's flow is r9's.
+clean checkout, gave SIGNOFF PASS with every own check of that commit passing, setup +0.0965 ns
+and hold +0.0341 ns (`runs/007_release_run.rst`), and `signoff run --release` on e9d5e66 gave
+SIGNOFF PASS with 30 checks passed (`runs/008_release_1_0.rst`). On its GDS the stricter
+antenna deck, added later, marks five nets into the two sine SRAMs at 209 to 253 against 200.
+Run r9 (`runs/009_diode_stage_run.rst`), main after release 1.0, passed sign-off but
+not that deck (one net at 200.5).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.0505 ns (sign-off, func and bist; the flow's own extraction read +0.051) | r9, 087f943 |
-| Hold at slow, typical and fast | no violation | +0.0327 ns (sign-off, func and shift at the fast corner); removal +0.247 ns, recovery met | r9, 087f943 |
-| Clock slew at typical | at most 150 ps | 88.6 ps, 0 of 6,004 pins over; port skew 0.496 ns against 0.5 (func), 0.515 against 1.2 (shift) | r9, 087f943 |
-| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the 54 pad pins that face the board are judged by their tables' range) | r9, 087f943 |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.3208 ns (sign-off, func and bist; the flow's own extraction read +0.321) | r10 |
+| Hold at slow, typical and fast | no violation | +0.0325 ns (sign-off, func and shift at the fast corner); removal +0.248 ns, recovery met | r10 |
+| Clock slew at typical | at most 150 ps | 90.9 ps, 0 of 6,004 pins over; port skew 0.212 ns against 0.5 (func and bist, slow), 0.540 against 1.2 (shift) | r10 |
+| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the pad pins that face the board are judged by their tables' range) | r10 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
-| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r9, d889e3a |
-| Cells | about 38,700 with one butterfly, as corrected after the first synthesis (first estimate about 31,000, before the host FIFOs of flip-flops and the complex multiply were counted) | 37,687 after synthesis, one butterfly | r9 |
-| Utilization over the L | 52% on the final database | 51.75% on the final database (1.404 of 2.714 mm2), own check | r9, 087f943 |
-| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.21%; farthest cell 112.7 um | r9, 087f943 |
-| IR drop | 1.6% at the workload's power | 0.60% on VDD, 0.51% on VSS (68.7 mW) | r9, 087f943 |
-| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r9, 087f943 |
-| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck 0 markers, its stricter copy 1 net (own check, fails) | r9, 087f943 |
-| DRC | clean | clean: no marker that sign-off counts (934 inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r9, 087f943 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.5% lines, 94.4% branches; mutants 26 of 30 and 15 of 20 (9 survivors) | r9 |
+| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r10 |
+| Cells | about 38,700 with one butterfly, as corrected after the first synthesis (first estimate about 31,000, before the host FIFOs of flip-flops and the complex multiply were counted) | 37,687 after synthesis, one butterfly | r10 |
+| Utilization over the L | 52% on the final database | 51.75% on the final database (1.404 of 2.714 mm2), own check | r10 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.21%; farthest cell 112.7 um | r10 |
+| IR drop | 1.6% at the workload's power | 0.60% on VDD, 0.51% on VSS (68.7 mW) | r10 |
+| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r10 |
+| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck and its stricter copy 0 markers each; SRAM control inputs at most 113.2 by the per-layer reading (own checks) | r10 |
+| DRC | clean | clean: no marker that sign-off counts (markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r10 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.5% lines, 94.4% branches; mutants 26 of 30 and 15 of 20 (9 survivors) | r10 |
 
 Runs are described in `runs/runs.rst`.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty: the last whole sign-off run (r9) found no item open. Open, and
-the weaknesses that stay listed:
+`signoff/pending` is empty: the last whole sign-off run (r10) found no item open. The
+weaknesses that stay listed:
 
-- Open: the own check `antenna-deck` fails on r9's GDS. The stricter copy of the kit's
-  antenna deck, in which only a diode joined to the gate at the layer protects it, marks two
-  gates of one net inside `u_sine_twiddle` near `A_ADDR[6]` and `A_BIST_ADDR[6]` at a
-  cumulative ratio of 200.5 against 200, reached at Metal2; the diode that the net carries
-  joins it above Metal2. The kit's deck and sign-off's antenna check pass it. On release 1.0's
-  GDS the stricter copy marked five nets into the two sine SRAMs at 209 to 253
-  (`runs/008_release_1_0.rst`), which the diode stage cleared.
-- The port skew on `clk` in func and bist is 0.496 ns against its 0.5 ns limit (r7 and r9),
-  the figure nearest its limit; setup is +0.0505 ns (r9), down from +0.0965 ns in release 1.0
-  after the diode stage's rerouting.
-- The ECO's setup round cannot see nets that the router detoured; in r7 and r9 it was discarded
-  (-0.110 to -0.147 ns by extraction, +0.151 by its estimate) and the electrical round after
-  it, which buffers extracted violators, brought setup to +0.100 ns. The electrical round
-  should run before the setup round.
+- The port clock round corrects the port registers' skew on the routed database, not in the
+  clock tree script: the tree's placement estimate put the four late registers 0.19 ns past
+  the mean and routing 0.5 ns, which only the extraction shows. The tree script still balances
+  whole taps.
+- The host's logic is placed on both sides of the turned sine tables, so nets of its FIFO read
+  multiplexer detour around them (about 1 mm of wire for a load 174 um away in r10). The ECO's
+  electrical and setup rounds buffer and size those nets; placement was not changed.
+- `make sram-pin-ratios` is the project's own per-layer reading of the SRAM control inputs from
+  the database's routes and the SRAM's GDS. It was seen to fail on a database without the
+  diode round's keep-outs (17 pins over 200) and on the old diode round's result (one pin at
+  369.3), but it was not compared with the stricter KLayout deck on a chip that the deck marks;
+  where it finds no diode on a pin's side it counts none, so it errs high.
+- The Metal2 keep-outs of the diode round leave a 2 um strip along each SRAM's edge inside the
+  pin group, where Metal2 can still run (5.7 um2 at worst in r10, against budgets of 26 um2
+  and more).
 - The hold rounds and the last electrical round judge only their own corner; sign-off then
   checked every mode and corner.
 - Several RTL units were written after reading the reference model, which reduces the
   testbench's independence from the RTL.
 - A half-bin carrier offset still gives adjacent-bin errors on many payloads, and the
   specification does not yet state the tolerated carrier offset.
-- Nine mutant survivors remain (26 of 30 and 15 of 20 caught in r9, against 85% and 70%).
+- Nine mutant survivors remain (26 of 30 and 15 of 20 caught in r10, against 85% and 70%).
 - The estimate ahead of extraction matches the extraction in total but not path by path
   (0.4 ns either way on single endpoints of run r5), so repair at global routing keeps a
   0.2 ns margin.
@@ -148,6 +149,7 @@ database.
     make signoff                                              # whole sign-off, the own checks, views and pinout
     make antenna-deck                                         # the kit's KLayout antenna deck and a stricter copy on the GDS
     make antenna-report ODB=... BEFORE=...                    # antenna ratios by region and the diodes by stage
+    make sram-pin-ratios ROUTED_ODB=...                       # per-layer antenna ratios of the SRAM control inputs
     make bench                                                # testbench on the RTL through sign-off
     make cases                                                # regenerates tests/cases from the model
 
