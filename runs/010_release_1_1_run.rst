@@ -1,17 +1,21 @@
-Run r10: release 1.1 candidate
-==============================
+Run r10: release 1.1
+====================
 
 Run r10 is ``make gds`` and then ``make signoff`` from a clean checkout with an empty
 ``build/`` (``/work/devA``, 12 threads), started on commit 53a103c (main at run r9). Its
 stages up to detailed routing gave r9's figures (``route_summary.txt``: 0 router markers, 12
 antenna nets by the flow's check, as in r9). The ECO stages changed in this run, so the checkout
-was brought forward twice while make stood between stages, and every stage ran once with the
-inputs of the commit that it names:
+was brought forward three times, each time before the stages that the new commit changed had
+run to their end:
 
-- after detailed routing, to fba5e67 (new ECO order), before any ECO stage had finished; the
-  old order's first setup round, already started, was stopped and its output never written;
-- after the ECO's electrical round, to 7447df8 (port clock round, the Metal2 walls of the diode
-  round, ``make sram-pin-ratios``), whose inputs to the electrical round are those of fba5e67.
+- after detailed routing, to fba5e67 (new ECO order); the old order's first setup round,
+  already started, was stopped and its output never written;
+- after the ECO's electrical round, to 7447df8 (port clock round after the hold rounds, the
+  Metal2 walls of the diode round, ``make sram-pin-ratios``), whose inputs to the electrical
+  round are those of fba5e67;
+- after the port clock round failed (below), to 908af85, which runs it ahead of the hold
+  rounds. The hold rounds of 7447df8's order had run once already; their results were replaced
+  when make ran them again on the port clock round's output.
 
 At the end ``make signoff`` recomputed every stage's digest against the last commit and rebuilt
 nothing. The record run ran as ``make signoff SIGNOFF_CHECKS=``, and the own checks ran beside
@@ -29,11 +33,11 @@ twiddle table on r9's GDS, at a cumulative ratio of 200.5 against 200, Metal2 al
 and per-net measure. The two gates are the input inverter of ``A_BIST_ADDR[6]`` (master
 coordinates x 192.00, y 39.17 and 40.98, which land at y 789.2 um on the chip, as the markers
 do; ``A_ADDR[6]``'s inverter lands at 787.7). That pin's own Metal2 gives 54.40 of the ratio,
-so r9's route put about 29.3 um2 of Metal2 past the pin, against a budget of 29.24 um2 (146 um
-of 0.2 um wire), and the diode that the round placed beside the pin joined the net only above
-Metal2. The router had reached the pin on Metal2 and run Metal2 on from it; Metal2 is the
-preferred direction along the pin edge of the two turned sine tables and across it for the
-other seven SRAMs.
+so r9's route must have joined about 29.3 um2 of Metal2 to the pin at Metal2, against a budget
+of 29.24 um2 (146 um of 0.2 um wire), while the diode that the round placed beside the pin
+joined the net only above Metal2. Nothing kept the router from running Metal2 on from a pin:
+Metal2 is the preferred direction along the pin edge of the two turned sine tables and across
+it for the other seven SRAMs.
 
 The SRAM's figures by pin (both masters, ``make sram-pin-ratios`` writes them to
 ``build/checks/sram_pins/``): the LEF's ANTENNAGATEAREA matches the GDS on every pin, and its
@@ -314,8 +318,15 @@ the final netlist from four starts and with stuck cells, ``four-state``, ``check
 Release run
 -----------
 
-``signoff run signoff/lanesboro.toml --release`` runs next on the commit that records these
-figures, with r10's build.
+``signoff run signoff/lanesboro.toml --release`` on commit a65beca, which records these figures,
+with r10's build, from the same checkout beside the locked limits (about 19 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1067 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS lanesboro: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is commit a65beca. The commits after it change only records and documents.
 
 What was not checked
 --------------------

@@ -121,3 +121,12 @@ Runs
      - 0 router markers, 0 antenna nets, DRC clean (sign-off); both antenna decks 0 markers
      - 1,404,357 cells and macros (51.75% of the L)
      - 010_release_1_1_run.rst
+   * - ``signoff run --release`` on r10's build, commit a65beca
+     - release run, SIGNOFF PASS (30 passed, lock and record included); release 1.1
+     - +0.3208 (sign-off)
+     - 0
+     - +0.0325 (sign-off)
+     - 0
+     - DRC clean (sign-off)
+     - as r10
+     - 010_release_1_1_run.rst

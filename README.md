@@ -10,12 +10,14 @@ L-shaped core that leaves the northeast corner empty.
 
 <img src="runs/final_r10.png" width="320" alt="final GDS of run r10 with seal ring, fill not drawn">
 
-**Run r10 is signed off: SIGNOFF PASS, and every own check passes.** Run r10, `make gds` and
-`make signoff` from a clean checkout (an empty `build/`, brought forward twice between ECO stages,
+**Release 1.1 is commit a65beca, signed off: SIGNOFF PASS.** Run r10, `make gds` and `make
+signoff` from a clean checkout (an empty `build/`, brought forward three times between ECO stages,
 as `runs/010_release_1_1_run.rst` states), built the flow from synthesis to the filled GDS, ran
 the whole sign-off in every mode and corner (SIGNOFF PASS, 29 passed, figures in
-`runs/signoff.csv`) and every own check of this commit beside it, all passing, `antenna-deck`
-(the kit's deck and its stricter copy, 0 markers each) and `sram-pin-ratios` included. It adds
+`runs/signoff.csv`) and every own check of that commit beside it, all passing, `antenna-deck`
+(the kit's deck and its stricter copy, 0 markers each) and `sram-pin-ratios` included.
+`signoff run signoff/lanesboro.toml --release` on commit a65beca with r10's build then gave
+SIGNOFF PASS with 30 checks passed, the lock and the record among them. It adds
 to release 1.0 a diode of its own beside every SRAM address and control input, with Metal2 kept
 out of the halo in front of those pins so that every route leaves them upward; the ECO's rounds
 in a new order (electrical, setup, diodes, setup, port clock, hold, electrical); a port clock
