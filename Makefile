@@ -31,6 +31,27 @@ final: $(BUILD)/13_final.odb
 gds: $(BUILD)/13_final.gds
 picture: $(REPORTS)/placement.png $(REPORTS)/final.png
 
+# Release 1.1, the start of the metal ECO: the final database of commit a65beca, built by that
+# commit's own Makefile from its own files in a folder of its own, since the changed RTL would give
+# another placement. The commit's files are taken from this checkout's history and dated 2000, so
+# that a build made before them stays current in that commit's rules which compare dates (its SPEF
+# rule reads the extraction script's date, and a new SPEF differs in its date line).
+BASE_COMMIT := a65becab41d80c05ac338bb343f7cf8f6a87ed8c
+BASE := build/base
+BASE_FLOW := $(BASE)/build/flow
+BASE_ODB := $(BASE_FLOW)/13_final.odb
+.PHONY: base
+base:
+	@git rev-parse --git-dir > /dev/null 2>&1 || { echo "make base: this folder is not a git checkout, so release 1.1 (commit $(BASE_COMMIT)) cannot be taken from its history; the metal ECO starts from that commit's final database"; exit 1; }
+	@git merge-base --is-ancestor $(BASE_COMMIT) HEAD 2> /dev/null || { echo "make base: release 1.1 (commit $(BASE_COMMIT)) is not in this checkout's history; the metal ECO starts from that commit's final database, so it cannot be built here"; exit 1; }
+	@if [ "$$(cat $(BASE)/COMMIT 2> /dev/null)" != $(BASE_COMMIT) ]; then \
+	    find $(BASE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} + 2> /dev/null || true; \
+	    mkdir -p $(BASE); git archive $(BASE_COMMIT) | tar -x -C $(BASE); echo $(BASE_COMMIT) > $(BASE)/COMMIT; \
+	    find $(BASE) -path $(BASE)/build -prune -o -exec touch -h -d 2000-01-01 {} +; \
+	fi
+	env -u BUILD -u RTL_FILES -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE) final
+
+
 # Each stage runs again only when the content of its inputs changes. A digest lists the stage's
 # settings and the checksums of its files, and is rewritten only when that list differs, so make
 # compares the outputs against a file whose date moves with content alone.
