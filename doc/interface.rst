@@ -242,8 +242,9 @@ ignored and returns no reply. Register packets are executed in arrival order.
    * - 0x00
      - ID
      - R
-     - 0x4C484301
-     - identifier
+     - 0x4C484302
+     - bits 31:8 identifier 0x4C4843, bits 7:0 revision (0x02 from release 1.2, 0x01 in
+       releases 1.0 and 1.1)
    * - 0x01
      - CONTROL
      - RW
@@ -291,7 +292,7 @@ ignored and returns no reply. Register packets are executed in arrival order.
      - RW
      - 0x00081018
      - bits 7:0 up threshold, bits 15:8 down threshold (signed), bits 23:16 band
-       hysteresis, bit 24 enable
+       hysteresis, bit 24 enable, bit 25 band hold
    * - 0x21
      - LQE_STATUS
      - R
@@ -362,6 +363,11 @@ Where requests meet
      - accepted
    * - register read and a received packet both waiting for the transmitter
      - the register reply goes first
+   * - ``LQE_CONFIG`` write and a packet decision in the same cycle
+     - the rates are decided with the fields before the write. The preferred band is
+       evaluated in the cycle after the decision, so it uses the written band hold, enable
+       and hysteresis. A write in the cycle of that evaluation applies from the next
+       decision.
 
 Resets at the ports
 -------------------

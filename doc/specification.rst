@@ -501,6 +501,13 @@ acquisition goes back to its configured rate without a packet. While
 ``LQE_CONFIG.enable`` is 0 the rates stay as configured, no decision is made and the
 preferred band holds.
 
+``LQE_CONFIG.band_hold`` (bit 25, cleared by core reset) holds the preferred band while rates
+are still decided. While it is 1, a decision that would change the preferred band leaves it
+unchanged and sends no link-quality packet for that change, and a rate change in the same
+decision is still made and sent. Clearing the bit changes nothing by itself, because the
+next packet decision evaluates the band as usual. The band is evaluated in the cycle after
+the packet decision, with the value that band hold has in that cycle.
+
 Host link
 ~~~~~~~~~
 

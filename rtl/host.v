@@ -39,6 +39,7 @@ module host (
     output wire [7:0]  lqe_down,
     output wire [7:0]  lqe_hysteresis,
     output wire        lqe_enable,
+    output wire        lqe_band_hold,
 
     input  wire        tracking_a,
     input  wire        tracking_b,
@@ -273,6 +274,7 @@ module host (
         .lqe_down         (lqe_down),
         .lqe_hysteresis   (lqe_hysteresis),
         .lqe_enable       (lqe_enable),
+        .lqe_band_hold    (lqe_band_hold),
         .tracking_a       (tracking_a),
         .tracking_b       (tracking_b),
         .engine_busy      (engine_busy),

@@ -34,6 +34,7 @@ module host_registers (
     output reg  [7:0]  lqe_down,
     output reg  [7:0]  lqe_hysteresis,
     output reg         lqe_enable,
+    output reg         lqe_band_hold,
 
     input  wire        tracking_a,
     input  wire        tracking_b,
@@ -119,6 +120,7 @@ module host_registers (
             lqe_down <= 8'h10;
             lqe_hysteresis <= 8'h08;
             lqe_enable <= 1'b0;
+            lqe_band_hold <= 1'b0;
         end else begin
             if (bist_active)
                 run <= 1'b0;
@@ -171,6 +173,7 @@ module host_registers (
                         lqe_down <= write_data[15:8];
                         lqe_hysteresis <= write_data[23:16];
                         lqe_enable <= write_data[24];
+                        lqe_band_hold <= write_data[25];
                     end
                     default: begin
                     end
@@ -237,7 +240,7 @@ module host_registers (
     always @(*) begin
         read_known = 1'b1;
         case (read_address)
-            ID:               read_data = 32'h4C484301;
+            ID:               read_data = 32'h4C484302;
             CONTROL:          read_data = {31'd0, run};
             STATUS:           read_data = {29'd0, engine_idle, tracking_b, tracking_a};
             BAND_A_RATE:      read_data = {29'd0, rate_config_a};
@@ -250,7 +253,7 @@ module host_registers (
             BAND_B_HOP:       read_data = {1'b0, hop_start_b, 6'd0, hop_count_b, 1'b0, hop_offset_b, 1'b0, hop_step_b};
             BAND_B_BASE:      read_data = {8'd0, hop_base_b};
             BAND_B_SPACING:   read_data = {8'd0, hop_spacing_b};
-            LQE_CONFIG:       read_data = {7'd0, lqe_enable, lqe_hysteresis, lqe_down, lqe_up};
+            LQE_CONFIG:       read_data = {6'd0, lqe_band_hold, lqe_enable, lqe_hysteresis, lqe_down, lqe_up};
             LQE_STATUS:       read_data = {snr_average_b, snr_average_a, 5'd0, rate_b, 1'b0, rate_a, 3'd0, preferred_band};
             PACKET_COUNT:     read_data = {failed_b, failed_a, good_b, good_a};
             DROP_COUNT:       read_data = {16'd0, refused, dropped};

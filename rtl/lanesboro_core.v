@@ -67,6 +67,7 @@ module lanesboro_core (
     wire [7:0]  lqe_down;
     wire [7:0]  lqe_hysteresis;
     wire        lqe_enable;
+    wire        lqe_band_hold;
 
     // conditioning to engine
     wire        window_valid_a;
@@ -482,6 +483,7 @@ module lanesboro_core (
         .rst_n            (core_rst_n),
         .run              (run),
         .enable           (lqe_enable),
+        .band_hold        (lqe_band_hold),
         .up_threshold     (lqe_up),
         .down_threshold   (lqe_down),
         .hysteresis       (lqe_hysteresis),
@@ -548,6 +550,7 @@ module lanesboro_core (
         .lqe_down             (lqe_down),
         .lqe_hysteresis       (lqe_hysteresis),
         .lqe_enable           (lqe_enable),
+        .lqe_band_hold        (lqe_band_hold),
         .tracking_a           (tracking_a),
         .tracking_b           (tracking_b),
         .engine_busy          (engine_busy),

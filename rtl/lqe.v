@@ -3,6 +3,7 @@ module lqe (
     input  wire        rst_n,
     input  wire        run,
     input  wire        enable,
+    input  wire        band_hold,
     input  wire [7:0]  up_threshold,
     input  wire [7:0]  down_threshold,
     input  wire [7:0]  hysteresis,
@@ -41,6 +42,7 @@ module lqe (
     wire       other_good;
     wire [9:0] advantage;
     wire       switch_band;
+    wire       band_change;
 
     lqe_band u_band_a (
         .clk            (clk),
@@ -94,13 +96,16 @@ module lqe (
     assign switch_band     = enable && run && (decided_a || decided_b) && other_good &&
                              ($signed(advantage) > $signed({2'b00, hysteresis}));
 
+    // a held band still lets a rate change through
+    assign band_change     = switch_band && !band_hold;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             preferred_band <= 1'b0;
             decision_event <= 1'b0;
         end else begin
-            decision_event <= switch_band || rate_changed_a || rate_changed_b;
-            if (switch_band) begin
+            decision_event <= band_change || rate_changed_a || rate_changed_b;
+            if (band_change) begin
                 preferred_band <= !preferred_band;
             end
         end
