@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: sram-pin-ratios synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
+.PHONY: layout sram-pin-ratios synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -28,6 +28,7 @@ global_route: $(BUILD)/11_global_route.odb
 detail_route: $(BUILD)/12_detail_route.odb
 eco: $(BUILD)/12_eco_last.odb
 final: $(BUILD)/13_final.odb
+layout: $(BUILD)/13_layout.odb
 gds: $(BUILD)/13_final.gds
 picture: $(REPORTS)/placement.png $(REPORTS)/final.png
 
@@ -222,10 +223,30 @@ $(BUILD)/12_eco_last.odb: $(BUILD)/12_eco_last.digest
 	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_last.log
 
-$(BUILD)/13_final.digest: $(BUILD)/12_eco_last.odb FORCE
+# The final stage of a new layout of the RTL; release 1.2 is the metal ECO below instead
+$(BUILD)/13_layout.digest: $(BUILD)/12_eco_last.odb FORCE
 	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_last.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
+$(BUILD)/13_layout.odb: $(BUILD)/13_layout.digest
+	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_layout.log
+
+# Release 1.2: band hold and revision 0x02 as a metal ECO on release 1.1's final database, with
+# the spare groups' cells (flow/eco_patch.tcl), routed in the same session
+$(BUILD)/13_patch.digest: base FORCE
+	$(call digest,kit route groute droute spares patch,$(BASE_ODB) flow/eco_patch.tcl flow/common.tcl)
+$(BUILD)/13_patch.odb: $(BUILD)/13_patch.digest
+	BASE_ODB=$(BASE_ODB) $(OPENROAD) flow/eco_patch.tcl | tee $(BUILD)/13_patch.log
+
+$(BUILD)/13_final.digest: $(BUILD)/13_patch.odb FORCE
+	$(call digest,kit,$(BUILD)/13_patch.odb flow/patch_final.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
-	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
+	$(OPENROAD) flow/patch_final.tcl | tee $(BUILD)/13_final.log
+
+# the patched database's setup and hold on its extraction, in every mode at both corners
+.PHONY: patch-timing
+patch-timing: $(BUILD)/13_final.spef
+	for corner in $$(echo 'source flow/settings.tcl; puts $$corners(names)' | tclsh); do \
+	    for mode in $(VIEW_MODES); do MODE=$$mode CORNER=$$corner $(OPENROAD) flow/patch_timing.tcl; done; \
+	done
 
 # GDS: the DEF streamed with the kit's cell layouts, then the seal ring, the kit's TopMetal1 and
 # TopMetal2 fill, and the Activ, GatPoly and Metal1 to Metal5 fill
@@ -295,7 +316,7 @@ clock-report:
 
 # a shift through every scan chain of the final netlist
 check-scan:
-	$(PYTHON) scripts/scan_shift_check.py $(NETLIST) --chains $(REPORTS)/scan_chains.txt --work build/checks/scan
+	$(PYTHON) scripts/scan_shift_check.py $(NETLIST) --chains $(BASE_FLOW)/reports/scan_chains.txt --work build/checks/scan
 
 # memory BIST on the final netlist, passing and with a stuck cell
 check-bist:

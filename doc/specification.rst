@@ -740,3 +740,46 @@ global routing (run r3), which is why the second upper bank moved into the east 
 arm ends. The core ring on TopMetal1 and TopMetal2 follows the six edges of the L, straps on
 TopMetal1 (vertical) and TopMetal2 (horizontal) cover it, and signals route on Metal1 to
 Metal5.
+
+Metal change of release 1.2
+---------------------------
+
+Band hold and the ID revision are added to release 1.1's layout in Metal1 to Metal5 and
+their vias alone, with cells of the spare groups that the layout already holds. No cell is
+added, moved, resized or removed. ``flow/eco_patch.tcl`` finds every net below by a query on
+release 1.1's final database and writes each cell that it uses into the run's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Logic
+   * - band hold register
+     - spare flop (``sg13g2_dfrbp_1``) and multiplexer
+     - the flop is already on the core clock tree. Its reset joins the net that resets
+       ``LQE_CONFIG.enable``, and its multiplexer takes write data bit 25 while the enable's
+       write select is active and its own output otherwise
+   * - band change
+     - NOR2 and inverter
+     - the inverted band switch, which drives the preferred band's XNOR and the decision
+       event's NAND, is replaced by NOT (switch AND NOT hold)
+   * - ``LQE_CONFIG`` bit 25 read
+     - NAND2 and multiplexer
+     - one AND input of reply bit 25's load gate is gated by NOT (LQE_CONFIG select AND
+       hold), with the multiplexer's other input on a tie cell
+   * - ``ID`` bit 0
+     - none
+     - the ID select's OR input in reply bit 0's multiplexer moves to a spare tie cell
+   * - ``ID`` bit 1
+     - inverter and NOR2
+     - one AND input of reply bit 1's load gate is gated by NOT (ID select)
+
+A reply bit's load gate computes ``~((~q & ~load) | (b1 & b2))``, where ``b1 & b2`` is the
+inverted read data while the reply loads and 0 otherwise, so clearing ``b1`` while a term is
+true sets the bit in a loaded reply and leaves a held reply alone. The equivalence check
+compares the patched netlist with the synthesis of the changed RTL register by register.
+
+The band hold register has no scan cell, since the spare flops have none, so it is outside
+the eight chains and its output is not controlled or observed by scan. Its logic and the
+gates that it drives (the band change and the bit 25 read) are tested only functionally.

@@ -283,3 +283,6 @@ set spares(tie) sg13g2_tielo
 set spares(tie_fanout) 7
 set spares(clock_port) clk
 set spares(clock_pin) CLK
+
+# metal ECO on release 1.1: a net that a patch cell joins stays at or below the kit's fanout limit
+set patch(max_fanout) 8

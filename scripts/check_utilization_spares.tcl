@@ -90,7 +90,8 @@ if {$final} {
 }
 
 # Spares. A spare counts while it drives nothing and each input but its clock is on a tie cell's
-# net; a spare that an ECO has taken into use is left out of the area.
+# net; a spare that an ECO has taken into use is left out of the area, and a group counts for the
+# distance and its tie cells for the area only while it has an unused spare.
 proc is_tie {master} {
     set inputs 0
     set outputs 0
@@ -121,6 +122,8 @@ set untied_groups {}
 set group_centers {}
 dict for {group insts} $spare_insts {
     set has_tie 0
+    set tie_area 0.0
+    set unused 0
     set left ""
     foreach inst $insts {
         set master [$inst getMaster]
@@ -135,7 +138,7 @@ dict for {group insts} $spare_insts {
         }
         if {[is_tie $master]} {
             set has_tie 1
-            set spare_area [expr {$spare_area + [area_um2 $master]}]
+            set tie_area [expr {$tie_area + [area_um2 $master]}]
             continue
         }
         set in_use 0
@@ -153,24 +156,29 @@ dict for {group insts} $spare_insts {
         }
         if {$in_use} {
             lappend used_spares [$inst getName]
+            lappend placed_cells $inst
         } elseif {$loose} {
             lappend loose_spares [$inst getName]
         } else {
             incr spare_count
+            incr unused
             set spare_area [expr {$spare_area + [area_um2 $master]}]
         }
     }
     if {!$has_tie} {
         lappend untied_groups $group
     }
-    dict set group_centers $group [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+    if {$unused} {
+        set spare_area [expr {$spare_area + $tie_area}]
+        dict set group_centers $group [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+    }
 }
 set groups [dict size $spare_insts]
 verdict [expr {$groups > 0 && ![llength $untied_groups]}] \
     "$groups spare groups, each with a tie cell (without: [lrange $untied_groups 0 9])"
 verdict [expr {![llength $loose_spares]}] \
     "every unused spare has its inputs tied, clock aside ([llength $loose_spares] not: [lrange $loose_spares 0 4])"
-puts "NOTE [llength $used_spares] spares in use by an ECO [lrange $used_spares 0 9]"
+puts "NOTE [llength $used_spares] spares in use by an ECO [lrange $used_spares 0 9]; [dict size $group_centers] of $groups groups have an unused spare"
 set spare_pct [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
 verdict [expr {$spare_pct >= $min_spare_pct}] [format "spare area %.0f um2 in %d cells and their ties, %.2f%% of the cell area %.0f um2 (at least %s%%)" \
     $spare_area $spare_count $spare_pct $cell_area $min_spare_pct]
@@ -199,7 +207,7 @@ foreach inst $placed_cells {
     }
     incr distant [expr {$nearest > $limit}]
 }
-verdict [expr {[llength $centers] && $distant == 0}] [format "%d cells, %d farther than %s um from a spare group; farthest %.1f um (%s)" \
+verdict [expr {[llength $centers] && $distant == 0}] [format "%d cells, %d farther than %s um from a spare group with an unused spare; farthest %.1f um (%s)" \
     [llength $placed_cells] $distant $max_spare_distance [dbu_to_um $farthest] $farthest_cell]
 
 # Decap. A gap is a stretch of a row that no cell other than fill or decap covers; one at least as

@@ -7,6 +7,13 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/13_final.odb"
 gds = "build/flow/13_final.gds"
 
+# Release 1.2 is a metal ECO on release 1.1 (commit a65beca), whose final database make base
+# rebuilds from that commit's own files
+[frozen]
+start = "build/base/build/flow/13_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
