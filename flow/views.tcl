@@ -1,5 +1,10 @@
 source flow/settings.tcl
 source flow/common.tcl
+
+# Timing alone, whose results do not depend on the thread count. Four threads leave the machine's
+# other cores to a run beside the views.
+set_thread_count 4
+
 set build $::env(BUILD)
 set views $build/views
 set work $build/views_work
