@@ -359,10 +359,11 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_MODES = $(shell echo 'source flow/settings.tcl; puts [lsort [array names sdc]]' | tclsh)
 VIEW_CORNERS = $(shell echo 'source flow/settings.tcl; puts "$$corners(names) typ"' | tclsh)
-# Each model arc is compared with the netlist at the board's load. Both are OpenSTA on the same
-# parasitics, the model rounds its values to 0.00001 ns and its tables are read as the timer reads
-# them, so a correct arc agrees to that rounding (0.00001 ns at most on a routed database with
-# extraction). 1 ps leaves room for the rounding alone.
+# Each model arc is compared with the netlist at every load of its table, the model with the
+# constraints' derates and the model as write_timing_model wrote it without them. Both are OpenSTA
+# on the same parasitics and the models round their values to 0.00001 ns, so a correct arc agrees
+# to that rounding (0.00001 ns at most on a routed database with extraction). 1 ps leaves room for
+# the rounding alone.
 MODEL_TOLERANCE_NS = 0.001
 views: $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	rm -rf $(VIEWS) $(VIEWS_WORK)
@@ -378,6 +379,7 @@ views: $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	session layout VIEW=layout; \
 	for mode in $(VIEW_MODES); do session sdc_$$mode VIEW=sdc MODE=$$mode; done; \
 	for corner in $(VIEW_CORNERS); do session model_$$corner VIEW=model CORNER=$$corner; done; \
+	for corner in $(VIEW_CORNERS); do session derate_model_$$corner VIEW=derate_model CORNER=$$corner; done; \
 	session check_layout VIEW=check_layout; \
 	for corner in $(VIEW_CORNERS); do session check_func_$$corner VIEW=check_timing MODE=func CORNER=$$corner; done; \
 	for mode in $(filter-out func,$(VIEW_MODES)); do \
@@ -389,7 +391,8 @@ views: $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	done; \
 	for case in tests/cases/views/*.tcl; do \
 	    name=$$(basename $$case .tcl); \
-	    arc=$$(tclsh $$case $(VIEWS)/lanesboro_$(firstword $(VIEW_CORNERS)).lib $(VIEWS_WORK)/$$name.lib); \
+	    arc=$$(tclsh $$case $(VIEWS)/lanesboro_$(firstword $(VIEW_CORNERS)).lib $(VIEWS_WORK)/$$name.lib \
+	        $(VIEWS_WORK)/$(firstword $(VIEW_CORNERS))/written.lib); \
 	    if VIEW=compare_model CORNER=$(firstword $(VIEW_CORNERS)) MODEL=$(VIEWS_WORK)/$$name.lib TOLERANCE=$(MODEL_TOLERANCE_NS) \
 	        $(OPENROAD) flow/views.tcl > $(VIEWS_WORK)/$$name.log 2>&1; then \
 	        echo "FAIL the model comparison accepts $$case"; exit 1; \
@@ -401,6 +404,7 @@ views: $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	    grep '^FAIL' $(VIEWS_WORK)/$$name.log; echo "PASS the model comparison refuses $$case"; \
 	done
 	ls -l $(VIEWS)
+	for corner in $(VIEW_CORNERS); do grep -h '^lanesboro_.*\.lib: \|^written\.lib' $(VIEWS_WORK)/compare_model_$$corner.log; done
 
 # Pinout from the final database. The script must refuse settings that disagree with the database
 # on a pad's side or order, or with the RTL on a scan chain's pins: each case under

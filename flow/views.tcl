@@ -80,10 +80,10 @@ proc port_clocks {} {
     return $clocks
 }
 
-# the worst path from one edge of a clock to one transition of an output: its startpoint and its
-# arrival after that edge
-proc launch_delay {defined_clock edge port transition} {
-    set path_end [find_timing_paths -unconstrained -path_delay max -${edge}_from $defined_clock -${transition}_to $port]
+# the latest (max) or earliest (min) path from one edge of a clock to one transition of an output:
+# its startpoint and its arrival after that edge
+proc launch_delay {defined_clock edge port transition {path_delay max}} {
+    set path_end [find_timing_paths -unconstrained -path_delay $path_delay -${edge}_from $defined_clock -${transition}_to $port]
     if {![llength $path_end]} {
         return {}
     }
@@ -125,8 +125,8 @@ proc timing_groups {lines pin} {
     return $groups
 }
 
-# Every timing group of a model as OpenSTA writes it, one statement a line, with its tables. A line
-# of another form, an attribute or table that a timing group should not hold, a two-dimensional
+# Every timing group of a model as OpenSTA writes it, one statement a line, with its tables and
+# the line index of each table's values. A line of another form, an attribute or table that a timing group should not hold, a two-dimensional
 # table or other units stop the read.
 proc read_model {file} {
     set in [open $file]
@@ -215,6 +215,9 @@ proc read_model {file} {
                     }
                 }
                 dict set table [dict get {index_1 index values values} $attribute] $numbers
+                if {$attribute eq "values"} {
+                    dict set table line [expr {$number - 1}]
+                }
             } elseif {$group eq "library" && $attribute eq "capacitive_load_unit"} {
                 dict set units capacitance $value
             }
@@ -242,32 +245,22 @@ proc read_model {file} {
     return $arcs
 }
 
-# a table's value at one load, by linear interpolation as the timer reads it, and beyond its
-# ends by the nearest two points
-proc table_value {table load} {
-    set index [dict get $table index]
-    set values [dict get $table values]
-    if {![llength $index]} {
-        return [lindex $values 0]
-    }
-    set i 0
-    while {$i < [llength $index] - 2 && $load > [lindex $index $i+1]} {
-        incr i
-    }
-    lassign [lrange $index $i $i+1] x0 x1
-    lassign [lrange $values $i $i+1] y0 y1
-    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-}
-
 # The largest setup or hold margin that an input's transition sets at registers captured on one
 # edge of a clock, as write_timing_model defines it: the path from the port, the capturing clock's
-# latency and the library check.
+# latency and the library check. The writer states recovery as setup and removal as hold.
 proc check_margin {port transition defined_clock edge check} {
     set delay [dict get {setup max hold min} $check]
     set margin {}
     foreach path_end [find_timing_paths -path_delay $delay -${transition}_from $port -${edge}_to $defined_clock \
                           -group_path_count 100000 -endpoint_path_count 1] {
-        if {!([$path_end is_check] || [$path_end is_path_delay]) || [$path_end check_role] ne $check} {
+        if {!([$path_end is_check] || [$path_end is_path_delay])} {
+            continue
+        }
+        set role [$path_end check_role]
+        if {![dict exists {setup setup recovery setup hold hold removal hold} $role]} {
+            error "[get_full_name $port]: a check of role $role not read"
+        }
+        if {[dict get {setup setup recovery setup hold hold removal hold} $role] ne $check} {
             continue
         }
         set points [get_property $path_end points]
@@ -280,6 +273,215 @@ proc check_margin {port transition defined_clock edge check} {
         }
     }
     return $margin
+}
+
+# The final netlist with the corner's parasitics, timed as the model is written: the functional
+# constraints without the board's drivers and without the clocks generated on outputs
+proc time_netlist {corner} {
+    read_kit_lefs
+    read_corner $corner
+    read_verilog $::views/lanesboro.v
+    suppress_message ORD 2011
+    link_design lanesboro
+    unsuppress_message ORD 2011
+    set ::sdc(model) [lmap file $::sdc(func) {file join $::work $corner [file tail $file]}]
+    read_mode_sdc model
+    drop_output_clocks
+    set_propagated_clock [all_clocks]
+    read_spef $::views/lanesboro_$corner.spef
+}
+
+# the derate commands of the constraints that the model is written from
+proc constraint_derates {} {
+    set derates {}
+    foreach file $::sdc(model) {
+        set in [open $file]
+        foreach line [split [read $in] "\n"] {
+            if {[regexp {^\s*set_timing_derate\s} $line]} {
+                lappend derates [string trim $line]
+            }
+        }
+        close $in
+    }
+    return $derates
+}
+
+# the delays to one output at the load set on it, from each clock edge and from the inputs, along
+# the latest (max) or earliest (min) paths, keyed as the model names them (pin, related pin,
+# timing type, table)
+proc output_arcs {port clocks inputs path_delay} {
+    set name [get_full_name $port]
+    set arcs {}
+    dict for {source_port defined_clock} $clocks {
+        foreach edge {rise fall} {
+            foreach transition {rise fall} {
+                set launch [launch_delay $defined_clock $edge $port $transition $path_delay]
+                if {![llength $launch]} {
+                    continue
+                }
+                lassign $launch startpoint delay
+                set type [expr {$startpoint eq $source_port ? "combinational" : "[dict get {rise rising fall falling} $edge]_edge"}]
+                dict set arcs [list $name $source_port $type cell_$transition] $delay
+            }
+        }
+    }
+    foreach transition {rise fall} {
+        set path_end [find_timing_paths -unconstrained -path_delay $path_delay -from $inputs -${transition}_to $port]
+        if {[llength $path_end]} {
+            set points [get_property $path_end points]
+            set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+            dict set arcs [list $name [get_full_name [get_property $path_end startpoint]] combinational cell_$transition] $delay
+        }
+    }
+    return $arcs
+}
+
+# The netlist's arcs at every port, keyed as the model names them, each a dict from the load on
+# the output (pF) to the value, the load {} for a constraint or a clock latency. Delays are the
+# latest paths, timed at each of the loads, and inputs are timed as the writer times them, from an
+# arrival at 0 on the default arrival clock, so that exceptions on their board clock leave the
+# arcs alone. The outputs' delays along the earliest paths go into the variable named by early.
+proc netlist_arcs {loads {early {}}} {
+    set clocks [port_clocks]
+    set inputs {}
+    set outputs {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        if {[dict exists $clocks [get_full_name $port]]} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set arcs {}
+
+    # clock latencies, earliest and latest
+    dict for {source_port defined_clock} $clocks {
+        # the report's body runs in the scope of with_output_to_variable, which hides its errors
+        with_output_to_variable latency [list report_clock_latency -clock $defined_clock -digits 5]
+        set transition {}
+        set read 0
+        foreach line [split $latency "\n"] {
+            if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+                if {$from ne $to} {
+                    error "[get_name $defined_clock]: clock latency from $from to $to"
+                }
+                set transition $to
+            } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> min max]} {
+                dict set arcs [list $source_port {} min_clock_tree_path cell_$transition] {} $min
+                dict set arcs [list $source_port {} max_clock_tree_path cell_$transition] {} $max
+                incr read
+            } elseif {![regexp {^(Clock \S+|\s+min\s+max|\s*\S+\s+\S+ source latency|\s*\S+\s+(\S+\s+)?network latency \S+|-+|\s*\S+ skew|\s*)$} $line]} {
+                error "[get_name $defined_clock]: clock latency line not read: $line"
+            }
+        }
+        if {$read != 2} {
+            error "[get_name $defined_clock]: $read clock latencies read, not one a transition"
+        }
+    }
+
+    unset_input_delay $inputs
+    set_input_delay 0 $inputs
+    sta::set_use_default_arrival_clock 1
+
+    if {$early ne ""} {
+        upvar $early early_arcs
+    }
+    foreach port $outputs {
+        foreach load $loads {
+            set_load -pin_load $load $port
+            dict for {key delay} [output_arcs $port $clocks $inputs max] {
+                dict set arcs $key $load $delay
+            }
+            if {$early ne ""} {
+                dict for {key delay} [output_arcs $port $clocks $inputs min] {
+                    dict set early_arcs $key $load $delay
+                }
+            }
+        }
+    }
+    foreach port $inputs {
+        set name [get_full_name $port]
+        dict for {source_port defined_clock} $clocks {
+            foreach edge {rise fall} {
+                foreach transition {rise fall} {
+                    foreach check {setup hold} {
+                        set margin [check_margin $port $transition $defined_clock $edge $check]
+                        if {$margin ne ""} {
+                            dict set arcs [list $name $source_port ${check}_[dict get {rise rising fall falling} $edge] ${transition}_constraint] {} $margin
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $arcs
+}
+
+# every load in the model's delay tables
+proc model_loads {arcs} {
+    set loads {}
+    foreach arc $arcs {
+        dict for {name table} [dict get $arc tables] {
+            lappend loads {*}[dict get $table index]
+        }
+    }
+    return [lsort -unique -real $loads]
+}
+
+# The model's tables against the netlist's arcs: one line a table that differs by more than the
+# tolerance at some load, and one for each arc of the netlist that the model lacks. Transition
+# tables are left out, since a derate does not scale a slew.
+proc compare_arcs {arcs netlist tolerance label} {
+    set result [dict create compared 0 failed 0 largest 0.0 largest_key {}]
+    foreach arc $arcs {
+        dict for {table_name table} [dict get $arc tables] {
+            if {[string match *_transition $table_name]} {
+                continue
+            }
+            set key [list [dict get $arc pin] [dict get $arc related_pin] [dict get $arc timing_type] $table_name]
+            if {![dict exists $netlist $key]} {
+                puts "FAIL $label: $key has no path in the netlist"
+                dict incr result failed
+                continue
+            }
+            set index [dict get $table index]
+            set worst {}
+            foreach load [expr {[llength $index] ? $index : [list {}]}] value [dict get $table values] {
+                if {![dict exists $netlist $key $load]} {
+                    puts "FAIL $label: $key has no netlist value at $load pF"
+                    dict incr result failed
+                    continue
+                }
+                set difference [expr {$value - [dict get $netlist $key $load]}]
+                if {$worst eq "" || abs($difference) > abs([lindex $worst 0])} {
+                    set worst [list $difference $load $value [dict get $netlist $key $load]]
+                }
+            }
+            dict unset netlist $key
+            dict incr result compared
+            if {$worst eq ""} {
+                continue
+            }
+            lassign $worst difference load value expected
+            if {abs($difference) > abs([dict get $result largest])} {
+                dict set result largest $difference
+                dict set result largest_key $key
+            }
+            if {abs($difference) > $tolerance} {
+                puts [format "FAIL %s: %s is %.5f ns%s, the netlist %.5f ns" $label $key $value \
+                    [expr {$load eq "" ? "" : " at $load pF"}] $expected]
+                dict incr result failed
+            }
+        }
+    }
+    dict for {key values} $netlist {
+        puts [format "FAIL %s: %s missing, the netlist %.5f ns" $label $key [lindex [dict values $values] 0]]
+        dict incr result failed
+    }
+    return $result
 }
 
 switch $view {
@@ -380,9 +582,62 @@ switch $view {
             set lines [linsert $lines $at {*}$combinational]
             puts "$source_port to $port: write_timing_model states [join [lsort $replaced] { and }] arcs, replaced by the combinational arc written without the clock on $source_port"
         }
+        set out [open $work/$corner/written.lib w]
+        puts -nonewline $out [join $lines "\n"]
+        close $out
+    }
+    derate_model {
+        # write_timing_model states no derate: it times without set_timing_derate, whatever the
+        # constraints hold, and a global, instance or check derate leaves its arcs unchanged. So
+        # every delay, constraint and clock latency of the written model is replaced by the
+        # netlist's, timed with the constraints' derates at each load of its table. Transitions
+        # stay as written, since a derate does not scale a slew.
+        set corner $::env(CORNER)
+        set written $work/$corner/written.lib
+        set arcs [read_model $written]
+        time_netlist $corner
+        set derates [constraint_derates]
+        set netlist [netlist_arcs [model_loads $arcs]]
+
+        set in [open $written]
+        set lines [split [read $in] "\n"]
+        close $in
+        set tables 0
+        set largest 0.0
+        set largest_key {}
+        foreach arc $arcs {
+            dict for {table_name table} [dict get $arc tables] {
+                if {[string match *_transition $table_name]} {
+                    continue
+                }
+                set key [list [dict get $arc pin] [dict get $arc related_pin] [dict get $arc timing_type] $table_name]
+                if {![dict exists $netlist $key]} {
+                    error "$written: $key has no path in the netlist"
+                }
+                set index [dict get $table index]
+                set values {}
+                foreach load [expr {[llength $index] ? $index : [list {}]}] value [dict get $table values] {
+                    if {![dict exists $netlist $key $load]} {
+                        error "$written: $key has no netlist value at $load pF"
+                    }
+                    set derated [dict get $netlist $key $load]
+                    if {abs($derated - $value) > abs($largest)} {
+                        set largest [expr {$derated - $value}]
+                        set largest_key $key
+                    }
+                    lappend values [format %.5f $derated]
+                }
+                set line [dict get $table line]
+                regexp {^(\s*)} [lindex $lines $line] -> indent
+                set lines [lreplace $lines $line $line "${indent}values(\"[join $values ,]\");"]
+                incr tables
+            }
+        }
         set out [open $views/lanesboro_$corner.lib w]
         puts -nonewline $out [join $lines "\n"]
         close $out
+        puts "write_timing_model states no derate. lanesboro_$corner.lib takes $tables delay, constraint and clock latency tables from the netlist timed with the constraints' derates ([join $derates {; }])."
+        puts [format "lanesboro_$corner.lib: the derates move the written arcs by up to %.5f ns (%s)" $largest $largest_key]
     }
     check_layout {
         # The power-aware netlist is read on the cells' LEF alone, as LVS and chip assembly read
@@ -560,170 +815,66 @@ switch $view {
         set sdc(model) [lmap file $sdc(func) {file join $work $corner [file tail $file]}]
         read_mode_sdc model
         set_propagated_clock [all_clocks]
+
+        # The model's arcs carry the derates already, so its instance takes none of its own.
+        set_timing_derate -early -cell_delay 1.0 [get_cells u_chip]
+        set_timing_derate -late -cell_delay 1.0 [get_cells u_chip]
         report_worst_slack -max
         report_worst_slack -min
         puts "lanesboro_$corner.lib: [llength $pins] pins, as lanesboro.lef"
     }
     compare_model {
-        # Each arc of the model at the host, sample and control ports against the final netlist
-        # with the corner's parasitics, timed as the model was written: the functional constraints
-        # without the board's drivers and without the clocks generated on outputs.
+        # Each arc of the model against the final netlist with the corner's parasitics and the
+        # constraints' derates, at every load of its table. The model as write_timing_model wrote
+        # it is compared with the netlist without the derates, which shows that the netlist's arcs
+        # are timed as the writer times them.
         set corner $::env(CORNER)
         set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$views/lanesboro_$corner.lib"}]
+        set written $work/$corner/written.lib
         set tolerance $::env(TOLERANCE)
         set arcs [read_model $model]
+        set written_arcs [read_model $written]
+        time_netlist $corner
+        set derates [constraint_derates]
+        set loads [model_loads [concat $arcs $written_arcs]]
+        set early {}
+        set netlist [netlist_arcs $loads early]
+        set derated [compare_arcs $arcs $netlist $tolerance "model arc"]
 
-        read_kit_lefs
-        read_corner $corner
-        read_verilog $views/lanesboro.v
-        suppress_message ORD 2011
-        link_design lanesboro
-        unsuppress_message ORD 2011
-        set sdc(model) [lmap file $sdc(func) {file join $work $corner [file tail $file]}]
-        read_mode_sdc model
-        drop_output_clocks
-        set_propagated_clock [all_clocks]
-        read_spef $views/lanesboro_$corner.spef
-
-        # write_timing_model leaves out the derates (its arcs are the same with and without
-        # them), and the level that reads the model applies its own, so the netlist is timed
-        # without them here.
-        unset_timing_derate
-
-        set clocks [port_clocks]
-        set scope {^(host_.*|band_[ab]_sample(\[\d+\]|_iq|_clk)|band_[ab]_ctl_(clk|data|load))$}
-        set inputs {}
-        set outputs {}
-        foreach port [concat [all_inputs] [all_outputs]] {
-            set name [get_full_name $port]
-            if {![regexp $scope $name] || [dict exists $clocks $name]} {
-                continue
-            }
-            if {[get_property $port direction] eq "input"} {
-                lappend inputs $port
-            } else {
-                lappend outputs $port
-            }
-        }
-
-        # the netlist's arcs at these ports, keyed as the model names them
-        set netlist {}
-        dict for {source_port defined_clock} $clocks {
-            if {![regexp $scope $source_port]} {
-                continue
-            }
-            set report $work/$corner/latency_[get_name $defined_clock].txt
-            report_clock_latency -clock [get_clocks [get_name $defined_clock]] -digits 5 > $report
-            set in [open $report]
-            set latency [read $in]
-            close $in
-            set transition {}
-            foreach line [split $latency "\n"] {
-                if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
-                    if {$from ne $to} {
-                        error "[get_name $defined_clock]: clock latency from $from to $to"
-                    }
-                    set transition $to
-                } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> early late]} {
-                    dict set netlist [list $source_port {} min_clock_tree_path cell_$transition] [list $early 0]
-                    dict set netlist [list $source_port {} max_clock_tree_path cell_$transition] [list $late 0]
-                } elseif {![regexp {^(Clock \S+|\s+min\s+max|\s*\S+\s+\S+ source latency|\s*\S+\s+(\S+\s+)?network latency \S+|-+|\s*\S+ skew|\s*)$} $line]} {
-                    error "[get_name $defined_clock]: clock latency line not read: $line"
-                }
-            }
-        }
-
-        # The inputs are timed as the writer times them, from an arrival at 0 on the default
-        # arrival clock, so that exceptions on their board clock leave the arcs alone.
-        unset_input_delay $inputs
-        set_input_delay 0 $inputs
-        sta::set_use_default_arrival_clock 1
-
-        set data_inputs [lmap port [all_inputs] {expr {[dict exists $clocks [get_full_name $port]] ? [continue] : $port}}]
-        foreach port $outputs {
-            set name [get_full_name $port]
-            set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
-            dict for {source_port defined_clock} $clocks {
-                foreach edge {rise fall} {
-                    foreach transition {rise fall} {
-                        set launch [launch_delay $defined_clock $edge $port $transition]
-                        if {![llength $launch]} {
-                            continue
-                        }
-                        lassign $launch startpoint delay
-                        set type [expr {$startpoint eq $source_port ? "combinational" : "[dict get {rise rising fall falling} $edge]_edge"}]
-                        dict set netlist [list $name $source_port $type cell_$transition] [list $delay $load]
-                    }
-                }
-            }
-            foreach transition {rise fall} {
-                set path_end [find_timing_paths -unconstrained -path_delay max -from $data_inputs -${transition}_to $port]
-                if {[llength $path_end]} {
-                    set points [get_property $path_end points]
-                    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-                    set key [list $name [get_full_name [get_property $path_end startpoint]] combinational cell_$transition]
-                    dict set netlist $key [list $delay $load]
-                }
-            }
-        }
-        foreach port $inputs {
-            set name [get_full_name $port]
-            dict for {source_port defined_clock} $clocks {
-                foreach edge {rise fall} {
-                    foreach transition {rise fall} {
-                        foreach check {setup hold} {
-                            set margin [check_margin $port $transition $defined_clock $edge $check]
-                            if {$margin ne ""} {
-                                dict set netlist [list $name $source_port ${check}_[dict get {rise rising fall falling} $edge] ${transition}_constraint] [list $margin 0]
-                            }
-                        }
-                    }
-                }
-            }
-        }
-
-        # each of the model's delays and constraints against the netlist's, and the other way
-        set compared 0
-        set failed 0
-        set largest 0.0
+        # The model holds one table a delay, the latest, which the next level reads as the
+        # earliest delay too. How much later it puts the earliest change than the netlist does
+        # is the hold optimism that remains at the outputs.
+        set optimism 0.0
+        set optimism_key {}
         foreach arc $arcs {
-            if {![regexp $scope [dict get $arc pin]]} {
-                continue
-            }
             dict for {table_name table} [dict get $arc tables] {
-                if {[string match *_transition $table_name]} {
-                    continue
-                }
                 set key [list [dict get $arc pin] [dict get $arc related_pin] [dict get $arc timing_type] $table_name]
-                if {![dict exists $netlist $key]} {
-                    puts "FAIL model arc: $key has no path in the netlist"
-                    incr failed
+                if {![string match cell_* $table_name] || ![dict exists $early $key]} {
                     continue
                 }
-                lassign [dict get $netlist $key] expected load
-                set value [table_value $table $load]
-                set difference [expr {$value - $expected}]
-                if {abs($difference) > abs($largest)} {
-                    set largest $difference
-                    set largest_key $key
+                foreach load [dict get $table index] value [dict get $table values] {
+                    if {[dict exists $early $key $load] && $value - [dict get $early $key $load] > $optimism} {
+                        set optimism [expr {$value - [dict get $early $key $load]}]
+                        set optimism_key "$key at $load pF"
+                    }
                 }
-                if {abs($difference) > $tolerance} {
-                    puts [format "FAIL model arc: %s is %.4f ns, the netlist %.4f ns" $key $value $expected]
-                    incr failed
-                }
-                dict unset netlist $key
-                incr compared
             }
         }
-        dict for {key value} $netlist {
-            puts [format "FAIL model arc: %s missing, the netlist %.4f ns" $key [lindex $value 0]]
-            incr failed
+
+        unset_timing_derate
+        set underated [compare_arcs $written_arcs [netlist_arcs $loads] $tolerance "written model arc"]
+
+        if {[dict get $derated failed] || [dict get $underated failed]} {
+            error "[file tail $model]: [dict get $derated failed] arcs fail against the derated netlist, [file tail $written]: [dict get $underated failed] against the netlist without derates"
         }
-        if {$failed} {
-            error "[file tail $model]: $failed arcs at the host, sample and control ports fail against the netlist"
-        }
-        puts [format "[file tail $model]: %d arcs at the host, sample and control ports within %s ns of the netlist, the largest difference %.5f ns (%s)" \
-            $compared $tolerance $largest $largest_key]
+        puts [format "%s: %d arcs within %s ns of the netlist with the derates (%s), at most %.5f ns apart (%s)" \
+            [file tail $model] [dict get $derated compared] $tolerance [join $derates {; }] \
+            [expr {abs([dict get $derated largest])}] [dict get $derated largest_key]]
+        puts [format "%s from write_timing_model: %d arcs within %s ns of the netlist without derates, at most %.5f ns apart (%s)" \
+            [file tail $written] [dict get $underated compared] $tolerance [expr {abs([dict get $underated largest])}] \
+            [dict get $underated largest_key]]
+        puts [format "%s: each delay table holds the latest path with the late derate, which the next level also reads as the earliest; the netlist's earliest change at an output comes up to %.5f ns sooner (%s)" \
+            [file tail $model] $optimism $optimism_key]
     }
     default {
         error "unknown view $view"
