@@ -88,11 +88,16 @@ weaknesses that stay listed:
   through buffers and a pad, as `rising_edge` and `falling_edge` arcs whose opposite
   transitions hold no delay (-18 ns at slow). `make views` therefore takes that arc from a
   second model written without the `host_rx_clk` clock, where it is a positive combinational
-  delay. The models carry no OCV derate, and the next level's derate restores it on their
-  delay arcs but not on their setup and hold arcs, which read 0.22 to 0.44 ns (host inputs)
-  and 0.36 to 0.50 ns (sample inputs) optimistic against the derated netlist at slow on a
-  detail-routed database, so margins smaller than that at those ports should be timed on the
-  netlist with the SDC and SPEF views.
+  delay. The writer also states no OCV derate, whatever derates are set, so the derated
+  arcs in the models are the netlist's own, found by the same path search that the
+  comparison uses. That search is checked against the writer's arcs without derates only.
+  A Liberty timing group holds one delay table, so each delay arc in the models is the latest
+  path with the late derate, and the next level reads it as the earliest delay too. On
+  release 1.1's final database (run r10) the netlist's earliest change at an output comes up
+  to 1.674 ns sooner than the model's delay at slow, 1.023 ns at typical and 0.679 ns at fast
+  (`band_a_ctl_load` at 15 pF), most of it the gap between the early and late derates. Hold
+  at the next level on paths from these outputs should therefore be timed on the netlist
+  with the SDC and SPEF views.
 
 ## Hand-off views
 
@@ -106,14 +111,23 @@ warns fails the target.
 | Netlist, and a power-aware copy with supply pins | `lanesboro.v`, `lanesboro_pg.v` |
 | SPEF by corner from the project's own extraction | `lanesboro_slow.spef`, `lanesboro_typ.spef`, `lanesboro_fast.spef` |
 | SDC by mode, written against the final netlist | `lanesboro_func.sdc`, `lanesboro_shift.sdc`, `lanesboro_bist.sdc` |
-| Liberty timing model in `func` by corner | `lanesboro_slow.lib`, `lanesboro_typ.lib`, `lanesboro_fast.lib` |
+| Liberty timing model in `func` by corner, with the constraints' OCV derates | `lanesboro_slow.lib`, `lanesboro_typ.lib`, `lanesboro_fast.lib` |
 | Abstract LEF (outline, pins, obstructions) | `lanesboro.lef` |
 
-Each Liberty model is then compared arc by arc with the final netlist, its SPEF and the `func`
-constraints at the same corner, at the host, sample and control ports, with the derates left
-out as the model has none. An arc more than 1 ps off, a missing arc or a line that the
-comparison cannot read fails the target, and the case under `tests/cases/views/`, which moves
-one arc by 0.5 ns, must fail it.
+OpenSTA's `write_timing_model` writes each model without the constraints' derates (0.95 early
+and 1.05 late on cell and net delays), and `make views` says so. Every delay, setup, hold and
+clock latency table of the written model is then replaced by the final netlist's value at each
+load of the table, timed with its SPEF and the `func` constraints at the same corner, derates
+included. Transition tables stay as written, since a derate does not scale a slew. The level
+that reads a model must give its instance a cell derate of 1.0, or the derate is counted twice.
+
+Each model is then compared arc by arc, at every load, with the derated netlist, and the model
+as written with the netlist without derates. On release 1.1's final database (run r10) all 168
+arcs of each corner agree within 0.00001 ns both ways, and the derates move the written arcs
+by up to 0.761 ns at slow, 0.468 ns at typical and 0.313 ns at fast. An arc more than 1 ps
+off, a missing arc or a line that the comparison cannot read fails the target. Two cases under
+`tests/cases/views/` must fail it. One moves a delay by 0.5 ns, and the other puts back one
+hold arc as written without the derates.
 
 `make pinout` writes `doc/pinout.rst` from the final database.
 
