@@ -302,7 +302,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test views pinout
+SIGNOFF_CHECKS ?= review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -441,12 +441,28 @@ cases:
 multicycle-self-test:
 	$(PYTHON) scripts/multicycle_self_test.py --work build/checks/multicycle
 
+# The register file and the estimator around band hold, cycle by cycle (Icarus), and the same
+# bench on a copy of the estimator whose band hold is cut out, which must fail
+BAND_HOLD_RTL = rtl/host_registers.v rtl/lqe_band.v rtl/quarter_log.v
+.PHONY: review-band-hold
+review-band-hold:
+	mkdir -p build/checks/band_hold
+	iverilog -g2012 -o build/checks/band_hold/sim tests/cases/review_band_hold/lqe_band_hold_tb.sv $(BAND_HOLD_RTL) rtl/lqe.v
+	vvp -n build/checks/band_hold/sim | tee build/checks/band_hold/sim.log
+	tail -2 build/checks/band_hold/sim.log | grep -q '^BENCH PASS'
+	sed 's/switch_band \&\& !band_hold;/switch_band;/' rtl/lqe.v > build/checks/band_hold/lqe_cut.v
+	! cmp -s rtl/lqe.v build/checks/band_hold/lqe_cut.v
+	iverilog -g2012 -o build/checks/band_hold/sim_cut tests/cases/review_band_hold/lqe_band_hold_tb.sv $(BAND_HOLD_RTL) build/checks/band_hold/lqe_cut.v
+	vvp -n build/checks/band_hold/sim_cut > build/checks/band_hold/sim_cut.log
+	if grep -q '^BENCH PASS' build/checks/band_hold/sim_cut.log; then echo "FAIL the band hold bench passes with band hold cut out"; exit 1; fi
+	echo "PASS the band hold bench refuses the estimator without band hold"
+
 # no control output unknown after reset (Icarus, four-state), and the check's own failing case
 four-state:
 	bash scripts/four_state_check.sh
 	bash scripts/four_state_check.sh --self-test
 
-ci: bench four-state check-fill ci-flow early
+ci: bench four-state review-band-hold check-fill ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -223,3 +223,69 @@ the run or test that closes it.
        clock, as a positive combinational arc, and ``make views`` compares every arc at the
        host, sample and control ports with the final netlist within 1 ps.
      - run r10, ``make views``
+
+Release 1.2 review
+------------------
+
+The changed specification and the plan of the metal change were reviewed apart from their
+writing, each finding with a case that was run and seen to fail. Each row gives the finding,
+the fix, and the test that closes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Finding
+     - Case that failed
+     - Fix
+     - Test
+   * - E1
+     - The testbench and the reference model still expected ID 0x4C484301 and the old
+       ``LQE_CONFIG`` writable bits, and no run exercised band hold: with band hold cut out of
+       the estimator the bench still passed.
+     - bench ``boot`` and ``reset_core``: register 00 reads 4c484302, expected 4c484301
+     - The model takes the new ID and bit 25, and the bench gains band hold cases written from
+       the changed specification.
+     - bench ``lqe`` and ``reset_core``; ``make review-band-hold``, which also fails on an
+       estimator with band hold cut out
+   * - E2
+     - ``[frozen]`` named Metal1 to Metal5 and their vias, which the check holds unchanged, so
+       it forbade the change itself.
+     - sign-off ``frozen`` on the trial database: layer/Metal1 15 changes and 8 more layers
+     - ``[frozen]`` names the layers above Metal5, and ``base_layers`` holds the rest.
+     - sign-off ``frozen``
+   * - E3
+     - The change is made in ``rtl/`` and the main sign-off configuration, not as a patch in
+       ``eco/`` with a configuration of its own, and release 1.1's database is rebuilt from
+       the checkout's history, so an export or a shallow clone cannot build it.
+     - ``make base`` in a clone of depth 1: release 1.1 is not in this checkout's history
+     - Not changed: release 1.2 is the design from now on, so its RTL, testbench and
+       sign-off configuration carry the change, and ``make base`` stops with that message.
+     - ``make base`` in a clone of depth 1
+   * - E4
+     - The row on an ``LQE_CONFIG`` write meeting a packet decision named an internal cycle
+       that the pins do not define, since a register write crosses the receive FIFO.
+     - the review bench could reach the case only through the estimator's internal delay line
+     - The row keeps the cycle rule and states that, seen from the pins, the order is free.
+     - ``make review-band-hold`` (cycle rule, at the estimator)
+   * - E5
+     - The same row did not say what a write that clears enable does in a decision that
+       changes a rate.
+     - review bench: rates 3 3, expected 2 3, after enable cleared in the decision cycle
+     - The row states that the decided rate lasts one cycle, the rates then return to their
+       configuration, and the link-quality packet carries the configured rates.
+     - ``make review-band-hold``
+   * - E6
+     - The plan said the band hold register is neither controlled nor observed by scan, but
+       it loads through its write multiplexer during shift and keeps its value into capture.
+     - shift of the patched netlist: band hold changed in 13 of 17,760 shift cycles
+     - The specification and the integration notes state that it loads during shift and must
+       be taken as a non-scan flop of unknown state.
+     - the patched netlist's scan shift (``make check-scan``) with the text
+   * - E7
+     - ``flow/patch_timing.tcl`` wrote no path through the patch cells, because the reports
+       of ``report_checks`` do not reach ``with_output_to_variable``.
+     - the trial's timing reports held the worst slacks alone
+     - The paths are written to the report file directly, and the script fails with fewer
+       paths than patch cells.
+     - ``make patch-timing``

@@ -367,7 +367,12 @@ Where requests meet
      - the rates are decided with the fields before the write. The preferred band is
        evaluated in the cycle after the decision, so it uses the written band hold, enable
        and hysteresis. A write in the cycle of that evaluation applies from the next
-       decision.
+       decision. A write that clears enable in a decision that changes a rate leaves that
+       rate for one cycle, then returns the rates to their configuration, and the
+       link-quality packet carries the configured rates. A register write reaches the core
+       through the receive FIFO, so the host cannot place it in a given ``clk`` cycle. Seen
+       from the pins the order is free: a write that reaches the core close to a packet's
+       decision acts on that decision or on the next one.
 
 Resets at the ports
 -------------------

@@ -614,6 +614,8 @@ Eight chains share functional pins. Chains 0 to 6 shift on ``clk``, chain 7 hold
 host-domain registers and shifts on ``host_rx_clk``. The scan-out pins are functional outputs
 behind a multiplexer that ``scan_mode`` selects. The RTL connects each scan input to its
 scan output through that multiplexer, and scan insertion places the chain between them.
+The band hold register that release 1.2 adds in metal is on no chain (see Metal change of
+release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -781,5 +783,8 @@ true sets the bit in a loaded reply and leaves a held reply alone. The equivalen
 compares the patched netlist with the synthesis of the changed RTL register by register.
 
 The band hold register has no scan cell, since the spare flops have none, so it is outside
-the eight chains and its output is not controlled or observed by scan. Its logic and the
-gates that it drives (the band change and the bit 25 read) are tested only functionally.
+the eight chains. It still loads through its write multiplexer during shift, whenever the
+shifted register-file state selects an ``LQE_CONFIG`` write, and keeps that value into
+capture, so pattern generation must take it as a non-scan flop of unknown state. Its logic
+and the gates that it drives (the band change and the bit 25 read) are tested only
+functionally, by the testbench's band hold cases on the RTL and the gate-level runs.
