@@ -308,7 +308,7 @@ NETLIST ?= $(BUILD)/13_final.v
 
 # utilization over the L, spare groups, decap in every row gap and the empty corner
 check-utilization:
-	ODB=$(FINAL_ODB) FINAL=1 $(OPENROAD) scripts/check_utilization_spares.tcl
+	ODB=$(FINAL_ODB) FINAL=1 SCAN_REPORT=$(BASE_FLOW)/reports/scan_cells.txt $(OPENROAD) scripts/check_utilization_spares.tcl
 
 # insertion delay and skew at both arm ends and at the port registers, slow and fast
 clock-report:

@@ -10,7 +10,12 @@ proc verdict {ok text} {
 
 # inputs: a missing one fails the check
 set database $::env(ODB)
+# the scan stage's report beside the database, or the one that SCAN_REPORT names (the metal ECO's
+# database keeps release 1.1's chains)
 set scan_report [file join [file dirname $database] reports scan_cells.txt]
+if {[info exists ::env(SCAN_REPORT)]} {
+    set scan_report $::env(SCAN_REPORT)
+}
 foreach file [list flow/settings.tcl flow/common.tcl $database $scan_report] {
     if {![file readable $file]} {
         puts "FAIL $file is missing"
