@@ -30,7 +30,7 @@ eco: $(BUILD)/12_eco_last.odb
 final: $(BUILD)/13_final.odb
 layout: $(BUILD)/13_layout.odb
 gds: $(BUILD)/13_final.gds
-picture: $(REPORTS)/placement.png $(REPORTS)/final.png
+picture: $(REPORTS)/final.png
 
 # Release 1.1, the start of the metal ECO: the final database of commit a65beca, built by that
 # commit's own Makefile from its own files in a folder of its own, since the changed RTL would give
@@ -302,7 +302,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test views pinout
+SIGNOFF_CHECKS ?= patch-timing review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -423,10 +423,14 @@ pinout:
 	done
 	ODB=$(FINAL_ODB) OUTPUT=doc/pinout.rst $(OPENROAD) scripts/pinout.tcl
 
-signoff: $(BUILD)/13_final.gds
+# The own checks run beside the signoff command, which writes its lines to build/signoff-full.log
+# and prints them at the end.
+signoff: $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	failed=0; \
-	signoff run signoff/lanesboro.toml --record --out build/signoff-full || failed=1; \
+	signoff run signoff/lanesboro.toml --record --out build/signoff-full > build/signoff-full.log 2>&1 & command=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed=1; done; \
+	wait $$command || failed=1; \
+	cat build/signoff-full.log; \
 	exit $$failed
 
 # lock, design description, testbench, coverage and mutants on the RTL

@@ -137,7 +137,13 @@ The RTL under `rtl/` was frozen at commit `73cf2f2`. The one later change, in 53
 the simulation-only assertion `capture_phase` and the two registers that it reads to
 `rtl/cond.v`, to prove the sample port's multicycle path; synthesis removes them and the
 netlist's logic is unchanged. After freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+review or a failing test, named in its commit message. Commit 6aa142e changes it because the
+specification changed for release 1.2: `LQE_CONFIG` bit 25 (band hold) and the ID revision
+0x02. That change reaches the layout as a metal ECO on release 1.1 (`flow/eco_patch.tcl`), not
+as a new placement, so `make base` rebuilds release 1.1's final database from commit a65beca's
+own files, taken from the checkout's history, and stops with a plain message where that commit
+is missing (an export or a shallow clone). `make layout` still builds a new layout of the
+current RTL through stage 13, and is not the release.
 
 ## Tools
 
@@ -154,15 +160,19 @@ Liberty and layer files, never run):
     bash .ci/run
 
 `.ci/run` checks the tools and runs `make ci`: `signoff run` on the lock, the design
-description and the testbench, the flow through global placement with its constraint,
-macro and supply checks and the floorplan check, and `signoff run --early` on the placed
-database.
+description and the testbench, the four-state check, the band hold bench of the register
+file and estimator with its failing case, the fill check, the flow through global placement
+with its constraint, macro and supply checks and the floorplan check, and `signoff run
+--early` on the placed database.
 
 ## Building
 
-    make synth scan floorplan pdn global_place spares place   # flow stages, each with its checkpoint
-    make scan_chains clock_tree repair global_route detail_route eco final gds picture
+    make base                                                 # release 1.1's final database, from commit a65beca's files
+    make final gds picture                                    # release 1.2: the metal ECO on it, its GDS and picture
+    make patch-timing                                         # setup and hold through the patch cells, every mode and corner
     make signoff                                              # whole sign-off, the own checks, views and pinout
+    make synth scan floorplan pdn global_place spares place   # a new layout of the RTL, stage by stage
+    make scan_chains clock_tree repair global_route detail_route eco layout
     make antenna-deck                                         # the kit's KLayout antenna deck and a stricter copy on the GDS
     make antenna-report ODB=... BEFORE=...                    # antenna ratios by region and the diodes by stage
     make sram-pin-ratios ROUTED_ODB=...                       # per-layer antenna ratios of the SRAM control inputs
