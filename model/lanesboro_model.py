@@ -22,7 +22,7 @@ PACKET_TABLE_WRITE = 0x03
 
 # address: (reset value, writable mask); read-only registers have mask 0
 REGISTERS = {
-    0x00: (0x4C484301, 0),
+    0x00: (0x4C484302, 0),
     0x01: (0, 0x00000001),
     0x02: (0x00000004, 0),
     0x10: (0, 0x00000007),
@@ -35,7 +35,7 @@ REGISTERS = {
     0x1A: (0x00020001, 0x7F037F7F),
     0x1B: (0, 0x00FFFFFF),
     0x1C: (0, 0x00FFFFFF),
-    0x20: (0x00081018, 0x01FFFFFF),
+    0x20: (0x00081018, 0x03FFFFFF),
     0x21: (0, 0),
     0x22: (0, 0),
     0x23: (0, 0),
@@ -378,32 +378,40 @@ def hop_word(index, hop_register, base, spacing):
 
 class LinkQuality:
     def __init__(self, config, rates):
-        self.up = config & 0xFF
-        self.down = signed(config >> 8, 8)
-        self.hysteresis = (config >> 16) & 0xFF
-        self.enable = (config >> 24) & 1
+        self.configure(config)
         self.average = [0, 0]
         self.history = [0, 0]
         self.last_good = [False, False]
         self.rate = list(rates)
         self.preferred = 0
 
+    def configure(self, config):
+        self.up = config & 0xFF
+        self.down = signed(config >> 8, 8)
+        self.hysteresis = (config >> 16) & 0xFF
+        self.enable = (config >> 24) & 1
+        self.band_hold = (config >> 25) & 1
+
     def symbol(self, band, snr):
         average = self.average[band]
         self.average[band] = signed(average + ((snr - average) >> 3), 8)
 
-    def packet(self, band, good):
+    # The rates are decided with the configuration of the decision's cycle and the band in the
+    # cycle after, so a write in the decision's cycle (written) reaches only the band.
+    def packet(self, band, good, written=None):
         self.history[band] = ((self.history[band] << 1) | int(good)) & 0xFF
         self.last_good[band] = good
-        if not self.enable:
-            return None
         before = (self.preferred, list(self.rate))
-        if not good or self.average[band] < self.down:
-            self.rate[band] = max(self.rate[band] - 1, 0)
-        elif self.average[band] >= self.up and (self.history[band] & 0xF) == 0xF:
-            self.rate[band] = min(self.rate[band] + 1, 4)
+        if self.enable:
+            if not good or self.average[band] < self.down:
+                self.rate[band] = max(self.rate[band] - 1, 0)
+            elif self.average[band] >= self.up and (self.history[band] & 0xF) == 0xF:
+                self.rate[band] = min(self.rate[band] + 1, 4)
+        if written is not None:
+            self.configure(written)
         other = 1 - self.preferred
-        if self.average[other] - self.average[self.preferred] > self.hysteresis and self.last_good[other]:
+        if self.enable and not self.band_hold and self.last_good[other] \
+                and self.average[other] - self.average[self.preferred] > self.hysteresis:
             self.preferred = other
         if (self.preferred, self.rate) != before:
             return self.decision()
