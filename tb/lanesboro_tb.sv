@@ -23,6 +23,10 @@ module lanesboro_tb;
   localparam logic [7:0] CORE_RELEASE = 8'hF1;
   localparam logic [7:0] LINK_RESET = 8'hF2;
 
+  localparam logic [31:0] ID_VALUE = 32'h4C484302;
+  localparam logic [31:0] LQE_CONFIG_RESET = 32'h00081018;
+  localparam logic [31:0] BAND_HOLD = 32'h02000000;
+
   // pins
 
   logic clk = 1'b0;
@@ -204,10 +208,18 @@ module lanesboro_tb;
   logic [31:0] register_mask [$];
   logic [7:0] config_address [$];
   logic [31:0] config_value [$];
-  int write_band [$];
-  int write_word [$];
-  logic [7:0] write_address [$];
-  logic [31:0] write_value [$];
+  bit timed_read [$];
+  int timed_band [$];
+  int timed_word [$];
+  logic [7:0] timed_address [$];
+  logic [31:0] timed_value [$];
+  logic [31:0] timed_mask [$];
+  int decision_band [$];
+  int decision_ordinal [$];
+  int decision_symbols [$];
+  int decision_offset [$];
+  logic [7:0] decision_address [$];
+  logic [31:0] decision_value [$];
   int stream_words [2] = '{0, 0};
   int signal_word [2] = '{0, 0};
   logic [8:0] expected_bytes [2][$];
@@ -234,6 +246,36 @@ module lanesboro_tb;
     end
   endtask
 
+  task automatic clear_case();
+    config_address.delete();
+    config_value.delete();
+    timed_read.delete();
+    timed_band.delete();
+    timed_word.delete();
+    timed_address.delete();
+    timed_value.delete();
+    timed_mask.delete();
+    decision_band.delete();
+    decision_ordinal.delete();
+    decision_symbols.delete();
+    decision_offset.delete();
+    decision_address.delete();
+    decision_value.delete();
+    for (int band = 0; band < 2; band++) begin
+      expected_bytes[band].delete();
+      expected_lengths[band].delete();
+      commit_word[band].delete();
+      commit_earliest[band].delete();
+      commit_latest[band].delete();
+      minimum_commits[band] = 0;
+      extra_start_commits[band] = 0;
+    end
+    expected_link_quality.delete();
+    check_address.delete();
+    check_value.delete();
+    check_mask.delete();
+  endtask
+
   task automatic load_case(input string name);
     int position = 0;
     int count;
@@ -253,11 +295,21 @@ module lanesboro_tb;
           stream_words[expect_memory[position]] = int'(expect_memory[position + 1]);
           signal_word[expect_memory[position]] = int'(expect_memory[position + 2]);
         end
-        8'h03: begin
-          write_band.push_back(int'(expect_memory[position]));
-          write_word.push_back(int'(expect_memory[position + 1]));
-          write_address.push_back(8'(expect_memory[position + 2]));
-          write_value.push_back(expect_memory[position + 3]);
+        8'h03, 8'h04: begin
+          timed_read.push_back(kind[2]);
+          timed_band.push_back(int'(expect_memory[position]));
+          timed_word.push_back(int'(expect_memory[position + 1]));
+          timed_address.push_back(8'(expect_memory[position + 2]));
+          timed_value.push_back(expect_memory[position + 3]);
+          timed_mask.push_back(kind[2] ? expect_memory[position + 4] : 32'h0);
+        end
+        8'h05: begin
+          decision_band.push_back(int'(expect_memory[position]));
+          decision_ordinal.push_back(int'(expect_memory[position + 1]));
+          decision_symbols.push_back(int'(expect_memory[position + 2]));
+          decision_offset.push_back(int'(expect_memory[position + 3]));
+          decision_address.push_back(8'(expect_memory[position + 4]));
+          decision_value.push_back(expect_memory[position + 5]);
         end
         8'h10, 8'h11: begin
           for (int k = 0; k < count; k++) expected_bytes[kind[0]].push_back(9'(expect_memory[position + k]));
@@ -613,15 +665,29 @@ module lanesboro_tb;
 
   // runs
 
-  // configuration written in the middle of a frame, at a sample word the model chose
-  task automatic timed_writes();
-    foreach (write_band[k]) begin
-      while ((write_band[k] == 0 ? u_front_a.word_index : u_front_b.word_index) < write_word[k]) begin
+  // registers written or read in the middle of a frame, at sample words the model chose
+  bit decision_writes = '0;
+  int decisions_done = 0;
+  int timed_done = 0;
+
+  task automatic timed_accesses();
+    timed_done = 0;
+    if (decision_writes) return;
+    foreach (timed_band[k]) begin
+      while ((timed_band[k] == 0 ? u_front_a.word_index : u_front_b.word_index) < timed_word[k]) begin
         @(posedge host_rx_clk);
       end
-      write_register(write_address[k], write_value[k]);
-      $display("register %h written with %h at sample word %0d of band %0d", write_address[k], write_value[k],
-               write_band[k] == 0 ? u_front_a.word_index : u_front_b.word_index, write_band[k]);
+      if (timed_read[k]) begin
+        expect_register(timed_address[k], timed_value[k], timed_mask[k]);
+        $display("register %h read as %h under mask %h at sample word %0d of band %0d", timed_address[k],
+                 timed_value[k], timed_mask[k], timed_band[k] == 0 ? u_front_a.word_index : u_front_b.word_index,
+                 timed_band[k]);
+      end else begin
+        write_register(timed_address[k], timed_value[k]);
+        $display("register %h written with %h at sample word %0d of band %0d", timed_address[k], timed_value[k],
+                 timed_band[k] == 0 ? u_front_a.word_index : u_front_b.word_index, timed_band[k]);
+      end
+      timed_done++;
     end
   endtask
 
@@ -631,12 +697,26 @@ module lanesboro_tb;
     configure();
     start_run("boot");
     fork
-      timed_writes();
+      timed_accesses();
     join_none
     wait_expected(bound_cycles);
+    if (!decision_writes && timed_done != timed_band.size()) begin
+      fail($sformatf("%0d of %0d timed register accesses made", timed_done, timed_band.size()));
+    end
+    if (decision_writes && decisions_done != decision_band.size()) begin
+      fail($sformatf("%0d of %0d decision-cycle writes made", decisions_done, decision_band.size()));
+    end
     check_commits();
     check_registers();
     report_figures(transform);
+  endtask
+
+  // Band hold set while band B qualifies for the preferred band and cleared later (the model's
+  // band_hold case). A wrapper bench can place the writes at packet decisions instead.
+  task automatic test_band_hold();
+    clear_case();
+    load_case("band_hold");
+    run_stream_case(1'b0, 500_000);
   endtask
 
   task automatic test_workload();
@@ -714,7 +794,7 @@ module lanesboro_tb;
     power_on(1'b0);
     for (int k = 0; k < register_count; k++) expect_register(register_address[k], register_reset[k]);
     write_register(ID, 32'h0);
-    expect_register(ID, 32'h4C484301);
+    expect_register(ID, ID_VALUE);
     expect_no_reply(8'h05);
     expect_no_reply(8'hFF);
     write_register(8'h05, 32'hFFFFFFFF);
@@ -872,7 +952,7 @@ module lanesboro_tb;
       end
     join
     wait_ready(12, "rst_n");
-    expect_register(ID, 32'h4C484301);
+    expect_register(ID, ID_VALUE);
     expect_register(BAND_A_BASE, 32'h0);
     expect_register(CONTROL, 32'h0);
   endtask
@@ -886,8 +966,10 @@ module lanesboro_tb;
     rst_n_inside_packet(3);
     configure();
     set_run(1'b1);
+    write_register(LQE_CONFIG, LQE_CONFIG_RESET | BAND_HOLD);
+    expect_register(LQE_CONFIG, LQE_CONFIG_RESET | BAND_HOLD);
 
-    // core reset alone, with replies in flight
+    // core reset alone, with replies in flight and band hold set
     reads_until_transmitting(20);
     hold_checks();
     send_core_reset();
@@ -899,6 +981,15 @@ module lanesboro_tb;
     u_host.reply_address.delete();
     u_host.reply_data.delete();
     send_core_release();
+
+    // the first access starts in cycle 7, the first in which the host may start a packet
+    begin
+      longint start = u_host.last_nibble_cycle;
+      expect_register(LQE_CONFIG, LQE_CONFIG_RESET);
+      if (u_host.first_nibble_cycle != start + 6) begin
+        fail($sformatf("read after core release started in cycle %0d, not 7", u_host.first_nibble_cycle - start + 1));
+      end
+    end
     for (int k = 0; k < register_count; k++) expect_register(register_address[k], register_reset[k]);
 
     // tables are reloaded before run is set again
@@ -1009,21 +1100,26 @@ module lanesboro_tb;
       "frames": watchdog_cycles = 900_000;
       "boot": watchdog_cycles = 150_000;
       "host_link": watchdog_cycles = 700_000;
-      "lqe": watchdog_cycles = 1_000_000;
+      "lqe": watchdog_cycles = 1_500_000;
+      "band_hold": watchdog_cycles = 600_000;
       "reset_core", "reset_link": watchdog_cycles = 600_000;
       "bist", "bist_fault": watchdog_cycles = 120_000;
       default: watchdog_cycles = 1000;
     endcase
     load_model_tables();
     case (test_name)
-      "bist", "bist_fault", "": ;
+      "bist", "bist_fault", "band_hold", "": ;
       default: load_case(test_name);
     endcase
     case (test_name)
       "workload": test_workload();
       "chirp_both", "fsk_sf9": run_stream_case(1'b1, 1_000_000);
       "frames": run_stream_case(1'b0, 800_000);
-      "lqe": run_stream_case(1'b0, 900_000);
+      "lqe": begin
+        run_stream_case(1'b0, 900_000);
+        test_band_hold();
+      end
+      "band_hold": test_band_hold();
       "review": test_review();
       "boot": test_boot();
       "host_link": test_host_link();
