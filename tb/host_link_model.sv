@@ -34,12 +34,22 @@ module host_link_model (
   int idle_cycles = 3;
   bit tx_active = '0;
 
+  // a low phase lengthened once by stretch_ns moves every later edge against clk
+  real stretch_ns = 0.0;
+
   initial begin
     rx_clk = 1'b0;
     rx_valid = 1'b0;
     rx_data = 4'h0;
     #(3.3);
-    forever #(PERIOD_NS / 2.0) rx_clk = ~rx_clk;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      rx_clk = ~rx_clk;
+      if (!rx_clk && stretch_ns > 0.0) begin
+        #(stretch_ns);
+        stretch_ns = 0.0;
+      end
+    end
   end
 
   always @(posedge rx_clk) rx_cycle++;
