@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: layout sram-pin-ratios synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
+.PHONY: layout band-hold-mutants sram-pin-ratios synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -302,7 +302,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= patch-timing review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test views pinout
+SIGNOFF_CHECKS ?= patch-timing review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test band-hold-mutants views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -461,12 +461,16 @@ review-band-hold:
 	if grep -q '^BENCH PASS' build/checks/band_hold/sim_cut.log; then echo "FAIL the band hold bench passes with band hold cut out"; exit 1; fi
 	echo "PASS the band hold bench refuses the estimator without band hold"
 
+# single mutants of band hold and the ID revision, each caught by a run that passes on the RTL
+band-hold-mutants:
+	$(PYTHON) scripts/band_hold_mutants.py --work build/checks/band_hold_mutants
+
 # no control output unknown after reset (Icarus, four-state), and the check's own failing case
 four-state:
 	bash scripts/four_state_check.sh
 	bash scripts/four_state_check.sh --self-test
 
-ci: bench four-state review-band-hold check-fill ci-flow early
+ci: bench band-hold-mutants four-state review-band-hold check-fill ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)

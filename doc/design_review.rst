@@ -289,3 +289,14 @@ the fix, and the test that closes it.
      - The paths are written to the report file directly, and the script fails with fewer
        paths than patch cells.
      - ``make patch-timing``
+   * - E8
+     - The specification placed a packet's decision 4 cycles after its last symbol. The
+       design, unchanged since release 1.0, decides 12 cycles after it: the packet's end
+       reaches the estimator 8 cycles after the last symbol, and the decision follows 4
+       cycles later.
+     - same-cycle bench (``tb/band_hold_cycle.sv``): a write placed 4 cycles after the last
+       symbol changed band B's rate (link-quality packet 0004030509, expected 0003040509)
+     - The specification states the design's timing, and the bench places its writes 12
+       cycles after the last symbol.
+     - ``make band-hold-mutants`` (its same-cycle run passes and catches band hold sampled a
+       cycle late)

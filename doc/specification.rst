@@ -493,8 +493,9 @@ When a packet ends (CRC good or bad), the estimator decides for that band:
 The preferred band changes to the other band when the other band's ``avg`` exceeds the
 present band's by more than ``LQE_CONFIG.hysteresis`` and the other band's last packet was
 good. It is evaluated after every packet decision, and packets of both bands that end in
-the same cycle are decided together. A packet's end reaches the estimator 4 cycles after
-its last symbol, so that its symbols are in the average. A decision made during a frame
+the same cycle are decided together. A packet's end reaches the estimator 8 cycles after
+its last symbol, and the estimator decides 4 cycles later, 12 cycles after the last symbol,
+so that its symbols are in the average. A decision made during a frame
 applies from the next frame of that band. Each decision that changes a rate or the
 preferred band is sent to the host as a link-quality packet. A band that returns to
 acquisition goes back to its configured rate without a packet. While

@@ -11,7 +11,7 @@ module band_hold_cycle;
   localparam logic [7:0] LQE_CONFIG = 8'h20;
   localparam int WRITE_NIBBLES = 18;
   localparam real HOST_PERIOD_NS = 40.0;
-  localparam int DECISION_DELAY = 4;
+  localparam int DECISION_DELAY = 12;
 
   wire [1:0] symbol_valid = {u_bench.dut.u_core.u_lqe.symbol_valid_b, u_bench.dut.u_core.u_lqe.symbol_valid_a};
   wire [1:0] packet_done = {u_bench.dut.u_core.u_lqe.packet_done_b, u_bench.dut.u_core.u_lqe.packet_done_a};
@@ -105,7 +105,7 @@ module band_hold_cycle;
       u_bench.fail($sformatf("band %0d packet %0d: calibration ended after the last symbol but one", band, ordinal));
     end
 
-    // the last symbol comes one symbol spacing after the one before, and the decision 4 cycles later
+    // the last symbol comes one symbol spacing after the one before, and the decision 12 cycles later
     while (symbol_cycle[band].size() < symbols - 1) next_cycle();
     spacing = symbol_cycle[band][symbols - 2] - symbol_cycle[band][symbols - 3];
     decision = symbol_cycle[band][symbols - 2] + spacing + DECISION_DELAY;
