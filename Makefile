@@ -425,7 +425,7 @@ pinout:
 
 # The own checks run beside the signoff command, which writes its lines to build/signoff-full.log
 # and prints them at the end.
-signoff: $(BUILD)/13_final.gds $(BUILD)/13_final.spef
+signoff: $(BUILD)/1_synth.v $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	failed=0; \
 	signoff run signoff/lanesboro.toml --record --out build/signoff-full > build/signoff-full.log 2>&1 & command=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed=1; done; \
