@@ -146,9 +146,8 @@ Test
 
 Memory BIST runs at speed while ``bist_enable`` is high, with ``scan_mode`` and
 ``scan_enable`` low and ``clk`` at 117 MHz. It tests all nine memories at once (March C-) and
-raises ``bist_done``, and ``bist_fail`` with it on any miscompare, 10,249 ``clk`` cycles after
-``bist_enable`` rises (the final netlist of run r10 was seen to finish after
-10,248 cycles). Both hold until ``bist_enable`` falls, so the tester may read them
+raises ``bist_done``, and ``bist_fail`` with it on any miscompare, at the 10,248th rising
+``clk`` edge after ``bist_enable`` rises between two edges. Both hold until ``bist_enable`` falls, so the tester may read them
 as levels.
 
 Scan test uses the eight chains on shared pins listed in the specification's scan section.

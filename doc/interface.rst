@@ -145,8 +145,8 @@ nibble count is odd or differs from ``2 (L + 4)``, whose length exceeds 34 or wh
 fails, is discarded whole, and nothing of it is executed. So is a packet of an unknown
 type, or one whose length does not suit its type: 5 for a register write, 1 for a register
 read, 6 to 34 with ``L mod 4 = 2`` for a table write, and 0 for a link-control packet. A
-packet other than a link-control packet that starts while the core is in reset is dropped
-whole. The largest packet is 38 bytes (76 nibbles).
+packet other than a link-control packet that starts after a ``core reset`` packet and before
+the core leaves reset is dropped whole. The largest packet is 38 bytes (76 nibbles).
 
 Flow control. ``host_rx_ready`` is high while the receive FIFO's free bytes, less those
 still in the receiver, hold the largest packet (36 bytes, the CRC being stripped), and the
@@ -214,15 +214,17 @@ Packets to the host
      - SNR average (1 byte, signed), then the packet's payload bytes
    * - 0xA0
      - link-quality decision
-     - preferred band (0 A, 1 B), rate of band A, rate of band B, SNR average of A, of B
+     - preferred band (0 A, 1 B), rate of band A, rate of band B (both as in ``LQE_STATUS``),
+       SNR average of A, of B
 
-The transmitter sends register replies first, then link-quality packets, then received
-packets, each whole, with valid low for at least three cycles between packets. One register
-reply is pending at a time. A link-quality packet carries the values at the time it is
-formed, so several decisions before then give one packet with the latest values. Received
-packets leave in the order they started. Their SNR byte is taken two cycles after the
-packet's end, and a good packet of length 0 is sent with its SNR byte alone. The packet
-buffer holds 16 packets of up to 32 payload bytes.
+Packets enter the transmit FIFO with register replies first, then link-quality packets, then
+received packets, and leave it in the order they entered, each whole, with valid low for at
+least three cycles between packets. One register reply is pending at a time. A link-quality
+packet carries the values at the time it is formed, so several decisions before then give
+one packet with the latest values. Received packets leave in the order they started. Their
+SNR byte is the band's SNR average with the packet's last symbol in it, taken two cycles
+after the packet's end, and a good packet of length 0 is sent with its SNR byte alone. The
+packet buffer holds 16 packets of up to 32 payload bytes.
 
 Registers
 ---------
@@ -253,7 +255,7 @@ ignored and returns no reply. Register packets are executed in arrival order.
    * - 0x02
      - STATUS
      - R
-     - 0
+     - 0x00000004
      - bit 0 band A tracking, bit 1 band B tracking, bit 2 engine idle
    * - 0x10
      - BAND_A_RATE
@@ -264,8 +266,9 @@ ignored and returns no reply. Register packets are executed in arrival order.
      - BAND_A_FRAME
      - RW
      - 0x00100840
-     - bits 7:0 length ``F`` in symbols, bits 15:8 sync word, bits 23:16 detection
-       threshold (quarter-step logarithm)
+     - bits 7:0 length ``F`` in symbols, bits 15:8 sync word (2 to N - 2, where N is the
+       preamble size; other values are forbidden), bits 23:16 detection threshold
+       (quarter-step logarithm)
    * - 0x12
      - BAND_A_HOP
      - RW
@@ -297,8 +300,8 @@ ignored and returns no reply. Register packets are executed in arrival order.
      - LQE_STATUS
      - R
      - 0
-     - bit 0 preferred band, bits 6:4 rate A, bits 10:8 rate B, bits 23:16 SNR average A,
-       bits 31:24 SNR average B
+     - bit 0 preferred band, bits 6:4 rate A, bits 10:8 rate B (a configured code 5 to 7
+       reads as 4), bits 23:16 SNR average A, bits 31:24 SNR average B
    * - 0x22
      - PACKET_COUNT
      - R
@@ -358,11 +361,13 @@ Where requests meet
    * - host transmitter reading the packet buffer while a demodulator writes it
      - the write goes first, the read waits a cycle
    * - configuration write in the middle of a frame
-     - takes effect at the band's next frame start, or at the next return to acquisition
+     - takes effect at the band's next frame start, or at the next return to acquisition.
+       A hop register write takes effect at the band's next word computed (Lanesboro-HLC
+       specification, Hopping)
    * - link-control packet while ``host_rx_ready`` is low
      - accepted
-   * - register read and a received packet both waiting for the transmitter
-     - the register reply goes first
+   * - register reply and a received packet both waiting to enter the transmit FIFO
+     - the register reply enters first
    * - ``LQE_CONFIG`` write and a packet decision in the same cycle
      - the rates are decided with the fields before the write. The preferred band is
        evaluated in the cycle after the decision, so it uses the written band hold, enable
@@ -417,9 +422,10 @@ Resets at the ports
      - low
      - unchanged
 
-After a reset ends, every port works from its first cycle: the sample clock starts with a
-rising edge in the first ``clk`` cycle after the core reset ends, and ``host_rx_ready`` rises
-once the receive FIFO is empty, so the host can start a packet in the next cycle.
+After a reset ends, every port works from its first cycle. The sample clocks rise at the
+third ``clk`` edge after ``rst_n`` rises, and at the third ``clk`` edge after a core release
+acts. ``host_rx_ready`` rises once the receive FIFO is empty, so the host can start a packet
+in the next cycle.
 
 Cycle by cycle, counting cycle 0 as that of a link-control packet's last nibble at the
 pins: the command acts at the end of cycle 2. After ``core reset``, ``host_tx_valid`` and

@@ -51,7 +51,7 @@ is ``phase`` modulo 6.
 
 * The sample-clock registers are high while ``phase`` is 0 to 8, so the sample clock rises
   at the ``clk`` edge where ``phase`` becomes 0. ``phase`` is 17 during a core reset, so the
-  first edge after the reset raises the sample clocks.
+  first edge after the core domain leaves reset raises the sample clocks.
 * The sample-port capture registers load at the ``clk`` edge where ``phase`` becomes 12,
   which is 12 ``clk`` periods (102.6 ns) after the sample clock edge that launched the word.
   The input budget is 69 ns, so the timing exception is a multicycle path of 12 for setup
@@ -409,8 +409,9 @@ of an earlier detection are ignored, bits 4:3 give the kind of symbol (preamble,
 hop index or payload), and bits 2:0 count the commands. Rate codes 5 to 7 act as 4. The
 demodulator takes a result 6 cycles after it appears, or 11 after a change of schedule.
 
-Payload. Payload symbol values are the Gray-decoded bins, ``SF`` bits each (4 bits for FSK
-with 16 tones, 5 for 32 tones). Symbols form blocks of eight. Codeword ``j`` of a block
+Payload. A payload symbol's value is its bin converted from Gray code to binary, so value
+bit ``k`` is the exclusive OR of the bin's bits ``k`` and above. A value has ``SF`` bits (4
+bits for FSK with 16 tones, 5 for 32 tones). Symbols form blocks of eight. Codeword ``j`` of a block
 (``j = 0 .. SF - 1``) takes bit ``j`` of symbol ``i`` as its bit ``i``. Each codeword is an
 extended Hamming (8,4) word::
 
@@ -464,8 +465,10 @@ idle.
   Clearing run stops the port at the next control-phase edge.
 
 ``ctl_shift`` stays high for exactly 24 control periods per word. The load rises one idle
-control period after a shift ends, and the next word starts shifting as the load falls. The
-band's registers are read whenever a word is computed.
+control period after a shift ends, and the next word starts shifting as the load falls. A
+word is computed when run is set (the start index), at each sync (the next index) and as
+soon as the previous shift ends (the index after it), each time from the band's registers
+of that moment.
 
 From that last bin entering the peak search to ``band_x_ctl_load`` rising in its pad
 register takes at most 32 cycles. The tracker records the largest count, readable through
@@ -474,10 +477,12 @@ the register file.
 Link quality
 ~~~~~~~~~~~~
 
-The estimator keeps, per band, an SNR average and the outcomes of the last four packets.
+The estimator keeps, per band, an SNR average and the outcomes of the last four packets,
+which are the packet being decided and the three before it. A core reset makes all four
+not good.
 Logarithms are taken in quarter steps: for ``x > 0`` with its leading one at bit ``m``,
-``q(x) = 4m + x[m-1:m-2]`` (missing bits read as 0), and ``q(0) = 0``. For each payload
-symbol::
+``q(x) = 4m + x[m-1:m-2]`` (missing bits read as 0), and ``q(0) = 0``. For each symbol of
+the packet (idle symbols after it are not counted)::
 
     snr = q(peak) - q(noise >> log2 N)
     avg = avg + ((snr - avg) >>> 3)              8-bit signed, cleared by core reset
@@ -498,9 +503,12 @@ its last symbol, and the estimator decides 4 cycles later, 12 cycles after the l
 so that its symbols are in the average. A decision made during a frame
 applies from the next frame of that band. Each decision that changes a rate or the
 preferred band is sent to the host as a link-quality packet. A band that returns to
-acquisition goes back to its configured rate without a packet. While
+acquisition goes back to its configured rate without a packet. A packet that fails because
+run falls is counted but not decided, and clearing run returns the rates to their
+configuration without a link-quality packet. While
 ``LQE_CONFIG.enable`` is 0 the rates stay as configured, no decision is made and the
-preferred band holds.
+preferred band holds. Packet outcomes still enter the last four packets and the record of
+the last packet.
 
 ``LQE_CONFIG.band_hold`` (bit 25, cleared by core reset) holds the preferred band while rates
 are still decided. While it is 1, a decision that would change the preferred band leaves it
@@ -531,9 +539,9 @@ through the memories' BIST ports, with backgrounds of all zeros and all ones::
 Each collar holds an address counter, the data pattern and a comparator for its memory, and
 compares read data two cycles after the read. ``bist_done`` rises when every collar has
 finished, and ``bist_fail`` with it if any comparison failed. Both hold until
-``bist_enable`` falls. BIST clears the run bit. A run takes 10,249 cycles from
-``bist_enable`` to ``bist_done``. The 256-word memories keep their own address counters and
-wait through the rest of each 512-address element. ``bist_select`` is held from the start
+``bist_enable`` falls. BIST clears the run bit. With ``bist_enable`` raised between two
+``clk`` edges, ``bist_done`` rises at the 10,248th rising ``clk`` edge after it. The
+256-word memories keep their own address counters and wait through the rest of each 512-address element. ``bist_select`` is held from the start
 of the run until it is done, and a ``bist_enable`` that falls early releases the memories
 within 2 cycles.
 

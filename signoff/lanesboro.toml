@@ -41,7 +41,7 @@ sdc = ["constraints/lanesboro_bist.sdc", "constraints/lanesboro_at_speed.sdc", "
 
 [[timing.macro_pin]]
 name = ["u_pad_*/pad"]
-reason = "the 5 pF board load is above the output pad's 2.1 pF Liberty limit at the slow corner; its delay tables reach 30 pF"
+reason = "the 5 pF board load is above the output pad's 2.1 pF Liberty limit at the slow corner; its delay tables reach 15 pF"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

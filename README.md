@@ -11,12 +11,8 @@ L-shaped core that leaves the northeast corner empty.
 <img src="runs/final_r10.png" width="320" alt="final GDS of run r10 with seal ring, fill not drawn">
 
 **Release 1.2 (band hold and ID revision 0x02 as a metal ECO on release 1.1) is not signed
-off yet.** Run r11 (`runs/011_release_1_2_run.rst`) rebuilt release 1.1 byte for byte, patched it
-with eight spare cells in Metal1 to Metal5 and their vias alone (0 cells added, moved, resized
-or removed), and its sign-off passed 27 items, `frozen`, `rtl`, DRC, LVS, timing (setup
-+0.3208 ns, hold +0.0325 ns) and IR among them. `gatesim`, `size` and `equiv` did not run,
-because the changed RTL's synthesis was missing when the command read it; `equiv` passed on a
-trial of the same layout. Main is not a release until a whole run passes.
+off yet.** No whole `make signoff` from a clean checkout, which rebuilds release 1.1 and patches
+it, has passed so far, so main is not a release.
 
 **Release 1.1 is commit a65beca, signed off: SIGNOFF PASS.** Run r10, `make gds` and `make
 signoff` from a clean checkout (an empty `build/`, brought forward three times between ECO stages,
