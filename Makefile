@@ -12,7 +12,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: layout band-hold-mutants sram-pin-ratios synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
+.PHONY: band-hold-mutants sram-pin-ratios synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -28,30 +28,8 @@ global_route: $(BUILD)/11_global_route.odb
 detail_route: $(BUILD)/12_detail_route.odb
 eco: $(BUILD)/12_eco_last.odb
 final: $(BUILD)/13_final.odb
-layout: $(BUILD)/13_layout.odb
 gds: $(BUILD)/13_final.gds
 picture: $(REPORTS)/final.png
-
-# Release 1.1, the start of the metal ECO: the final database of commit a65beca, built by that
-# commit's own Makefile from its own files in a folder of its own, since the changed RTL would give
-# another placement. The commit's files are taken from this checkout's history and dated 2000, so
-# that a build made before them stays current in that commit's rules which compare dates (its SPEF
-# rule reads the extraction script's date, and a new SPEF differs in its date line).
-BASE_COMMIT := a65becab41d80c05ac338bb343f7cf8f6a87ed8c
-BASE := build/base
-BASE_FLOW := $(BASE)/build/flow
-BASE_ODB := $(BASE_FLOW)/13_final.odb
-.PHONY: base
-base:
-	@git rev-parse --git-dir > /dev/null 2>&1 || { echo "make base: this folder is not a git checkout, so release 1.1 (commit $(BASE_COMMIT)) cannot be taken from its history; the metal ECO starts from that commit's final database"; exit 1; }
-	@git merge-base --is-ancestor $(BASE_COMMIT) HEAD 2> /dev/null || { echo "make base: release 1.1 (commit $(BASE_COMMIT)) is not in this checkout's history; the metal ECO starts from that commit's final database, so it cannot be built here"; exit 1; }
-	@if [ "$$(cat $(BASE)/COMMIT 2> /dev/null)" != $(BASE_COMMIT) ]; then \
-	    find $(BASE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} + 2> /dev/null || true; \
-	    mkdir -p $(BASE); git archive $(BASE_COMMIT) | tar -x -C $(BASE); echo $(BASE_COMMIT) > $(BASE)/COMMIT; \
-	    find $(BASE) -path $(BASE)/build -prune -o -exec touch -h -d 2000-01-01 {} +; \
-	fi
-	env -u BUILD -u RTL_FILES -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE) final
-
 
 # Each stage runs again only when the content of its inputs changes. A digest lists the stage's
 # settings and the checksums of its files, and is rewritten only when that list differs, so make
@@ -223,30 +201,10 @@ $(BUILD)/12_eco_last.odb: $(BUILD)/12_eco_last.digest
 	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_last.log
 
-# The final stage of a new layout of the RTL; release 1.2 is the metal ECO below instead
-$(BUILD)/13_layout.digest: $(BUILD)/12_eco_last.odb FORCE
+$(BUILD)/13_final.digest: $(BUILD)/12_eco_last.odb FORCE
 	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_last.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
-$(BUILD)/13_layout.odb: $(BUILD)/13_layout.digest
-	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_layout.log
-
-# Release 1.2: band hold and revision 0x02 as a metal ECO on release 1.1's final database, with
-# the spare groups' cells (flow/eco_patch.tcl), routed in the same session
-$(BUILD)/13_patch.digest: base FORCE
-	$(call digest,kit route groute droute spares patch,$(BASE_ODB) flow/eco_patch.tcl flow/common.tcl)
-$(BUILD)/13_patch.odb: $(BUILD)/13_patch.digest
-	BASE_ODB=$(BASE_ODB) $(OPENROAD) flow/eco_patch.tcl | tee $(BUILD)/13_patch.log
-
-$(BUILD)/13_final.digest: $(BUILD)/13_patch.odb FORCE
-	$(call digest,kit,$(BUILD)/13_patch.odb flow/patch_final.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
-	$(OPENROAD) flow/patch_final.tcl | tee $(BUILD)/13_final.log
-
-# the patched database's setup and hold on its extraction, in every mode at both corners
-.PHONY: patch-timing
-patch-timing: $(BUILD)/13_final.spef
-	for corner in $$(echo 'source flow/settings.tcl; puts $$corners(names)' | tclsh); do \
-	    for mode in $(VIEW_MODES); do MODE=$$mode CORNER=$$corner $(OPENROAD) flow/patch_timing.tcl; done; \
-	done
+	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
 
 # GDS: the DEF streamed with the kit's cell layouts, then the seal ring, the kit's TopMetal1 and
 # TopMetal2 fill, and the Activ, GatPoly and Metal1 to Metal5 fill
@@ -302,13 +260,13 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= patch-timing review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test band-hold-mutants views pinout
+SIGNOFF_CHECKS ?= review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test band-hold-mutants views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
 # utilization over the L, spare groups, decap in every row gap and the empty corner
 check-utilization:
-	ODB=$(FINAL_ODB) FINAL=1 SCAN_REPORT=$(BASE_FLOW)/reports/scan_cells.txt $(OPENROAD) scripts/check_utilization_spares.tcl
+	ODB=$(FINAL_ODB) FINAL=1 $(OPENROAD) scripts/check_utilization_spares.tcl
 
 # insertion delay and skew at both arm ends and at the port registers, slow and fast
 clock-report:
@@ -316,7 +274,7 @@ clock-report:
 
 # a shift through every scan chain of the final netlist
 check-scan:
-	$(PYTHON) scripts/scan_shift_check.py $(NETLIST) --chains $(BASE_FLOW)/reports/scan_chains.txt --work build/checks/scan
+	$(PYTHON) scripts/scan_shift_check.py $(NETLIST) --chains $(REPORTS)/scan_chains.txt --work build/checks/scan
 
 # memory BIST on the final netlist, passing and with a stuck cell
 check-bist:

@@ -119,6 +119,6 @@ foreach obstruction [$block getObstructions] {
 source flow/terminals.tcl
 place_pad_terminals [lindex $route(signal_layers) end] $floorplan(bond_pad)
 
-write_db $build/13_layout.odb
-write_def $build/13_layout.def
-write_verilog $build/13_layout.v
+write_db $build/13_final.odb
+write_def $build/13_final.def
+write_verilog $build/13_final.v

@@ -10,8 +10,7 @@ proc verdict {ok text} {
 
 # inputs: a missing one fails the check
 set database $::env(ODB)
-# the scan stage's report beside the database, or the one that SCAN_REPORT names (the metal ECO's
-# database keeps release 1.1's chains)
+# the scan stage's report beside the database, or the one that SCAN_REPORT names
 set scan_report [file join [file dirname $database] reports scan_cells.txt]
 if {[info exists ::env(SCAN_REPORT)]} {
     set scan_report $::env(SCAN_REPORT)

@@ -7,14 +7,6 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/13_final.odb"
 gds = "build/flow/13_final.gds"
 
-# Release 1.2 is a metal ECO on release 1.1 (commit a65beca), whose final database make base
-# rebuilds from that commit's own files. Metal1 to Metal5 and Via1 to Via4 may change; the
-# layers named here, and every base layer, may not.
-[frozen]
-start = "build/base/build/flow/13_final.odb"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]

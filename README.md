@@ -143,11 +143,10 @@ the simulation-only assertion `capture_phase` and the two registers that it read
 netlist's logic is unchanged. After freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message. Commit 6aa142e changes it because the
 specification changed for release 1.2: `LQE_CONFIG` bit 25 (band hold) and the ID revision
-0x02. That change reaches the layout as a metal ECO on release 1.1 (`flow/eco_patch.tcl`), not
-as a new placement, so `make base` rebuilds release 1.1's final database from commit a65beca's
-own files, taken from the checkout's history, and stops with a plain message where that commit
-is missing (an export or a shallow clone). `make layout` still builds a new layout of the
-current RTL through stage 13, and is not the release.
+0x02. Release 1.2 reached the layout as a metal ECO on release 1.1. Its scripts
+(`flow/eco_patch.tcl`, `flow/patch_final.tcl`, `flow/patch_timing.tcl`) stay in the tree but
+are outside the build and CI, and they run from the Makefile of commit 0579a16 (`make base
+final gds signoff` there). On main, `make final` builds a new layout of the RTL.
 
 ## Tools
 
@@ -171,12 +170,9 @@ with its constraint, macro and supply checks and the floorplan check, and `signo
 
 ## Building
 
-    make base                                                 # release 1.1's final database, from commit a65beca's files
-    make final gds picture                                    # release 1.2: the metal ECO on it, its GDS and picture
-    make patch-timing                                         # setup and hold through the patch cells, every mode and corner
     make signoff                                              # whole sign-off, the own checks, views and pinout
     make synth scan floorplan pdn global_place spares place   # a new layout of the RTL, stage by stage
-    make scan_chains clock_tree repair global_route detail_route eco layout
+    make scan_chains clock_tree repair global_route detail_route eco final gds picture
     make antenna-deck                                         # the kit's KLayout antenna deck and a stricter copy on the GDS
     make antenna-report ODB=... BEFORE=...                    # antenna ratios by region and the diodes by stage
     make sram-pin-ratios ROUTED_ODB=...                       # per-layer antenna ratios of the SRAM control inputs
