@@ -190,7 +190,9 @@ The decimation phase ``p`` is 0 after reset. When the demodulator requests a pha
 the conditioning unit skips one complex sample, so every later chip word is built from
 samples half a chip later than before. The capture ring is written with one word per chip,
 72 ``clk`` cycles apart, at address ``chip mod 512``, where ``chip`` is a 24-bit count of
-words written since the core reset.
+words written since the core reset. A skip puts 108 cycles between two writes. The deadline
+and the age of the newest word are still counted at 72 cycles a chip, so across a skip they
+show less time than is left and never more.
 
 A window is named by its end ``E`` (the chip count after its newest word is written) and
 its size ``N``. It holds the words ``E - N`` to ``E - 1``, oldest first. The oldest word of
@@ -308,7 +310,23 @@ Peak search. For each bin::
 The two bins of a cycle are compared in the magnitude pipeline, and the larger enters a
 running maximum, which is a one-cycle recurrence. On equal magnitudes the lower bin wins.
 The magnitudes are also summed (26 bits) for the noise estimate. The result (bin, peak,
-noise) goes to the band's demodulator with the window's tag.
+noise, lean) goes to the band's demodulator with the window's tag.
+
+A second register keeps the largest magnitude ``second`` (and its bin) among the pairs other
+than the peak's, in the same order, so it is the largest bin outside the peak bin and the
+bin ``N / 2`` away from it. Like the maximum it does not depend on the order in which the
+pairs arrive. The 2-bit lean tells the demodulator on which side of the peak the energy
+leaks, which is where the window's timing error puts it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lean
+     - Condition
+   * - late (bit 1)
+     - ``second`` is in bin ``(bin + 1) mod N`` and ``16 x second >= 7 x peak``
+   * - early (bit 0)
+     - ``second`` is in bin ``(bin - 1) mod N`` and ``16 x second >= 7 x peak``
 
 Scheduler. The engine keeps at most one loaded window per band and one result, which both
 result ports share. It takes windows in completion order, whatever the run bit shows (the
@@ -385,13 +403,43 @@ better one, it requests that phase back with one more symbol skipped and moves i
 ends one chip earlier, because two toggles shift the words by a whole chip. Skipped symbols
 are only checked for the sync word. This uses up to four preamble symbols.
 
-Tracking. Aligned windows are judged by their bins alone. Each aligned preamble symbol whose
-bin is 1 (or N - 1) moves the first window end not yet handed over one chip earlier (or
-later). Results of windows already handed over at that moment correct nothing more, so the
-loop does not overshoot. A bin equal to the sync word is symbol 8, and the next symbol's
-bin (bits 6:0) is the frame's hop index. ``sync_valid`` and the rise of ``tracking`` come
+Tracking. Aligned windows are judged by their bins and leans. Before the first sync, each
+aligned preamble symbol whose bin is 1 (or N - 1) moves the first window end not yet handed
+over one chip earlier (or later). After it, each preamble symbol whose bin ``b`` is 1 to 15
+(or ``N - b`` is 1 to 15) and that passes the detection threshold moves that end ``b``
+chips earlier (or ``N - b`` chips later), which takes up the drift over silent symbols.
+Results of windows already handed over at the moment of any correction correct nothing
+more, so the loop does not overshoot. A bin equal to the sync word is symbol 8, and the
+next symbol's bin (bits 6:0) is the frame's hop index. ``sync_valid`` and the rise of ``tracking`` come
 when the hop-index result is taken. Nine aligned results without the sync word, or a bin
 other than 0, 1, N - 1 or the sync word before symbol 8, return the band to acquisition.
+
+Timing loop. After the first sync the demodulator also follows the transmitter's chip clock
+in half chips. Every tracked chirp result votes with its lean, except the hop index (whose
+next window can be an FSK tone), FSK tones, results below the detection threshold, results
+that are not fresh in the sense above and preamble results that make a whole-chip
+correction. Two votes in a row for the same side make a step, and a vote without a lean
+clears the count. A step waits for the first window command not yet handed over, like a
+correction:
+
+* Late lean (window late): the decimation phase toggles and that window and every later
+  one end one chip earlier, which moves the timing half a chip earlier.
+* Early lean (window early): the decimation phase toggles and the window ends stay, which
+  moves the timing half a chip later.
+
+The phase toggles when that command is handed over, which happens as the chip count reaches
+the end of the last window handed over, so no window handed over mixes the two phases. The
+window after an earlier step begins one word before the toggle and holds that word at the
+old phase. The lean fraction 7/16 is reached at a timing error of about 0.28 chip, and a
+step leaves about 0.22 chip, below it, so the loop does not step back. The peak then stays
+within about a quarter of a chip of the symbol's bin, plus the drift over the three
+symbols that a step takes.
+
+Clock tolerance. The transmitter's chip clock may differ from the receiver's by up to
++-100 ppm at every rate and frame length, with every frame carrying a packet (a silent
+frame between two packets is received at up to +-50 ppm). The limit is the drift over the
+idle symbols of the longest SF9 frame, which the next preamble's whole-chip correction must
+take up within 15 chips.
 
 After the first sync the demodulator keeps aligned windows running for every symbol of every
 frame, extrapolating the timing, so every frame has a last symbol whether it carries a

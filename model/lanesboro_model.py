@@ -208,6 +208,25 @@ def peak_search(re, im):
     return peak_bin, int(magnitude[peak_bin]), int(magnitude.sum())
 
 
+# The second magnitude is the largest outside the peak's pair (the peak's bin and the bin N / 2
+# away), lower bin first on equal magnitudes. The lean is 1 when it lies in the bin above the
+# peak, -1 in the bin below, and only when it reaches 7/16 of the peak.
+LEAN_FRACTION = (7, 16)
+
+
+def timing_lean(re, im):
+    magnitude = magnitudes(re, im)
+    size = len(magnitude)
+    peak_bin = int(np.argmax(magnitude))
+    others = magnitude.copy()
+    others[[peak_bin, peak_bin ^ (size // 2)]] = -1
+    second_bin = int(np.argmax(others))
+    if LEAN_FRACTION[1] * int(others[second_bin]) < LEAN_FRACTION[0] * int(magnitude[peak_bin]):
+        return 0
+    step = (second_bin - peak_bin) % size
+    return 1 if step == 1 else -1 if step == size - 1 else 0
+
+
 def process_window(chip_re, chip_im, end, size, dechirp_load, table):
     start = end - size
     if start < 0 or end > len(chip_re):
@@ -217,7 +236,7 @@ def process_window(chip_re, chip_im, end, size, dechirp_load, table):
     if dechirp_load:
         re, im = dechirp(re, im, table)
     out_re, out_im = transform(re, im, table)
-    return peak_search(out_re, out_im)
+    return peak_search(out_re, out_im) + (timing_lean(out_re, out_im),)
 
 
 def signal_to_noise(peak, noise, size):
@@ -451,8 +470,25 @@ class Result:
     def __init__(self, end, size, found):
         self.end = end
         self.size = size
-        self.bin, self.peak, self.noise = found
+        self.bin, self.peak, self.noise, self.lean = found
         self.snr = signal_to_noise(self.peak, self.noise, size)
+
+
+# complex samples skipped before each chip word: the hunt's count, and one more from each step
+# of the timing loop on
+class SkipCount:
+    def __init__(self, base, toggles):
+        self.base = base
+        self.toggles = list(toggles)
+
+    def at(self, chip):
+        return self.base + int(np.searchsorted(self.toggles, chip, side="right"))
+
+    def key(self):
+        return self.base, tuple(self.toggles)
+
+    def __repr__(self):
+        return "%d+%d" % (self.base, len(self.toggles))
 
 
 class BandReceiver:
@@ -466,6 +502,10 @@ class BandReceiver:
         self.length_for_frame = length_for_frame or (lambda index: self.frame_length)
         self.words = {}
         self.log = []
+        self.toggles = []
+        self.last_lean = 0
+        self.stale = False
+        self.step_pending = None
 
     def chips(self, skips):
         if skips not in self.words:
@@ -475,6 +515,48 @@ class BandReceiver:
     def window(self, end, size, skips, dechirp_load=True):
         re, im = self.chips(skips)
         return Result(end, size, process_window(re, im, end, size, dechirp_load, self.table))
+
+    def tracked_window(self, end, size, skips, dechirp_load):
+        start = end - size
+        counts = skips + np.searchsorted(self.toggles, np.arange(start, end), side="right")
+        if counts[0] == counts[-1]:
+            return self.window(end, size, int(counts[0]), dechirp_load)
+        re = np.zeros(end, dtype=np.int64)
+        im = np.zeros(end, dtype=np.int64)
+        for count in set(counts.tolist()):
+            chip_re, chip_im = self.chips(count)
+            chosen = np.arange(start, end)[counts == count]
+            re[chosen] = chip_re[chosen]
+            im[chosen] = chip_im[chosen]
+        return Result(end, size, process_window(re, im, end, size, dechirp_load, self.table))
+
+    # Timing in tracking. A correction reaches the window after the next one, and the next result
+    # still shows the old error, so it is left out. A preamble bin within 15 of 0 moves that window
+    # end by whole chips. Otherwise two leans in a row to the same side step the timing half a chip,
+    # later for a second peak below the peak, earlier for one above: the decimation phase toggles at
+    # the next window's end, and an earlier step also ends the window after it one chip earlier.
+    # Returns (toggle, end shift) or None.
+    def track_timing(self, result, symbol, chirp):
+        stale = self.stale
+        self.stale = False
+        if stale or result.snr < self.threshold:
+            return None
+        size = result.size
+        if symbol < 8 and (result.bin <= 15 or result.bin >= size - 15) and result.bin != 0:
+            self.stale = True
+            return False, -result.bin if result.bin <= 15 else size - result.bin
+        return self.timing_vote(result, chirp and symbol != 9)
+
+    def timing_vote(self, result, eligible):
+        if not eligible:
+            return None
+        lean = result.lean
+        if lean != 0 and lean == self.last_lean:
+            self.last_lean = 0
+            self.stale = True
+            return True, -1 if lean > 0 else 0
+        self.last_lean = lean
+        return None
 
     def acquire(self, first_end, spacing, size, limit):
         candidates = []
@@ -527,6 +609,7 @@ class BandReceiver:
                 raise RuntimeError("preamble bin %d at end %d" % (result.bin, end))
         frame_end_chip = None
         frame_index = 0
+        tracking = False
         while True:
             rate = self.rate_for_frame(frame_index)
             preamble_size = 128 if rate >= 3 else RATE_SIZES[rate]
@@ -541,23 +624,27 @@ class BandReceiver:
             while symbol < self.length_for_frame(frame_index):
                 size = preamble_size if symbol < HEADER_SYMBOLS else payload_size
                 dechirp_load = symbol < HEADER_SYMBOLS or rate < 3
-                if end > len(self.chips(skips)[0]):
+                if end > len(self.chips(skips + len(self.toggles))[0]):
                     frame["complete"] = False
                     frames.append(frame)
-                    return frames, skips
-                result = self.window(end, size, skips, dechirp_load)
+                    return frames, SkipCount(skips, self.toggles)
+                result = self.tracked_window(end, size, skips, dechirp_load)
                 result.symbol = symbol
                 frame["symbols"].append(result)
                 next_end = end + (payload_size if symbol + 1 >= HEADER_SYMBOLS else preamble_size)
-                if symbol < 8 and not frame["sync"]:
-                    if result.bin == 1:
-                        next_end -= 1
-                    elif result.bin == preamble_size - 1:
-                        next_end += 1
+                if self.step_pending is not None:
+                    toggle, shift = self.step_pending
+                    if toggle:
+                        self.toggles.append(end)
+                    next_end += shift
+                    self.step_pending = None
+                if tracking:
+                    self.step_pending = self.track_timing(result, symbol, dechirp_load)
                 if symbol == 8:
                     frame["sync"] = result.bin == self.sync
                 if symbol == 9 and frame["sync"]:
                     frame["hop_index"] = result.bin
+                    tracking = True
                 end = next_end
                 symbol += 1
             frame["end"] = frame["symbols"][-1].end

@@ -81,18 +81,19 @@ def frame_signal(frames, times):
     return signal, position
 
 
-# complex sample m stands for chip time (m - 0.5) / 2, so the decimator's pair is centred on the chip
+# complex sample m stands for chip time (m - 0.5) / 2, so the decimator's pair is centred on the chip.
+# A chip-clock offset of ppm makes every transmitted chip 1 + ppm * 1e-6 receiver chips long.
 def build_stream(frames, lead_chips, total_chips, amplitude=900.0, offset=0.0, carrier=0.0,
-                 noise=0.0, dc=(0.0, 0.0), seed=1):
+                 noise=0.0, dc=(0.0, 0.0), seed=1, ppm=0.0):
     samples = 2 * total_chips
     times = (np.arange(samples) - 0.5) / 2.0
-    signal, length = frame_signal(frames, times - lead_chips - offset)
+    signal, length = frame_signal(frames, (times - lead_chips - offset) / chip_scale(ppm))
     signal = signal * np.exp(2j * np.pi * carrier * times)
     sigma = np.full(samples, float(noise))
-    starts = frame_starts(frames, lead_chips, offset)
+    starts = frame_starts(frames, lead_chips, offset, ppm)
     for frame, start in zip(frames, starts):
         if frame.noise is not None:
-            sigma[(times >= start) & (times < start + frame.chips())] = frame.noise
+            sigma[(times >= start) & (times < start + frame.chips() * chip_scale(ppm))] = frame.noise
     generator = np.random.default_rng(seed)
     i_part = amplitude * signal.real + dc[0] + sigma * generator.standard_normal(samples)
     q_part = amplitude * signal.imag + dc[1] + sigma * generator.standard_normal(samples)
@@ -105,10 +106,14 @@ def build_stream(frames, lead_chips, total_chips, amplitude=900.0, offset=0.0, c
     return words, length
 
 
-def frame_starts(frames, lead_chips, offset=0.0):
+def chip_scale(ppm):
+    return 1.0 + ppm * 1e-6
+
+
+def frame_starts(frames, lead_chips, offset=0.0, ppm=0.0):
     starts = []
     position = lead_chips + offset
     for frame in frames:
         starts.append(position)
-        position += frame.chips()
+        position += frame.chips() * chip_scale(ppm)
     return starts

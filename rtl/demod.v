@@ -23,6 +23,7 @@ module demod (
     input  wire [23:0] result_end,
     input  wire [3:0]  result_size,
     input  wire [7:0]  result_tag,
+    input  wire [1:0]  result_lean,
     output wire        result_taken,
     output wire        tracking,
     output wire        sync_valid,
@@ -42,7 +43,7 @@ module demod (
     wire [8:0]  schedule_offset;
     wire        schedule_stop;
     wire        schedule_adjust;
-    wire [2:0]  schedule_delta;
+    wire [4:0]  schedule_delta;
     wire        schedule_rebase;
     wire [2:0]  rebase_serial;
     wire        schedule_settled;
@@ -56,6 +57,13 @@ module demod (
     wire [8:0]  push_value;
     wire        frame_end;
     wire        abort;
+    wire        hunt_toggle;
+    wire        timing_track;
+    wire        timing_measure;
+    wire        timing_vote;
+    wire        timing_step;
+    wire        timing_earlier;
+    wire        timing_toggle;
 
     demod_schedule u_schedule (
         .clk             (clk),
@@ -122,8 +130,28 @@ module demod (
         .sync_valid        (sync_valid),
         .sync_index        (sync_index),
         .symbol_valid      (symbol_valid),
-        .decimation_toggle (decimation_toggle)
+        .timing_step       (timing_step),
+        .timing_earlier    (timing_earlier),
+        .timing_track      (timing_track),
+        .timing_measure    (timing_measure),
+        .timing_vote       (timing_vote),
+        .decimation_toggle (hunt_toggle)
     );
+
+    demod_timing u_timing (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .track        (timing_track),
+        .measure      (timing_measure),
+        .result_lean  (result_lean),
+        .vote         (timing_vote),
+        .transfer     (command_valid && command_ready),
+        .step         (timing_step),
+        .step_earlier (timing_earlier),
+        .toggle       (timing_toggle)
+    );
+
+    assign decimation_toggle = hunt_toggle || timing_toggle;
 
     demod_decode u_decode (
         .clk         (clk),

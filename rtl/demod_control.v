@@ -21,7 +21,7 @@ module demod_control (
     output wire [8:0]  schedule_offset,
     output reg         schedule_stop,
     output reg         schedule_adjust,
-    output reg  [2:0]  schedule_delta,
+    output reg  [4:0]  schedule_delta,
     output reg         schedule_rebase,
     output reg  [2:0]  rebase_serial,
     input  wire        decoder_busy,
@@ -36,6 +36,11 @@ module demod_control (
     output reg         sync_valid,
     output reg  [6:0]  sync_index,
     output reg         symbol_valid,
+    input  wire        timing_step,
+    input  wire        timing_earlier,
+    output wire        timing_track,
+    output wire        timing_measure,
+    output wire        timing_vote,
     output reg         decimation_toggle
 );
 
@@ -61,6 +66,7 @@ module demod_control (
     reg         bin_zero;
     reg         bin_one;
     reg         bin_last;
+    reg         bin_near;
     reg         bin_sync;
     reg  [8:0]  residue;
     reg  [5:0]  peak_log;
@@ -101,6 +107,7 @@ module demod_control (
     wire        newer_close;
     wire        skipped;
     wire [2:0]  correction;
+    wire [4:0]  track_correction;
     wire        fresh;
     wire        phase_return;
     wire [2:0]  total_delta;
@@ -150,7 +157,16 @@ module demod_control (
     // a return to the first phase moves the words a whole chip later in all, and makes the
     // correction measured in the other phase void
     assign total_delta   = phase_return ? 3'b111 : skipped ? 3'b000 : correction;
+    // in tracking a preamble bin within 15 of 0 moves the window end by whole chips
+    assign track_correction = (fresh && pass && bin_near) ? 5'd0 - result_bin[4:0] : 5'd0;
     assign symbol_class  = result_tag[4:3];
+
+    // timing loop votes: tracked chirp symbols, not the hop index, whose next window may be a tone
+    assign timing_track   = mode == MODE_TRACK;
+    assign timing_measure = step == STEP_IDLE;
+    assign timing_vote    = (step == STEP_DECIDE) && timing_track && accepted && fresh && pass &&
+                            (result_size > 4'd6) && (symbol_class != 2'd2) &&
+                            !((symbol_class == 2'd0) && (track_correction != 5'd0));
 
     // the engine holds the result until it is taken, so the offset to the first aligned end and
     // the payload value are read from it when they are used
@@ -164,6 +180,7 @@ module demod_control (
             bin_zero  <= 1'b0;
             bin_one   <= 1'b0;
             bin_last  <= 1'b0;
+            bin_near  <= 1'b0;
             bin_sync  <= 1'b0;
             residue   <= 9'd0;
             peak_log  <= 6'd0;
@@ -175,6 +192,8 @@ module demod_control (
                 bin_zero  <= result_bin == 9'd0;
                 bin_one   <= result_bin == 9'd1;
                 bin_last  <= result_bin == size_mask[8:0];
+                bin_near  <= (result_bin[8:4] == 5'd0) ||
+                             (((result_bin[8:4] | ~size_mask[8:4]) == 5'h1f) && (result_bin[3:0] != 4'd0));
                 bin_sync  <= result_bin == {1'b0, frame_sync_word};
                 residue   <= (result_end[8:0] - result_bin) & size_mask[8:0];
                 peak_log  <= peak_log_next;
@@ -252,7 +271,7 @@ module demod_control (
             schedule_start     <= 1'b0;
             schedule_stop      <= 1'b0;
             schedule_adjust    <= 1'b0;
-            schedule_delta     <= 3'd0;
+            schedule_delta     <= 5'd0;
             schedule_rebase    <= 1'b0;
             rebase_serial      <= 3'd0;
             push               <= 1'b0;
@@ -340,7 +359,7 @@ module demod_control (
                                 endcase
                                 if (total_delta != 3'b000) begin
                                     schedule_adjust <= 1'b1;
-                                    schedule_delta  <= total_delta;
+                                    schedule_delta  <= {{2{total_delta[2]}}, total_delta};
                                     wait_schedule   <= 1'b1;
                                 end
                             end
@@ -360,11 +379,16 @@ module demod_control (
                     end
                     MODE_TRACK: begin
                         if (accepted) begin
+                            if (timing_step) begin
+                                schedule_adjust <= 1'b1;
+                                schedule_delta  <= timing_earlier ? 5'b11111 : 5'b00000;
+                                wait_schedule   <= 1'b1;
+                            end
                             case (symbol_class)
                                 2'd0: begin
-                                    if (correction != 3'b000) begin
+                                    if (track_correction != 5'd0) begin
                                         schedule_adjust <= 1'b1;
-                                        schedule_delta  <= correction;
+                                        schedule_delta  <= track_correction;
                                         wait_schedule   <= 1'b1;
                                     end
                                 end

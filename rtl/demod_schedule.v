@@ -9,7 +9,7 @@ module demod_schedule (
     input  wire [8:0]  start_offset,
     input  wire        stop,
     input  wire        adjust,
-    input  wire [2:0]  adjust_delta,
+    input  wire [4:0]  adjust_delta,
     input  wire        rebase,
     input  wire [2:0]  rebase_serial,
     output wire [3:0]  preamble_size,
@@ -39,7 +39,7 @@ module demod_schedule (
     reg         known;
     reg  [7:0]  position;
     reg  [23:0] base_end;
-    reg  [2:0]  adjust_total;
+    reg  [4:0]  adjust_total;
     reg  [9:0]  offset;
     reg  [2:0]  serial;
     reg  [2:0]  handed_serial;
@@ -55,8 +55,8 @@ module demod_schedule (
     wire        last_symbol;
     wire        in_future;
     wire        rebase_ok;
-    wire [3:0]  adjust_sum;
-    wire [2:0]  adjust_saturated;
+    wire [5:0]  adjust_sum;
+    wire [4:0]  adjust_saturated;
     wire [23:0] offset_end;
     wire [23:0] distance;
 
@@ -78,10 +78,10 @@ module demod_schedule (
     // a window must end at least four chips after the present count when it is handed over
     assign in_future     = !difference[21] && (difference[20:0] != 21'd0);
     assign rebase_ok     = (handed_serial == rebase_serial + 3'd1) && !transfer;
-    assign adjust_sum    = {transfer ? 1'b0 : adjust_total[2], transfer ? 3'd0 : adjust_total} +
-                           {adjust_delta[2], adjust_delta};
-    assign adjust_saturated = (adjust_sum[3] && !adjust_sum[2]) ? 3'b100 :
-                              (!adjust_sum[3] && adjust_sum[2]) ? 3'b011 : adjust_sum[2:0];
+    assign adjust_sum    = {transfer ? 1'b0 : adjust_total[4], transfer ? 5'd0 : adjust_total} +
+                           {adjust_delta[4], adjust_delta};
+    assign adjust_saturated = (adjust_sum[5] && !adjust_sum[4]) ? 5'b10000 :
+                              (!adjust_sum[5] && adjust_sum[4]) ? 5'b01111 : adjust_sum[4:0];
     assign settled       = !pending_action;
 
     carry_select_adder #(
@@ -122,7 +122,7 @@ module demod_schedule (
             known            <= 1'b0;
             position         <= 8'd0;
             base_end         <= 24'd0;
-            adjust_total     <= 3'd0;
+            adjust_total     <= 5'd0;
             offset           <= 10'd0;
             serial           <= 3'd0;
             handed_serial    <= 3'd0;
@@ -142,7 +142,7 @@ module demod_schedule (
             if (transfer) begin
                 command_valid <= 1'b0;
                 base_end      <= command_end;
-                adjust_total  <= 3'd0;
+                adjust_total  <= 5'd0;
                 handed_serial <= serial;
                 serial        <= serial + 3'd1;
                 state         <= FORM;
@@ -167,7 +167,7 @@ module demod_schedule (
                     state    <= FORM;
                 end
                 FORM: begin
-                    offset          <= (10'd1 << size) + {{7{adjust_total[2]}}, adjust_total};
+                    offset          <= (10'd1 << size) + {{5{adjust_total[4]}}, adjust_total};
                     command_size    <= size;
                     command_dechirp <= !payload || (frame_rate < 3'd3);
                     command_tag     <= {last_symbol, 1'b1, episode, symbol_class, serial};
@@ -192,7 +192,7 @@ module demod_schedule (
                     end else begin
                         // before the first sync a window that is already late is skipped
                         base_end     <= command_end;
-                        adjust_total <= 3'd0;
+                        adjust_total <= 5'd0;
                         state        <= FORM;
                     end
                 end
@@ -248,7 +248,7 @@ module demod_schedule (
                 offset           <= {1'b0, start_offset};
                 known            <= 1'b0;
                 position         <= 8'd0;
-                adjust_total     <= 3'd0;
+                adjust_total     <= 5'd0;
                 episode          <= !episode;
                 command_valid    <= 1'b0;
                 pending_action   <= 1'b1;

@@ -38,6 +38,7 @@ module engine #(
     output wire [23:0]  result_end_a,
     output wire [3:0]   result_size_a,
     output wire [7:0]   result_tag_a,
+    output wire [1:0]   result_lean_a,
     input  wire         result_taken_a,
 
     output wire         result_valid_b,
@@ -47,6 +48,7 @@ module engine #(
     output wire [23:0]  result_end_b,
     output wire [3:0]   result_size_b,
     output wire [7:0]   result_tag_b,
+    output wire [1:0]   result_lean_b,
     input  wire         result_taken_b,
 
     output reg          last_bin_a,
@@ -489,12 +491,14 @@ module engine #(
         .done       (peak_done),
         .bin        (result_bin_a),
         .peak       (result_peak_a),
-        .noise      (result_noise_a)
+        .noise      (result_noise_a),
+        .lean       (result_lean_a)
     );
 
     assign result_bin_b   = result_bin_a;
     assign result_peak_b  = result_peak_a;
     assign result_noise_b = result_noise_a;
+    assign result_lean_b  = result_lean_a;
     assign result_end_a   = end_a;
     assign result_size_a  = size_a;
     assign result_tag_a   = tag_a;

@@ -10,7 +10,8 @@ module engine_peak (
     output reg         done,
     output reg  [8:0]  bin,
     output reg  [15:0] peak,
-    output reg  [25:0] noise
+    output reg  [25:0] noise,
+    output reg  [1:0]  lean
 );
 
     reg  [7:0]  pair_count;
@@ -38,10 +39,19 @@ module engine_peak (
     reg  [8:0]  candidate_bin;
     reg  [16:0] pair_sum;
 
+    reg  [15:0] second;
+    reg  [8:0]  second_bin;
+
     wire [7:0]  reversed_count;
     wire [8:0]  even_bin;
     wire        odd_larger;
     wire        candidate_wins;
+    wire        candidate_second;
+    wire [8:0]  size_mask;
+    wire [8:0]  second_offset;
+    wire [20:0] second_scaled;
+    wire [20:0] peak_scaled;
+    wire        second_strong;
 
     genvar k;
     generate
@@ -102,16 +112,27 @@ module engine_peak (
         pair_sum       <= {1'b0, even_magnitude} + {1'b0, odd_magnitude};
     end
 
-    // running maximum, lower bin on equal magnitudes
+    // timing lean: the second magnitude in the bin above or below the peak, at 7/16 of it or more
+    assign size_mask     = 9'h1ff >> (4'd9 - log_size);
+    assign second_offset = (second_bin - bin) & size_mask;
+    assign second_scaled = {1'b0, second, 4'd0} + {5'd0, peak};
+    assign peak_scaled   = {2'b00, peak, 3'd0};
+    assign second_strong = second_scaled >= peak_scaled;
+
+    // running maximum and the largest outside its pair, lower bin on equal magnitudes
     assign candidate_wins = (candidate_peak > peak) || (candidate_peak == peak && candidate_bin < bin);
+    assign candidate_second = (candidate_peak > second) || (candidate_peak == second && candidate_bin < second_bin);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            first <= 1'b1;
-            done  <= 1'b0;
-            bin   <= 9'd0;
-            peak  <= 16'd0;
-            noise <= 26'd0;
+            first      <= 1'b1;
+            done       <= 1'b0;
+            bin        <= 9'd0;
+            peak       <= 16'd0;
+            noise      <= 26'd0;
+            second     <= 16'd0;
+            second_bin <= 9'd0;
+            lean       <= 2'b00;
         end else begin
             done <= last_pair_delay[3];
             if (start) begin
@@ -122,11 +143,22 @@ module engine_peak (
                     bin  <= candidate_bin;
                     peak <= candidate_peak;
                 end
+                if (first) begin
+                    second     <= 16'd0;
+                    second_bin <= 9'h1ff;
+                end else if (candidate_wins) begin
+                    second     <= peak;
+                    second_bin <= bin;
+                end else if (candidate_second) begin
+                    second     <= candidate_peak;
+                    second_bin <= candidate_bin;
+                end
                 if (first)
                     noise <= {9'd0, pair_sum};
                 else
                     noise <= noise + {9'd0, pair_sum};
             end
+            lean <= {second_strong && (second_offset == 9'd1), second_strong && (second_offset == size_mask)};
         end
     end
 

@@ -125,6 +125,7 @@ module lanesboro_core (
     wire [23:0] result_end_a;
     wire [3:0]  result_size_a;
     wire [7:0]  result_tag_a;
+    wire [1:0]  result_lean_a;
     wire        result_taken_a;
     wire        result_valid_b;
     wire [8:0]  result_bin_b;
@@ -133,6 +134,7 @@ module lanesboro_core (
     wire [23:0] result_end_b;
     wire [3:0]  result_size_b;
     wire [7:0]  result_tag_b;
+    wire [1:0]  result_lean_b;
     wire        result_taken_b;
     wire        last_bin_a;
     wire        last_bin_b;
@@ -328,6 +330,7 @@ module lanesboro_core (
         .result_end_a      (result_end_a),
         .result_size_a     (result_size_a),
         .result_tag_a      (result_tag_a),
+        .result_lean_a     (result_lean_a),
         .result_taken_a    (result_taken_a),
         .result_valid_b    (result_valid_b),
         .result_bin_b      (result_bin_b),
@@ -336,6 +339,7 @@ module lanesboro_core (
         .result_end_b      (result_end_b),
         .result_size_b     (result_size_b),
         .result_tag_b      (result_tag_b),
+        .result_lean_b     (result_lean_b),
         .result_taken_b    (result_taken_b),
         .last_bin_a        (last_bin_a),
         .last_bin_b        (last_bin_b),
@@ -379,6 +383,7 @@ module lanesboro_core (
         .result_end        (result_end_a),
         .result_size       (result_size_a),
         .result_tag        (result_tag_a),
+        .result_lean       (result_lean_a),
         .result_taken      (result_taken_a),
         .tracking          (tracking_a),
         .sync_valid        (sync_valid_a),
@@ -419,6 +424,7 @@ module lanesboro_core (
         .result_end        (result_end_b),
         .result_size       (result_size_b),
         .result_tag        (result_tag_b),
+        .result_lean       (result_lean_b),
         .result_taken      (result_taken_b),
         .tracking          (tracking_b),
         .sync_valid        (sync_valid_b),

@@ -719,6 +719,13 @@ module lanesboro_tb;
     run_stream_case(1'b0, 500_000);
   endtask
 
+  // transmitters' chip clocks 100 ppm slow on band A and fast on band B (the model's drift case)
+  task automatic test_drift();
+    clear_case();
+    load_case("drift");
+    run_stream_case(1'b0, 1_200_000);
+  endtask
+
   task automatic test_workload();
     logic [31:0] cycles_before, busy_before, cycles_after, busy_after;
     realtime window_start, window_end;
@@ -1097,7 +1104,7 @@ module lanesboro_tb;
     case (test_name)
       "workload": watchdog_cycles = 400_000;
       "chirp_both", "fsk_sf9", "review": watchdog_cycles = 1_100_000;
-      "frames": watchdog_cycles = 900_000;
+      "frames": watchdog_cycles = 2_200_000;
       "boot": watchdog_cycles = 150_000;
       "host_link": watchdog_cycles = 700_000;
       "lqe": watchdog_cycles = 1_500_000;
@@ -1114,7 +1121,10 @@ module lanesboro_tb;
     case (test_name)
       "workload": test_workload();
       "chirp_both", "fsk_sf9": run_stream_case(1'b1, 1_000_000);
-      "frames": run_stream_case(1'b0, 800_000);
+      "frames": begin
+        run_stream_case(1'b0, 800_000);
+        test_drift();
+      end
       "lqe": begin
         run_stream_case(1'b0, 900_000);
         test_band_hold();
