@@ -435,11 +435,13 @@ step leaves about 0.22 chip, below it, so the loop does not step back. The peak 
 within about a quarter of a chip of the symbol's bin, plus the drift over the three
 symbols that a step takes.
 
-Clock tolerance. The transmitter's chip clock may differ from the receiver's by up to
-+-100 ppm at every rate and frame length, with every frame carrying a packet (a silent
-frame between two packets is received at up to +-50 ppm). The limit is the drift over the
-idle symbols of the longest SF9 frame, which the next preamble's whole-chip correction must
-take up within 15 chips.
+Clock tolerance. Every packet is received with the transmitter's chip clock up to +-50 ppm
+off the receiver's, at every rate and frame length, also after a silent frame. The first
+frame after a detection sets the limit at SF9, because the loop starts at symbol 10 and the
+timing drifts for about 14 symbols after the decimation phase choice before its first step
+(0.36 chip at 50 ppm). The reference model loses that frame at 70 ppm. The drift over the
+idle symbols of the longest SF9 frame and one silent frame (12.6 chips at 50 ppm) stays
+within the 15 chips that a preamble corrects.
 
 After the first sync the demodulator keeps aligned windows running for every symbol of every
 frame, extrapolating the timing, so every frame has a last symbol whether it carries a
