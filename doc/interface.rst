@@ -345,7 +345,8 @@ Where requests meet
    * - Case
      - Outcome
    * - windows of both bands ready at once
-     - the loads interleave cycle by cycle, then the transforms run in completion order,
+     - the loads interleave cycle by cycle, then a tracking window is transformed ahead of
+       the other band's acquisition window, and windows of one kind in completion order,
        band A first on a tie
    * - table write while the run bit is 1
      - refused when its length byte is read, and counted once in DROP_COUNT

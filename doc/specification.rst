@@ -311,9 +311,11 @@ The magnitudes are also summed (26 bits) for the noise estimate. The result (bin
 noise) goes to the band's demodulator with the window's tag.
 
 Scheduler. The engine keeps at most one loaded window per band and one result, which both
-result ports share. It takes windows in completion order, whatever the run bit shows (the
-demodulators post none while run is 0), and applies three rules before it starts a
-transform.
+result ports share. It takes each band's windows as they are posted, whatever the run bit
+shows (the demodulators post none while run is 0). When both bands hold a loaded window, a
+tracking window (tag bit 6 set) is transformed ahead of the other band's acquisition window,
+and two windows of the same kind are transformed in completion order, band A first on a tie.
+Three rules apply before a transform starts.
 
 1. The previous result has been taken by its demodulator, so that any timing correction it
    caused is already in the window command of the conditioning unit.
@@ -674,6 +676,18 @@ advances one word every 72 cycles.
 Engine load. With both bands acquiring at SF9, each round is two interleaved loads (1,024
 cycles plus capture stalls) and two transforms (2 x 2,392), about 5,830 cycles, so each band
 gets a window about every 6,000 cycles and the engine is busy for more than 95% of the time.
+
+While one band tracks and the other acquires, the tracking band's windows go ahead of the
+acquisition windows. A tracking window then waits at most for the other band's transform in
+progress and that band's next load, which its own load shares, about 2,392 + 520 = 2,912
+cycles at SF9 and 1,104 + 260 = 1,364 at SF8. The tracking band posts a window every
+N x 72 cycles of its payload (1,152 at FSK16, 2,304 at FSK32, 9,216 at SF7), so at most three
+windows are posted during that wait and the queue of four holds them. Each of them then needs
+its own load and transform (at most 16 + 80 cycles at FSK16), and all of them are transformed
+before the next acquisition window, so the queue empties in every round. With both bands
+tracking, each band posts one window per symbol and the transforms run in completion order.
+At most one 512-point transform (2,392 cycles) then stands ahead of a window, and an FSK16
+band posts at most three windows in that time.
 
 Retune path. From the last bin entering the peak search: peak-search pipeline (4 cycles),
 frame-end flag to the hop tracker (2), wait for control phase 0 (at most 6), load register

@@ -501,8 +501,26 @@ def case_reset_link():
     return Case("reset_link", bands, run_chip=380, minimum_frames=(0, 1))
 
 
+# Band A receives FSK frames while band B searches at SF9 on zero words, so band B's 512-point
+# acquisition windows compete with every one of band A's tracking windows.
+def fsk_beside_search(name, rate, frame_length, seed):
+    payload = [0x4B, 0xB4, 0x1E, 0xE1, 0x2D, 0xD2, 0x78, 0x87]
+    a = [Frame(rate, frame_length, SYNC[0], 44, payload=payload)]
+    bands = [plan(0, rate, frame_length, a, 420, offset=0.2, dc=(5.0, -3.0), seed=seed, tail=200),
+             quiet(1, 0, 3000)]
+    return Case(name, bands, minimum_frames=(1, 0))
+
+
+def case_fsk16_search():
+    return fsk_beside_search("fsk16_search", 4, 59, 101)
+
+
+def case_fsk32_search():
+    return fsk_beside_search("fsk32_search", 3, 51, 102)
+
+
 CASES = [case_workload, case_chirp_both, case_fsk_sf9, case_frames, case_boot, case_host_link, case_lqe,
-         case_band_hold, case_reset_core, case_reset_link, case_review]
+         case_band_hold, case_reset_core, case_reset_link, case_review, case_fsk16_search, case_fsk32_search]
 
 
 def main():

@@ -65,7 +65,12 @@ module engine_scheduler (
 
     wire        ready_a = (slot_a == LOADED);
     wire        ready_b = (slot_b == LOADED);
-    wire        pick_b  = ready_b && (!ready_a || first_b);
+
+    // A tracking window goes ahead of the other band's acquisition window. In completion order
+    // a 512-point acquisition transform would run ahead of every tracking window of the other band.
+    wire        tracking_a = tag_a[6];
+    wire        tracking_b = tag_b[6];
+    wire        pick_b     = ready_b && (!ready_a || (tracking_b && !tracking_a) || (first_b && (tracking_a == tracking_b)));
 
     wire        other_empty    = pick_b ? (slot_a == EMPTY) : (slot_b == EMPTY);
     wire [17:0] other_deadline = pick_b ? deadline_a : deadline_b;
@@ -149,7 +154,7 @@ module engine_scheduler (
         end
     end
 
-    // completion order, band A first on a tie
+    // completion order between windows of one kind, band A first on a tie
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             older_b <= 1'b0;

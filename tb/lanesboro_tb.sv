@@ -719,6 +719,13 @@ module lanesboro_tb;
     run_stream_case(1'b0, 500_000);
   endtask
 
+  // further stream cases in one run, since the bench is limited to twelve runs
+  task automatic test_stream_case(input string name, input bit transform, input longint bound_cycles);
+    clear_case();
+    load_case(name);
+    run_stream_case(transform, bound_cycles);
+  endtask
+
   task automatic test_workload();
     logic [31:0] cycles_before, busy_before, cycles_after, busy_after;
     realtime window_start, window_end;
@@ -1096,7 +1103,9 @@ module lanesboro_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
       "workload": watchdog_cycles = 400_000;
-      "chirp_both", "fsk_sf9", "review": watchdog_cycles = 1_100_000;
+      "chirp_both", "review": watchdog_cycles = 1_100_000;
+      "fsk_sf9": watchdog_cycles = 1_600_000;
+      "fsk16_search", "fsk32_search": watchdog_cycles = 400_000;
       "frames": watchdog_cycles = 900_000;
       "boot": watchdog_cycles = 150_000;
       "host_link": watchdog_cycles = 700_000;
@@ -1113,7 +1122,13 @@ module lanesboro_tb;
     endcase
     case (test_name)
       "workload": test_workload();
-      "chirp_both", "fsk_sf9": run_stream_case(1'b1, 1_000_000);
+      "chirp_both": run_stream_case(1'b1, 1_000_000);
+      "fsk_sf9": begin
+        run_stream_case(1'b1, 1_000_000);
+        test_stream_case("fsk16_search", 1'b1, 300_000);
+        test_stream_case("fsk32_search", 1'b1, 300_000);
+      end
+      "fsk16_search", "fsk32_search": run_stream_case(1'b1, 300_000);
       "frames": run_stream_case(1'b0, 800_000);
       "lqe": begin
         run_stream_case(1'b0, 900_000);
