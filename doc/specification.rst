@@ -212,7 +212,9 @@ The demodulator tells its conditioning unit how to post windows.
   ``N``, whether the load dechirps, and an 8-bit tag. The unit posts the window when its
   chip count reaches or passes ``E`` (a command that arrives late is posted at once). The
   demodulator hands over the next command as soon as the previous one is taken, so one
-  command is always waiting.
+  command is always waiting. When the band returns to acquisition, the command that the unit
+  holds is dropped and never posted, and a command handed over while ``acquire`` is high is
+  ignored. Windows already posted stay in the queue and are loaded.
 
 Posted windows wait in a queue of four in the conditioning unit and are loaded in
 completion order. The unit reports to the engine, for its band, the number of cycles left
@@ -556,7 +558,8 @@ which ``band_empty`` from the engine is high and no window of the band is queued
 ``command_valid``, ``command_end``, ``command_size``, ``command_dechirp`` and
 ``command_tag`` hand over one tracking window command. The unit takes it when
 ``command_ready`` is high, which it is while its command register is empty, and posts the
-window when ``chip_count`` reaches ``command_end``. ``decimation_toggle`` is a pulse that
+window when ``chip_count`` reaches ``command_end``. While ``acquire`` is high the command
+register is cleared and a command is not posted. ``decimation_toggle`` is a pulse that
 changes the decimation phase. ``chip_count`` is the 24-bit count of words written.
 
 Conditioning and engine. ``window_valid`` shows the head of the queue (``window_end``,

@@ -40,8 +40,10 @@ class PlannedRateError(RuntimeError):
 class BandPlan:
     def __init__(self, rate, frame_length, sync, hop, base, spacing, frames, lead,
                  amplitude=900.0, offset=0.0, carrier=0.0, noise=10.0, dc=(0.0, 0.0),
-                 seed=1, tail=700, threshold=0x10, rates=None, lengths=None):
+                 seed=1, tail=700, threshold=0x10, rates=None, lengths=None, foreign=False, cut=None):
         self.rate = rate
+        self.foreign = foreign
+        self.cut = cut
         self.frame_register = frame_length | (sync << 8) | (threshold << 16)
         self.hop = hop
         self.base = base
@@ -69,6 +71,10 @@ class BandPlan:
         total = self.lead + int(self.offset) + sum(f.chips() for f in self.frames) + self.tail
         self.words, _ = build_stream(self.frames, self.lead, total, self.amplitude, self.offset,
                                      self.carrier, self.noise, self.dc, self.seed)
+        # the front end goes quiet this many chips into the first frame
+        if self.cut is not None:
+            first = 4 * (self.lead + self.cut)
+            self.words[first:] = [(iq, 0) for iq, _ in self.words[first:]]
         self.signal_word = 4 * self.lead if self.frames else len(self.words)
 
 
@@ -135,7 +141,8 @@ class Case:
         length = max(len(plan.words) for plan in self.bands)
         for plan in self.bands:
             plan.words += [(1 - k % 2, 0) for k in range(length - len(plan.words))]
-        results = [receive(plan, table, self.run_chip) if plan.frames else (None, [], 0)
+        # another network's frames give no sync, no packet and no retune
+        results = [receive(plan, table, self.run_chip) if plan.frames and not plan.foreign else (None, [], 0)
                    for plan in self.bands]
         sizes = [plan_sizes(plan) for plan in self.bands]
         other_words = [max(engine_words(size, False) for size in sizes[1 - band]) for band in range(2)]
@@ -519,8 +526,20 @@ def case_fsk32_search():
     return fsk_beside_search("fsk32_search", 3, 51, 102)
 
 
+# Band B hears the preamble and sync symbol of another network's frame (band A's sync word),
+# then nothing, so it tracks the frame and returns to acquisition at symbol 8. Band A receives a
+# frame of its own at SF9 meanwhile.
+def case_foreign_frame():
+    a = [Frame(0, 18, SYNC[0], 70, payload=[0x6C])]
+    b = [Frame(0, 18, SYNC[0], 71)]
+    bands = [plan(0, 0, 18, a, 420, offset=0.3, dc=(2.0, 5.0), seed=111, tail=300),
+             plan(1, 0, 18, b, 600, offset=0.1, dc=(-4.0, 1.0), seed=112, tail=300, foreign=True, cut=9 * 512)]
+    return Case("foreign_frame", bands, minimum_frames=(1, 0))
+
+
 CASES = [case_workload, case_chirp_both, case_fsk_sf9, case_frames, case_boot, case_host_link, case_lqe,
-         case_band_hold, case_reset_core, case_reset_link, case_review, case_fsk16_search, case_fsk32_search]
+         case_band_hold, case_reset_core, case_reset_link, case_review, case_fsk16_search, case_fsk32_search,
+         case_foreign_frame]
 
 
 def main():

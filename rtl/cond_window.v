@@ -76,7 +76,7 @@ module cond_window (
 
     wire        queue_full     = (count == 3'd4);
     wire        queue_empty    = (count == 3'd0);
-    wire        post_command   = held_valid && held_reached && !queue_full;
+    wire        post_command   = held_valid && held_reached && !queue_full && !acquire;
     wire        post_acquire   = acquire && band_empty && queue_empty && !post_command;
     wire        withdraw       = head_floating && !queue_empty && (!acquire || post_command);
     wire        pop            = window_take || withdraw;
@@ -97,7 +97,9 @@ module cond_window (
     assign window_dechirp = head_floating || head_dechirp;
     assign window_tag     = head_floating ? 8'd0 : head_tag;
 
-    // tracking command, posted once the chip count reaches its end
+    // Tracking command, posted once the chip count reaches its end. A command handed over before
+    // the return to acquisition is dropped, since its window would wait behind an acquisition
+    // window in the band's slot and miss its load start.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_valid   <= 1'b0;
@@ -108,7 +110,9 @@ module cond_window (
             held_reached <= 1'b0;
         end else begin
             held_reached <= held_valid && !held_distance[23] && !post_command;
-            if (command_valid && !held_valid) begin
+            if (acquire) begin
+                held_valid <= 1'b0;
+            end else if (command_valid && !held_valid) begin
                 held_valid   <= 1'b1;
                 held_end     <= command_end;
                 held_size    <= command_size;

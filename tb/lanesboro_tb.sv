@@ -1103,9 +1103,11 @@ module lanesboro_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
       "workload": watchdog_cycles = 400_000;
-      "chirp_both", "review": watchdog_cycles = 1_100_000;
+      "chirp_both": watchdog_cycles = 2_000_000;
+      "review": watchdog_cycles = 1_100_000;
       "fsk_sf9": watchdog_cycles = 1_600_000;
       "fsk16_search", "fsk32_search": watchdog_cycles = 400_000;
+      "foreign_frame": watchdog_cycles = 900_000;
       "frames": watchdog_cycles = 900_000;
       "boot": watchdog_cycles = 150_000;
       "host_link": watchdog_cycles = 700_000;
@@ -1122,13 +1124,17 @@ module lanesboro_tb;
     endcase
     case (test_name)
       "workload": test_workload();
-      "chirp_both": run_stream_case(1'b1, 1_000_000);
+      "chirp_both": begin
+        run_stream_case(1'b1, 1_000_000);
+        test_stream_case("foreign_frame", 1'b1, 800_000);
+      end
       "fsk_sf9": begin
         run_stream_case(1'b1, 1_000_000);
         test_stream_case("fsk16_search", 1'b1, 300_000);
         test_stream_case("fsk32_search", 1'b1, 300_000);
       end
       "fsk16_search", "fsk32_search": run_stream_case(1'b1, 300_000);
+      "foreign_frame": run_stream_case(1'b1, 800_000);
       "frames": run_stream_case(1'b0, 800_000);
       "lqe": begin
         run_stream_case(1'b0, 900_000);
