@@ -302,7 +302,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= patch-timing review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test band-hold-mutants views pinout
+SIGNOFF_CHECKS ?= patch-timing review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test band-hold-mutants engine-butterflies views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -465,12 +465,33 @@ review-band-hold:
 band-hold-mutants:
 	$(PYTHON) scripts/band_hold_mutants.py --work build/checks/band_hold_mutants
 
+# The engine with two butterflies beside the engine with one, both offered windows of both bands
+# at random times; every result must agree bit for bit. The chip has one butterfly, and the
+# signoff bench cannot set the parameter, so this bench stands apart.
+ENGINE_RTL = $(wildcard rtl/engine*.v) rtl/sram_256x32.v rtl/sram_512x32.v
+ENGINE_SEEDS ?= 1 2 3 4
+.PHONY: engine-butterflies
+engine-butterflies:
+	rm -rf build/checks/engine_butterflies
+	mkdir -p build/checks/engine_butterflies
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    --x-initial unique --x-assign unique --top-module engine_butterflies_tb -o bench \
+	    --Mdir build/checks/engine_butterflies/obj tb/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	    tb/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(ENGINE_RTL) tb/engine_butterflies_tb.sv \
+	    > build/checks/engine_butterflies/build.log 2>&1
+	for seed in $(ENGINE_SEEDS); do \
+	    build/checks/engine_butterflies/obj/bench +seed=$$seed > build/checks/engine_butterflies/seed$$seed.log 2>&1 || true; \
+	    grep -E 'windows of each band|check failed|Assertion failed' build/checks/engine_butterflies/seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	    grep -q '^BENCH PASS' build/checks/engine_butterflies/seed$$seed.log; \
+	    ! grep -qE 'check failed|%Error|BENCH FAIL' build/checks/engine_butterflies/seed$$seed.log; \
+	done
+
 # no control output unknown after reset (Icarus, four-state), and the check's own failing case
 four-state:
 	bash scripts/four_state_check.sh
 	bash scripts/four_state_check.sh --self-test
 
-ci: bench band-hold-mutants four-state review-band-hold check-fill ci-flow early
+ci: bench band-hold-mutants engine-butterflies four-state review-band-hold check-fill ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -272,7 +272,9 @@ Sine table. Both sine memories hold the same quarter wave of a 1024-point circle
      - -C[r]
 
 The chirp table serves the load (and the second butterfly's twiddles when ``BUTTERFLIES``
-is 2), the twiddle table serves the butterfly.
+is 2), the twiddle table serves the butterfly. The second butterfly reads its twiddle four
+cycles after the first butterfly's read, so with two butterflies a load is taken only once no
+fused item between the read and pipeline stage 3 is left to read the chirp table.
 
 Transform. An N-point transform (N = 16, 32, 128, 256 or 512) runs ``log2 N`` radix-2
 decimation-in-frequency stages. Stage ``s`` (0 first) reads bank pair (0, 1) when ``s`` is

@@ -174,6 +174,7 @@ module engine #(
     wire        second_empty;
     wire        second_chirp_read;
     wire [7:0]  second_chirp_address;
+    wire        second_read_ahead;
 
     // bank writes
     wire        bank_write_valid;
@@ -189,6 +190,14 @@ module engine #(
     wire        peak_last_pair;
     wire [31:0] peak_even;
     wire [31:0] peak_odd;
+
+    // The second butterfly reads its twiddle from the chirp table when a fused first-half item
+    // reaches stage 4, after the generator has gone idle, so a load waits until no such item is
+    // left from the read to stage 3.
+    assign second_read_ahead = (read_valid && read_fused && !read_second_half)
+                            || (stage1[VALID] && stage1[FUSED] && !stage1[HALF])
+                            || (stage2[VALID] && stage2[FUSED] && !stage2[HALF])
+                            || (stage3[VALID] && stage3[FUSED] && !stage3[HALF]);
 
     engine_scheduler u_scheduler (
         .clk              (clk),
@@ -212,7 +221,7 @@ module engine #(
         .band_empty_b     (band_empty_b),
         .load_done_a      (load_done_a),
         .load_done_b      (load_done_b),
-        .generator_active (generator_active || transform_begin),
+        .generator_active (generator_active || transform_begin || second_read_ahead),
         .read_valid       (read_valid),
         .pipeline_empty   (pipeline_empty),
         .peak_done        (peak_done),

@@ -168,7 +168,8 @@ Liberty and layer files, never run):
     bash .ci/run
 
 `.ci/run` checks the tools and runs `make ci`: `signoff run` on the lock, the design
-description and the testbench, the four-state check, the band hold bench of the register
+description and the testbench, the engine bench with two butterflies against one, the
+four-state check, the band hold bench of the register
 file and estimator with its failing case, the fill check, the flow through global placement
 with its constraint, macro and supply checks and the floorplan check, and `signoff run
 --early` on the placed database.
