@@ -214,7 +214,9 @@ The demodulator tells its conditioning unit how to post windows.
   ``N``, whether the load dechirps, and an 8-bit tag. The unit posts the window when its
   chip count reaches or passes ``E`` (a command that arrives late is posted at once). The
   demodulator hands over the next command as soon as the previous one is taken, so one
-  command is always waiting.
+  command is always waiting. When the band returns to acquisition, the command that the unit
+  holds is dropped and never posted, and a command handed over while ``acquire`` is high is
+  ignored. Windows already posted stay in the queue and are loaded.
 
 Posted windows wait in a queue of four in the conditioning unit and are loaded in
 completion order. The unit reports to the engine, for its band, the number of cycles left
@@ -272,7 +274,9 @@ Sine table. Both sine memories hold the same quarter wave of a 1024-point circle
      - -C[r]
 
 The chirp table serves the load (and the second butterfly's twiddles when ``BUTTERFLIES``
-is 2), the twiddle table serves the butterfly.
+is 2), the twiddle table serves the butterfly. The second butterfly reads its twiddle four
+cycles after the first butterfly's read, so with two butterflies a load is taken only once no
+fused item between the read and pipeline stage 3 is left to read the chirp table.
 
 Transform. An N-point transform (N = 16, 32, 128, 256 or 512) runs ``log2 N`` radix-2
 decimation-in-frequency stages. Stage ``s`` (0 first) reads bank pair (0, 1) when ``s`` is
@@ -329,9 +333,11 @@ leaks, which is where the window's timing error puts it:
      - ``second`` is in bin ``(bin - 1) mod N`` and ``16 x second >= 7 x peak``
 
 Scheduler. The engine keeps at most one loaded window per band and one result, which both
-result ports share. It takes windows in completion order, whatever the run bit shows (the
-demodulators post none while run is 0), and applies three rules before it starts a
-transform.
+result ports share. It takes each band's windows as they are posted, whatever the run bit
+shows (the demodulators post none while run is 0). When both bands hold a loaded window, a
+tracking window (tag bit 6 set) is transformed ahead of the other band's acquisition window,
+and two windows of the same kind are transformed in completion order, band A first on a tie.
+Three rules apply before a transform starts.
 
 1. The previous result has been taken by its demodulator, so that any timing correction it
    caused is already in the window command of the conditioning unit.
@@ -612,7 +618,8 @@ which ``band_empty`` from the engine is high and no window of the band is queued
 ``command_valid``, ``command_end``, ``command_size``, ``command_dechirp`` and
 ``command_tag`` hand over one tracking window command. The unit takes it when
 ``command_ready`` is high, which it is while its command register is empty, and posts the
-window when ``chip_count`` reaches ``command_end``. ``decimation_toggle`` is a pulse that
+window when ``chip_count`` reaches ``command_end``. While ``acquire`` is high the command
+register is cleared and a command is not posted. ``decimation_toggle`` is a pulse that
 changes the decimation phase. ``chip_count`` is the 24-bit count of words written.
 
 Conditioning and engine. ``window_valid`` shows the head of the queue (``window_end``,
@@ -732,6 +739,18 @@ advances one word every 72 cycles.
 Engine load. With both bands acquiring at SF9, each round is two interleaved loads (1,024
 cycles plus capture stalls) and two transforms (2 x 2,392), about 5,830 cycles, so each band
 gets a window about every 6,000 cycles and the engine is busy for more than 95% of the time.
+
+While one band tracks and the other acquires, the tracking band's windows go ahead of the
+acquisition windows. A tracking window then waits at most for the other band's transform in
+progress and that band's next load, which its own load shares, about 2,392 + 520 = 2,912
+cycles at SF9 and 1,104 + 260 = 1,364 at SF8. The tracking band posts a window every
+N x 72 cycles of its payload (1,152 at FSK16, 2,304 at FSK32, 9,216 at SF7), so at most three
+windows are posted during that wait and the queue of four holds them. Each of them then needs
+its own load and transform (at most 16 + 80 cycles at FSK16), and all of them are transformed
+before the next acquisition window, so the queue empties in every round. With both bands
+tracking, each band posts one window per symbol and the transforms run in completion order.
+At most one 512-point transform (2,392 cycles) then stands ahead of a window, and an FSK16
+band posts at most three windows in that time.
 
 Retune path. From the last bin entering the peak search: peak-search pipeline (4 cycles),
 frame-end flag to the hop tracker (2), wait for control phase 0 (at most 6), load register

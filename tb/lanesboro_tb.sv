@@ -719,11 +719,11 @@ module lanesboro_tb;
     run_stream_case(1'b0, 500_000);
   endtask
 
-  // transmitters' chip clocks 100 ppm slow on band A and fast on band B (the model's drift case)
-  task automatic test_drift();
+  // further stream cases in one run, since the bench is limited to twelve runs
+  task automatic test_stream_case(input string name, input bit transform, input longint bound_cycles);
     clear_case();
-    load_case("drift");
-    run_stream_case(1'b0, 1_200_000);
+    load_case(name);
+    run_stream_case(transform, bound_cycles);
   endtask
 
   task automatic test_workload();
@@ -1103,7 +1103,11 @@ module lanesboro_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
       "workload": watchdog_cycles = 400_000;
-      "chirp_both", "fsk_sf9", "review": watchdog_cycles = 1_100_000;
+      "chirp_both": watchdog_cycles = 2_000_000;
+      "review": watchdog_cycles = 1_100_000;
+      "fsk_sf9": watchdog_cycles = 1_600_000;
+      "fsk16_search", "fsk32_search": watchdog_cycles = 400_000;
+      "foreign_frame", "drift": watchdog_cycles = 1_300_000;
       "frames": watchdog_cycles = 2_200_000;
       "boot": watchdog_cycles = 150_000;
       "host_link": watchdog_cycles = 700_000;
@@ -1120,10 +1124,21 @@ module lanesboro_tb;
     endcase
     case (test_name)
       "workload": test_workload();
-      "chirp_both", "fsk_sf9": run_stream_case(1'b1, 1_000_000);
+      "chirp_both": begin
+        run_stream_case(1'b1, 1_000_000);
+        test_stream_case("foreign_frame", 1'b1, 800_000);
+      end
+      "fsk_sf9": begin
+        run_stream_case(1'b1, 1_000_000);
+        test_stream_case("fsk16_search", 1'b1, 300_000);
+        test_stream_case("fsk32_search", 1'b1, 300_000);
+      end
+      "fsk16_search", "fsk32_search": run_stream_case(1'b1, 300_000);
+      "foreign_frame": run_stream_case(1'b1, 800_000);
+      "drift": run_stream_case(1'b0, 1_200_000);
       "frames": begin
         run_stream_case(1'b0, 800_000);
-        test_drift();
+        test_stream_case("drift", 1'b0, 1_200_000);
       end
       "lqe": begin
         run_stream_case(1'b0, 900_000);
