@@ -260,7 +260,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= review-band-hold check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test band-hold-mutants engine-butterflies views pinout
+SIGNOFF_CHECKS ?= review-band-hold reset-paths check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test band-hold-mutants engine-butterflies views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -391,6 +391,25 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	cat build/signoff-full.log; \
 	exit $$failed
 
+# The core reset reaches host registers only through the synchronizer, and every path from a reset
+# request through a clear settles within the host period, in every mode at both corners, with
+# OpenSTA's clear arcs on (the timer leaves them out by default). The check must also fail with a
+# host clock of 0.5 ns.
+RESET_ODB ?= $(FINAL_ODB)
+.PHONY: reset-paths reset-paths-placed
+reset-paths-placed: $(BUILD)/5_global_place.odb
+	$(MAKE) reset-paths RESET_ODB=$(BUILD)/5_global_place.odb
+reset-paths:
+	for corner in $$(echo 'source flow/settings.tcl; puts $$corners(names)' | tclsh); do \
+	    spef=$$([ "$(RESET_ODB)" = "$(FINAL_ODB)" ] && echo SPEF=$(BUILD)/13_final_$$corner.spef); \
+	    for mode in $(VIEW_MODES); do env $$spef MODE=$$mode CORNER=$$corner ODB=$(RESET_ODB) $(OPENROAD) scripts/reset_paths.tcl; done; \
+	done
+	if HOST_PERIOD=0.5 MODE=func CORNER=slow ODB=$(RESET_ODB) $(OPENROAD) scripts/reset_paths.tcl > build/reset_paths_self_test.log 2>&1; then \
+	    echo "FAIL the reset path check accepts a 0.5 ns host clock"; exit 1; \
+	fi
+	grep '^FAIL reset paths: .*misses the host period' build/reset_paths_self_test.log
+	echo "PASS the reset path check refuses a 0.5 ns host clock"
+
 # lock, design description, testbench, coverage and mutants on the RTL
 bench:
 	signoff run signoff/lanesboro.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
@@ -453,7 +472,7 @@ four-state:
 	bash scripts/four_state_check.sh
 	bash scripts/four_state_check.sh --self-test
 
-ci: bench band-hold-mutants engine-butterflies four-state review-band-hold check-fill ci-flow early
+ci: bench band-hold-mutants engine-butterflies four-state review-band-hold check-fill ci-flow reset-paths-placed early
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -102,7 +102,11 @@ reset through its own two-stage synchronizer (``sync_reset``).
 
 The core-reset request is a host-domain register that only ``rst_n`` clears, so a link reset
 leaves a held core in reset. The link-reset stretch counter is also cleared only by
-``rst_n``. While ``scan_mode`` is high every asynchronous reset pin follows ``rst_n``
+``rst_n``. The host domain sees the core reset in two ways. It takes the request register
+itself, a register of its own clock, to flush its side of both FIFOs and hold the receiver and
+transmitter, and it takes the core reset as data through a two-stage synchronizer, which only
+``rst_n`` clears, to know when the core runs again. No host register therefore depends on how
+fast a clear passes through the core reset tree. While ``scan_mode`` is high every asynchronous reset pin follows ``rst_n``
 directly, bypassing the synchronizers and the command resets.
 
 The core reset leaves its synchronizer (with the scan bypass) through one buffer and is

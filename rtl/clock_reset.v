@@ -10,6 +10,8 @@ module clock_reset (
     input  wire       ctl_shift_b,
     output wire       core_rst_n,
     output wire       host_rst_n,
+    output wire       host_power_rst_n,
+    output reg        core_hold,
     output reg  [4:0] phase,
     output reg  [2:0] ctl_phase,
     output reg        sample_clk_a,
@@ -18,8 +20,6 @@ module clock_reset (
     output reg        ctl_clk_b
 );
 
-    wire host_power_rst_n;
-    reg  core_hold;
     reg  link_hold;
     reg  [1:0] link_count;
 

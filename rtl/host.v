@@ -3,6 +3,8 @@ module host (
     input  wire        rst_n,
     input  wire        host_clk,
     input  wire        host_rst_n,
+    input  wire        host_power_rst_n,
+    input  wire        core_hold,
 
     input  wire [3:0]  host_rx_data,
     input  wire        host_rx_valid,
@@ -121,12 +123,12 @@ module host (
     wire [31:0] memory_write_data;
     wire [31:0] memory_read_data;
 
-    // each domain's view of the other's reset. the core's falls at once, which is safe
-    // because a link command launches it from a host edge and rst_n resets both domains
+    // Each domain's view of the other's reset. The host side takes the core reset as data and
+    // flushes on the core reset request itself, so no host register waits on a reset tree.
     sync_bit u_core_state_sync (
         .clk      (host_clk),
-        .reset_n  (rst_n),
-        .data_in  (1'b1),
+        .reset_n  (host_power_rst_n),
+        .data_in  (rst_n),
         .data_out (core_running)
     );
 
@@ -144,7 +146,7 @@ module host (
         .data_out (bist_seen)
     );
 
-    assign core_ready = core_running && !core_reset_command;
+    assign core_ready = core_running && !core_hold && !core_reset_command;
 
     // host domain
     host_receiver u_receiver (

@@ -32,6 +32,8 @@ module lanesboro_core (
 
     // resets and divider
     wire        core_rst_n;
+    wire        host_power_rst_n;
+    wire        core_hold;
     wire        host_rst_n;
     wire [4:0]  phase;
     wire [2:0]  ctl_phase;
@@ -221,6 +223,8 @@ module lanesboro_core (
         .ctl_shift_b          (ctl_shift_b),
         .core_rst_n           (core_rst_n),
         .host_rst_n           (host_rst_n),
+        .host_power_rst_n     (host_power_rst_n),
+        .core_hold            (core_hold),
         .phase                (phase),
         .ctl_phase            (ctl_phase),
         .sample_clk_a         (band_a_sample_clk),
@@ -522,6 +526,8 @@ module lanesboro_core (
         .rst_n                (core_rst_n),
         .host_clk             (host_rx_clk),
         .host_rst_n           (host_rst_n),
+        .host_power_rst_n     (host_power_rst_n),
+        .core_hold            (core_hold),
         .host_rx_data         (host_rx_data),
         .host_rx_valid        (host_rx_valid),
         .host_rx_ready        (host_rx_ready),

@@ -56,13 +56,13 @@ reason = "rst_n is asynchronous at its pin. It clears the core, host and host po
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clock_reset.core_hold_reg", "u_core.u_clock_reset.u_core_reset.stage2_reg"]
+from = ["u_core.u_clock_reset.core_hold_reg"]
 modes = ["func"]
-reason = "the core reset request is set and cleared by host link commands and asserts the core reset synchronizer, which releases on clk. The core reset clears the host domain's two-stage view of it (core_running), which releases on host_rx_clk."
+reason = "the core reset request is set and cleared by host link commands and asserts the core reset synchronizer, which releases on clk"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_clock_reset.core_hold_reg", "u_core.u_clock_reset.u_core_reset.stage2_reg"]
+from = ["rst_n", "u_core.u_clock_reset.core_hold_reg"]
 modes = ["bist"]
 reason = "BIST holds scan_mode at 0, so every reset takes the same synchronizers as in functional mode"
 
@@ -71,6 +71,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "while scan_mode is high every asynchronous reset pin follows rst_n directly, bypassing the synchronizers and the command resets, so that shifting never clears a chain. In shift the tester drives rst_n, and it is timed against clk as an input."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.u_core_reset.stage2_reg"]
+modes = ["func", "bist"]
+reason = "the core reset is a level that reaches the host domain as data through a two-stage synchronizer (core_running), which the host power-on reset clears. The host side does not wait for it to fall, since it flushes on the core reset request, a register of its own clock."
 
 [[crossing]]
 scheme = "synchroniser"
