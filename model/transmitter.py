@@ -5,7 +5,7 @@ from lanesboro_model import HEADER_SYMBOLS, PREAMBLE_SYMBOLS, RATE_SIZES, RATE_B
 
 class Frame:
     def __init__(self, rate, length, sync, hop_index, payload=None, corrupt_crc=False, silent=False,
-                 noise=None, errors=None):
+                 noise=None, errors=None, chirps=None):
         self.rate = rate
         self.length = length
         self.sync = sync
@@ -15,6 +15,7 @@ class Frame:
         self.silent = silent
         self.noise = noise
         self.errors = errors
+        self.chirps = chirps
 
     @property
     def good(self):
@@ -30,6 +31,9 @@ class Frame:
 
     def symbols(self):
         fsk = self.rate >= 3
+        if self.chirps is not None:
+            symbols = [("chirp", self.preamble_size, value % self.preamble_size) for value in self.chirps]
+            return symbols + [("idle", self.preamble_size, 0)] * (self.length - len(symbols))
         if self.silent:
             symbols = [("idle", self.preamble_size, 0)] * HEADER_SYMBOLS
             return symbols + [("idle", self.payload_size, 0)] * (self.length - HEADER_SYMBOLS)

@@ -27,6 +27,7 @@ module front_end_model #(
   logic [23:0] committed [0:COMMIT_DEPTH-1];
   int committed_index [0:COMMIT_DEPTH-1];
   int commit_count = 0;
+  int shift_count = 0;
 
   bit allow_gap = 1'b1;
   int errors = 0;
@@ -64,6 +65,7 @@ module front_end_model #(
       restart_pending = 1'b0;
       word_index = 0;
       commit_count = 0;
+      shift_count = 0;
       burst_edges = 0;
     end else begin
       word_index++;
@@ -161,6 +163,7 @@ module front_end_model #(
     shift_register = {shift_register[22:0], ctl_data};
     edges_since_load++;
     burst_edges++;
+    if (burst_edges == 24) shift_count++;
     cycles_since_edge = 0;
   end
 

@@ -228,6 +228,10 @@ module lanesboro_tb;
   int commit_earliest [2][$];
   int commit_latest [2][$];
   int minimum_commits [2] = '{0, 0};
+  int expected_shifts [2] = '{-1, -1};
+  int run_band = -1;
+  int run_word = 0;
+  int hold_word [2] = '{0, 0};
   int extra_start_commits [2] = '{0, 0};
   logic [39:0] expected_link_quality [$];
   logic [7:0] check_address [$];
@@ -268,8 +272,11 @@ module lanesboro_tb;
       commit_earliest[band].delete();
       commit_latest[band].delete();
       minimum_commits[band] = 0;
+      expected_shifts[band] = -1;
+      hold_word[band] = 0;
       extra_start_commits[band] = 0;
     end
+    run_band = -1;
     expected_link_quality.delete();
     check_address.delete();
     check_value.delete();
@@ -320,7 +327,13 @@ module lanesboro_tb;
           commit_earliest[kind[0]].push_back(int'(expect_memory[position + 1]));
           commit_latest[kind[0]].push_back(int'(expect_memory[position + 2]));
         end
+        8'h06: begin
+          run_band = int'(expect_memory[position]);
+          run_word = int'(expect_memory[position + 1]);
+        end
+        8'h07: hold_word[expect_memory[position]] = int'(expect_memory[position + 1]);
         8'h22: minimum_commits[expect_memory[position]] = int'(expect_memory[position + 1]);
+        8'h23: expected_shifts[expect_memory[position]] = int'(expect_memory[position + 1]);
         8'h30: expected_link_quality.push_back({expect_memory[position][7:0], expect_memory[position + 1][7:0],
                                                 expect_memory[position + 2][7:0], expect_memory[position + 3][7:0],
                                                 expect_memory[position + 4][7:0]});
@@ -633,6 +646,12 @@ module lanesboro_tb;
                          commit_earliest[band][model], commit_latest[band][model]));
         end
       end
+      if (expected_shifts[band] >= 0) begin
+        int shifted = band == 0 ? u_front_a.shift_count : u_front_b.shift_count;
+        if (shifted != expected_shifts[band]) begin
+          fail($sformatf("band %0d shifted %0d control words, expected %0d", band, shifted, expected_shifts[band]));
+        end
+      end
       $display("band %0d: %0d control words committed as the model expects", band, count);
       for (int k = extra_start_commits[band] + 1; k < count; k++) begin
         int model = k - extra_start_commits[band];
@@ -695,11 +714,18 @@ module lanesboro_tb;
     power_on(1'b1, 0);
     load_tables();
     configure();
+    if (run_band >= 0) begin
+      while ((run_band == 0 ? u_front_a.word_index : u_front_b.word_index) < run_word) @(posedge host_rx_clk);
+    end
     start_run("boot");
     fork
       timed_accesses();
     join_none
     wait_expected(bound_cycles);
+    while (u_front_a.word_index < hold_word[0] || u_front_b.word_index < hold_word[1]) begin
+      wait_cycles(500);
+      compare_received();
+    end
     if (!decision_writes && timed_done != timed_band.size()) begin
       fail($sformatf("%0d of %0d timed register accesses made", timed_done, timed_band.size()));
     end
@@ -1098,6 +1124,8 @@ module lanesboro_tb;
       "workload": watchdog_cycles = 400_000;
       "chirp_both", "fsk_sf9", "review": watchdog_cycles = 1_100_000;
       "frames": watchdog_cycles = 900_000;
+      "mid_frame": watchdog_cycles = 700_000;
+      "no_preamble": watchdog_cycles = 300_000;
       "boot": watchdog_cycles = 150_000;
       "host_link": watchdog_cycles = 700_000;
       "lqe": watchdog_cycles = 1_500_000;
@@ -1115,6 +1143,8 @@ module lanesboro_tb;
       "workload": test_workload();
       "chirp_both", "fsk_sf9": run_stream_case(1'b1, 1_000_000);
       "frames": run_stream_case(1'b0, 800_000);
+      "mid_frame": run_stream_case(1'b0, 450_000);
+      "no_preamble": run_stream_case(1'b0, 200_000);
       "lqe": begin
         run_stream_case(1'b0, 900_000);
         test_band_hold();
