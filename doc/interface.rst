@@ -264,8 +264,8 @@ ignored and returns no reply. Register packets are executed in arrival order.
      - BAND_A_FRAME
      - RW
      - 0x00100840
-     - bits 7:0 length ``F`` in symbols, bits 15:8 sync word, bits 23:16 detection
-       threshold (quarter-step logarithm)
+     - bits 7:0 length ``F`` in symbols, bits 15:8 sync word (2 to N - 2 for the
+       preamble's N), bits 23:16 detection threshold (quarter-step logarithm)
    * - 0x12
      - BAND_A_HOP
      - RW

@@ -352,7 +352,8 @@ SF of the frame's rate for chirp rates, and SF7 for FSK rates.
    * - 0 to 7
      - unmodulated up-chirps (bin 0)
    * - 8
-     - sync word, bin ``BAND_x_FRAME.sync``
+     - sync word, bin ``BAND_x_FRAME.sync`` (2 to N - 2, because 0, 1 and N - 1 are read
+       from preamble symbols)
    * - 9
      - hop index of the frame, bin 0 to 127
    * - 10 to F - 1
@@ -368,11 +369,17 @@ over a preamble whose symbols start at chip ``T0`` shows its peak at bin
 ``peak_q - noise_q`` is at least ``BAND_x_FRAME.threshold`` (``q`` is the quarter-step
 logarithm defined under link quality, and ``noise_q`` is taken of the mean magnitude
 ``noise >> log2 N``). A candidate must have the present acquisition size, and any other
-result restarts the count. Three candidates in a row whose values of ``(E - bin) mod N``
-agree within one chip detect the preamble. The detection threshold applies to acquisition
-candidates only. The demodulator then moves to aligned windows, the first one ending at
-``E3 + N + ((-bin3) mod N)`` for the third candidate's end ``E3`` and bin ``bin3``. In
-acquisition the band follows its rate and threshold registers as they are written.
+result restarts the search. The first candidate becomes the anchor, and so does every later
+candidate whose value of ``(E - bin) mod N`` differs from the anchor's by more than one
+chip. The preamble is detected by a candidate that agrees with the anchor within one chip
+and ends at least ``2N`` chips after it (ends compared modulo 2048). Every window between
+the two agreed, so at least three symbols' worth of chips carried one value, which a
+preamble always does and payload or idle symbols rarely do. Acquisition windows come far
+less than a symbol apart, so candidates inside one payload symbol cannot detect. The
+detection threshold applies to acquisition candidates only. The demodulator then moves to
+aligned windows, the first one ending at ``Ed + N + ((-bind) mod N)`` for the detecting
+candidate's end ``Ed`` and bin ``bind``. In acquisition the band follows its rate and
+threshold registers as they are written.
 
 Decimation phase. When the preamble is detected, the demodulator measures one aligned
 preamble symbol at the present decimation phase, requests the other phase, skips one symbol
@@ -383,15 +390,20 @@ result is taken. Changing the phase moves every later chip word half a chip late
 demodulator keeps its window ends unchanged for the new phase. If the first phase was the
 better one, it requests that phase back with one more symbol skipped and moves its window
 ends one chip earlier, because two toggles shift the words by a whole chip. Skipped symbols
-are only checked for the sync word. This uses up to four preamble symbols.
+are not judged, since their words change phase inside the window. This uses up to four
+preamble symbols, and every measured one must read 0, 1 or N - 1.
 
 Tracking. Aligned windows are judged by their bins alone. Each aligned preamble symbol whose
 bin is 1 (or N - 1) moves the first window end not yet handed over one chip earlier (or
 later). Results of windows already handed over at that moment correct nothing more, so the
-loop does not overshoot. A bin equal to the sync word is symbol 8, and the next symbol's
-bin (bits 6:0) is the frame's hop index. ``sync_valid`` and the rise of ``tracking`` come
-when the hop-index result is taken. Nine aligned results without the sync word, or a bin
-other than 0, 1, N - 1 or the sync word before symbol 8, return the band to acquisition.
+loop does not overshoot. After a detection, a bin equal to the sync word is symbol 8 only
+once the decimation phase is chosen, so at least two measured preamble symbols come before
+it. The next symbol's bin (bits 6:0) is the frame's hop index. ``sync_valid`` and the rise
+of ``tracking`` come when the hop-index result is taken. The band returns to acquisition
+after nine aligned results without an accepted sync word, or at a measured result whose bin
+is neither 0, 1, N - 1 nor an accepted sync word. In every later frame, symbol 8 is the sync word only when its bin
+equals the sync word and at least four of the frame's eight preamble symbols read 0, 1 or
+N - 1.
 
 After the first sync the demodulator keeps aligned windows running for every symbol of every
 frame, extrapolating the timing, so every frame has a last symbol whether it carries a
@@ -674,6 +686,15 @@ advances one word every 72 cycles.
 Engine load. With both bands acquiring at SF9, each round is two interleaved loads (1,024
 cycles plus capture stalls) and two transforms (2 x 2,392), about 5,830 cycles, so each band
 gets a window about every 6,000 cycles and the engine is busy for more than 95% of the time.
+
+Preamble detection. A band's acquisition windows come at most ``s`` chips apart: about 49
+chips at SF7 beside an SF9 search (3,500 cycles for one load and transform of each band),
+about 60 at SF8 beside an SF9 search and about 83 with both bands acquiring at SF9. Over a
+preamble that starts at chip ``T0``, the first window inside it ends by ``T0 + N + s`` and
+the detecting one by ``T0 + 3N + 2s``, which stays below ``T0 + 4N`` while ``2s < N`` (98
+against 128 at SF7, 120 against 256 at SF8, 166 against 512 at SF9). The first aligned
+window then covers symbol 4 at the latest, the decimation phase takes symbols 4 to 7, and
+symbol 8 is read after the phase is chosen. FSK rates acquire at SF7.
 
 Retune path. From the last bin entering the peak search: peak-search pipeline (4 cycles),
 frame-end flag to the hop tracker (2), wait for control phase 0 (at most 6), load register

@@ -97,7 +97,7 @@ def receive(plan, table, run_chip):
             receiver = BandReceiver(conditioner, table, plan.frame_register, plan.rate_for_frame,
                                     plan.length_for_frame)
             first = max(run_chip + start, size)
-            frames, skips = receiver.run(first, spacing, plan.lead + 3 * size)
+            frames, skips = receiver.run(first, spacing, len(conditioner.y) // 2 - 1)
             key = (skips, [(f["sync"], f.get("hop_index"), f["start"], f.get("end"),
                             [(r.bin, r.peak, r.noise) for r in f["symbols"]]) for f in frames])
             outcomes.append((key, frames, skips))
@@ -525,8 +525,37 @@ def case_reset_link():
     return Case("reset_link", bands, run_chip=380, minimum_frames=(0, 1))
 
 
+# Run is set at chip 1,790 of a frame's payload while band B searches at SF9, which spaces band A's
+# acquisition windows widest. Band A must wait for the next frame's preamble. The first frame's
+# payload holds two equal symbols (16 and 17) and then one that exceeds them by the sync word.
+MID_FRAME_PAYLOAD = [0x3C, 0x59, 0x27, 0xC9]
+
+
+def case_mid_frame():
+    a = [Frame(2, 28, SYNC[0], 40, payload=MID_FRAME_PAYLOAD),
+         Frame(2, 28, SYNC[0], 41, payload=[0x3A, 0xC5, 0x77, 0x08])]
+    bands = [plan(0, 2, 28, a, 420, offset=0.2, seed=101, tail=300, first_frame=1),
+             quiet(1, 0, 8000)]
+    return Case("mid_frame", bands, run_chip=420 + 1790, run_word=(0, 4 * (420 + 1790)),
+                minimum_frames=(1, 0), shift_counts=True)
+
+
+# Band A hears two up-chirps shifted by x chips and then chirps shifted by x plus its sync word,
+# band B frames of band A's network. Neither may synchronise.
+NO_PREAMBLE_SHIFT = 37
+
+
+def case_no_preamble():
+    x = NO_PREAMBLE_SHIFT
+    a = [Frame(2, 10, SYNC[0], 0, chirps=[x, x] + [x + SYNC[0]] * 6)]
+    b = [Frame(2, 18, SYNC[0], 70, payload=[])]
+    bands = [plan(0, 2, 16, a, 420, offset=0.3, seed=111, tail=100),
+             plan(1, 2, 18, b, 420, offset=0.1, seed=112, tail=100)]
+    return Case("no_preamble", bands, hold=True, shift_counts=True)
+
+
 CASES = [case_workload, case_chirp_both, case_fsk_sf9, case_frames, case_boot, case_host_link, case_lqe,
-         case_band_hold, case_reset_core, case_reset_link, case_review]
+         case_band_hold, case_reset_core, case_reset_link, case_review, case_mid_frame, case_no_preamble]
 
 
 def main():

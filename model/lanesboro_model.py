@@ -8,6 +8,8 @@ RATE_BITS = {0: 9, 1: 8, 2: 7, 3: 5, 4: 4}
 PREAMBLE_SYMBOLS = 8
 HEADER_SYMBOLS = 10
 MAX_PACKET_LENGTH = 32
+ACQUISITION_SPAN_MODULUS = 2048
+PREAMBLE_GOOD = 4
 
 REGISTER_BAND_RATE = (0x10, 0x18)
 REGISTER_BAND_FRAME = (0x11, 0x19)
@@ -476,47 +478,49 @@ class BandReceiver:
         re, im = self.chips(skips)
         return Result(end, size, process_window(re, im, end, size, dechirp_load, self.table))
 
-    def acquire(self, first_end, spacing, size, limit):
-        candidates = []
+    # Candidates must agree with the first of them (the anchor) within one chip until their ends
+    # span 2N chips, so that at least three symbols' worth of signal carried the same residue.
+    def acquire(self, first_end, spacing, size, limit, skips):
+        anchor = None
         end = first_end
-        while end < limit:
-            result = self.window(end, size, 0)
+        while end <= limit:
+            result = self.window(end, size, skips)
             if result.snr >= self.threshold:
-                candidates.append(result)
-                if len(candidates) >= 3:
-                    recent = candidates[-3:]
-                    starts = [(r.end - r.bin) % size for r in recent]
-                    if all(min((a - b) % size, (b - a) % size) <= 1 for a in starts for b in starts):
-                        last = recent[-1]
-                        start = (last.end - last.bin) % size
-                        aligned = last.end + size
-                        aligned += (start - aligned) % size
-                        return aligned
+                residue = (result.end - result.bin) % size
+                if anchor is None or min((residue - anchor[0]) % size, (anchor[0] - residue) % size) > 1:
+                    anchor = (residue, result.end)
+                elif (result.end - anchor[1]) % ACQUISITION_SPAN_MODULUS >= 2 * size:
+                    return result.end + size + (-result.bin) % size
             else:
-                candidates = []
+                anchor = None
             end += spacing
-        raise RuntimeError("preamble not detected")
+        return None
 
-    def choose_phase(self, end, size):
-        first = self.window(end, size, 0)
-        second = self.window(end + 2 * size, size, 1)
+    # measure, skip, measure (and skip again on a return); each measured symbol must read 0, 1 or
+    # N - 1, and skipped symbols are not read
+    def choose_phase(self, end, size, skips):
+        first = self.window(end, size, skips)
+        if first.bin not in (0, 1, size - 1):
+            return None, end, skips
+        second_end = end + 2 * size + {1: -1, size - 1: 1}.get(first.bin, 0)
+        second = self.window(second_end, size, skips + 1)
+        if second.bin not in (0, 1, size - 1):
+            return None, second_end, skips + 1
         self.log.append(("phase", first.peak, second.peak))
         if first.peak > second.peak:
-            return 2, end + 4 * size - 1
-        return 1, end + 3 * size
+            return 4, second_end + 2 * size - 1, skips + 2
+        return 3, second_end + size, skips + 1
 
-    def run(self, first_end, spacing, limit):
-        rate = self.rate_for_frame(0)
-        size = 128 if rate >= 3 else RATE_SIZES[rate]
-        aligned = self.acquire(first_end, spacing, size, limit)
-        skips, end = self.choose_phase(aligned, size)
-        frames = []
-        symbol = None
-        while symbol is None:
+    # the sync word counts only once the phase is chosen, and nine aligned results end the hunt
+    def hunt(self, end, size, skips):
+        count, end, skips = self.choose_phase(end, size, skips)
+        if count is None:
+            return None, end, skips
+        while count < 9:
             result = self.window(end, size, skips)
+            count += 1
             if result.bin == self.sync:
-                symbol = 8
-                break
+                return True, end, skips
             if result.bin == 1:
                 end += size - 1
             elif result.bin == size - 1:
@@ -524,7 +528,24 @@ class BandReceiver:
             elif result.bin == 0:
                 end += size
             else:
-                raise RuntimeError("preamble bin %d at end %d" % (result.bin, end))
+                return None, end, skips
+        return None, end, skips
+
+    def run(self, first_end, spacing, limit):
+        rate = self.rate_for_frame(0)
+        size = 128 if rate >= 3 else RATE_SIZES[rate]
+        skips = 0
+        while True:
+            aligned = self.acquire(first_end, spacing, size, limit, skips)
+            if aligned is None:
+                return [], skips
+            found, end, skips = self.hunt(aligned, size, skips)
+            if found:
+                break
+            self.log.append(("hunt failed", end))
+            first_end = end + spacing
+        frames = []
+        symbol = 8
         frame_end_chip = None
         frame_index = 0
         while True:
@@ -532,6 +553,8 @@ class BandReceiver:
             preamble_size = 128 if rate >= 3 else RATE_SIZES[rate]
             payload_size = RATE_SIZES[rate]
             frame = {"rate": rate, "sync": False, "symbols": [], "skips": skips}
+            # the hunt has read the first frame's preamble
+            good = PREAMBLE_SYMBOLS if symbol == 8 else 0
             if symbol == 8:
                 frame["start"] = end - 9 * preamble_size
             else:
@@ -554,8 +577,10 @@ class BandReceiver:
                         next_end -= 1
                     elif result.bin == preamble_size - 1:
                         next_end += 1
+                    if result.bin in (0, 1, preamble_size - 1):
+                        good += 1
                 if symbol == 8:
-                    frame["sync"] = result.bin == self.sync
+                    frame["sync"] = result.bin == self.sync and good >= PREAMBLE_GOOD
                 if symbol == 9 and frame["sync"]:
                     frame["hop_index"] = result.bin
                 end = next_end

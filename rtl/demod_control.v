@@ -67,11 +67,11 @@ module demod_control (
     reg  [6:0]  noise_log;
     reg         pass;
 
-    // acquisition: residues of the last two candidates in a row
-    reg  [1:0]  candidate_count;
-    reg  [8:0]  older_residue;
-    reg  [8:0]  newer_residue;
-    reg         pair_close;
+    // acquisition: residue and end of the first candidate that the later ones agree with
+    reg         anchored;
+    reg  [8:0]  anchor_residue;
+    reg  [10:0] anchor_end;
+    reg         span_reached;
 
     // hunt for the sync word
     reg  [3:0]  hunt_count;
@@ -85,6 +85,7 @@ module demod_control (
     reg         payload_started;
     reg  [1:0]  syncless_count;
     reg  [7:0]  frame_sync_word;
+    reg  [2:0]  preamble_count;
 
     wire [9:0]  size_mask;
     wire [25:0] noise_shifted;
@@ -95,10 +96,9 @@ module demod_control (
     wire        accepted;
     wire        stale;
     wire        candidate;
-    wire [8:0]  older_drift;
-    wire [8:0]  newer_drift;
-    wire        older_close;
-    wire        newer_close;
+    wire [8:0]  anchor_drift;
+    wire        anchor_close;
+    wire [10:0] span;
     wire        skipped;
     wire [2:0]  correction;
     wire        fresh;
@@ -137,10 +137,9 @@ module demod_control (
     assign stale         = result_tag[6];
     assign accepted      = result_tag[6] && (result_tag[5] == schedule_episode);
     assign candidate     = !result_tag[6] && (result_size == preamble_size) && pass;
-    assign older_drift   = (residue - older_residue) & bin_mask;
-    assign newer_drift   = (residue - newer_residue) & bin_mask;
-    assign older_close   = (older_drift == 9'd0) || (older_drift == 9'd1) || (older_drift == bin_mask);
-    assign newer_close   = (newer_drift == 9'd0) || (newer_drift == 9'd1) || (newer_drift == bin_mask);
+    assign anchor_drift  = (residue - anchor_residue) & bin_mask;
+    assign anchor_close  = (anchor_drift == 9'd0) || (anchor_drift == 9'd1) || (anchor_drift == bin_mask);
+    assign span          = result_end[10:0] - anchor_end;
 
     assign skipped       = (phase_step == 3'd1) || (phase_step == 3'd3);
     // windows handed over before the last correction still show the error it removed
@@ -169,6 +168,7 @@ module demod_control (
             peak_log  <= 6'd0;
             noise_log <= 7'd0;
             pass      <= 1'b0;
+            span_reached <= 1'b0;
         end else begin
             if (step == STEP_IDLE) begin
                 bin_mask  <= size_mask[8:0];
@@ -181,7 +181,8 @@ module demod_control (
                 noise_log <= noise_log_next;
             end
             if (step == STEP_MEASURE) begin
-                pass <= !snr[8] && (snr >= {1'b0, threshold});
+                pass         <= !snr[8] && (snr >= {1'b0, threshold});
+                span_reached <= span > {size_mask, 1'b1};
             end
         end
     end
@@ -231,10 +232,9 @@ module demod_control (
         if (!rst_n) begin
             mode               <= MODE_IDLE;
             wait_schedule      <= 1'b0;
-            candidate_count    <= 2'd0;
-            older_residue      <= 9'd0;
-            newer_residue      <= 9'd0;
-            pair_close         <= 1'b0;
+            anchored           <= 1'b0;
+            anchor_residue     <= 9'd0;
+            anchor_end         <= 11'd0;
             hunt_count         <= 4'd0;
             phase_step         <= 3'd0;
             first_peak         <= 16'd0;
@@ -244,6 +244,7 @@ module demod_control (
             payload_started    <= 1'b0;
             syncless_count     <= 2'd0;
             frame_sync_word    <= 8'd0;
+            preamble_count     <= 3'd0;
             tracking           <= 1'b0;
             sync_valid         <= 1'b0;
             sync_index         <= 7'd0;
@@ -290,14 +291,13 @@ module demod_control (
                         // tracking windows left from before are ignored
                         if (!stale) begin
                             if (!candidate) begin
-                                candidate_count <= 2'd0;
-                            end else if ((candidate_count != 2'd2) || !pair_close || !older_close || !newer_close) begin
-                                candidate_count <= (candidate_count == 2'd2) ? 2'd2 : candidate_count + 2'd1;
-                                older_residue   <= newer_residue;
-                                newer_residue   <= residue;
-                                pair_close      <= (candidate_count != 2'd0) && newer_close;
-                            end else begin
-                                candidate_count    <= 2'd0;
+                                anchored <= 1'b0;
+                            end else if (!anchored || !anchor_close) begin
+                                anchored       <= 1'b1;
+                                anchor_residue <= residue;
+                                anchor_end     <= result_end[10:0];
+                            end else if (span_reached) begin
+                                anchored           <= 1'b0;
                                 schedule_start     <= 1'b1;
                                 correction_pending <= 1'b0;
                                 wait_schedule      <= 1'b1;
@@ -310,15 +310,16 @@ module demod_control (
                     MODE_HUNT: begin
                         if (accepted) begin
                             hunt_count <= hunt_count + 4'd1;
-                            if (bin_sync) begin
+                            // the sync word counts only once the decimation phase is chosen
+                            if (bin_sync && (phase_step == 3'd4)) begin
                                 schedule_rebase <= 1'b1;
                                 rebase_serial   <= result_tag[2:0];
                                 wait_schedule   <= 1'b1;
                                 mode            <= MODE_INDEX;
                             end else if ((!skipped && !(bin_zero || bin_one || bin_last)) || (hunt_count == 4'd8)) begin
-                                schedule_stop   <= 1'b1;
-                                candidate_count <= 2'd0;
-                                mode            <= MODE_ACQUIRE;
+                                schedule_stop <= 1'b1;
+                                anchored      <= 1'b0;
+                                mode          <= MODE_ACQUIRE;
                             end else begin
                                 // decimation phase: measure, skip, measure, and skip again on a return
                                 case (phase_step)
@@ -362,6 +363,9 @@ module demod_control (
                         if (accepted) begin
                             case (symbol_class)
                                 2'd0: begin
+                                    if ((bin_zero || bin_one || bin_last) && !preamble_count[2]) begin
+                                        preamble_count <= preamble_count + 3'd1;
+                                    end
                                     if (correction != 3'b000) begin
                                         schedule_adjust <= 1'b1;
                                         schedule_delta  <= correction;
@@ -369,7 +373,7 @@ module demod_control (
                                     end
                                 end
                                 2'd1: begin
-                                    sync_seen <= bin_sync;
+                                    sync_seen <= bin_sync && preamble_count[2];
                                 end
                                 2'd2: begin
                                     if (sync_seen) begin
@@ -394,6 +398,7 @@ module demod_control (
                             if (result_tag[7]) begin
                                 frame_end       <= 1'b1;
                                 sync_seen       <= 1'b0;
+                                preamble_count  <= 3'd0;
                                 frame_synced    <= 1'b0;
                                 payload_started <= 1'b0;
                                 frame_sync_word <= sync_word;
@@ -403,7 +408,7 @@ module demod_control (
                                         schedule_stop   <= 1'b1;
                                         abort           <= 1'b1;
                                         tracking        <= 1'b0;
-                                        candidate_count <= 2'd0;
+                                        anchored        <= 1'b0;
                                         mode            <= MODE_ACQUIRE;
                                     end
                                 end
@@ -421,7 +426,7 @@ module demod_control (
                 abort           <= 1'b1;
                 push            <= 1'b0;
                 tracking        <= 1'b0;
-                candidate_count <= 2'd0;
+                anchored        <= 1'b0;
                 mode            <= MODE_ACQUIRE;
             end
 
@@ -430,7 +435,7 @@ module demod_control (
                 abort           <= 1'b1;
                 push            <= 1'b0;
                 tracking        <= 1'b0;
-                candidate_count <= 2'd0;
+                anchored        <= 1'b0;
                 mode            <= MODE_IDLE;
             end else if (mode == MODE_IDLE) begin
                 mode <= MODE_ACQUIRE;

@@ -710,7 +710,7 @@ module lanesboro_tb;
     end
   endtask
 
-  task automatic run_stream_case(input bit transform, input longint bound_cycles);
+  task automatic run_stream_case(input bit transform, input longint bound_cycles, input bit figures = 1'b1);
     power_on(1'b1, 0);
     load_tables();
     configure();
@@ -734,7 +734,17 @@ module lanesboro_tb;
     end
     check_commits();
     check_registers();
-    report_figures(transform);
+    if (figures) report_figures(transform);
+  endtask
+
+  // synchronisation only on a preamble: run set inside a frame's payload, chirps without a preamble
+  task automatic run_frame_cases();
+    clear_case();
+    load_case("mid_frame");
+    run_stream_case(1'b0, 450_000, 1'b0);
+    clear_case();
+    load_case("no_preamble");
+    run_stream_case(1'b0, 200_000, 1'b0);
   endtask
 
   // Band hold set while band B qualifies for the preferred band and cleared later (the model's
@@ -1123,7 +1133,7 @@ module lanesboro_tb;
     case (test_name)
       "workload": watchdog_cycles = 400_000;
       "chirp_both", "fsk_sf9", "review": watchdog_cycles = 1_100_000;
-      "frames": watchdog_cycles = 900_000;
+      "frames": watchdog_cycles = 1_900_000;
       "mid_frame": watchdog_cycles = 700_000;
       "no_preamble": watchdog_cycles = 300_000;
       "boot": watchdog_cycles = 150_000;
@@ -1142,7 +1152,10 @@ module lanesboro_tb;
     case (test_name)
       "workload": test_workload();
       "chirp_both", "fsk_sf9": run_stream_case(1'b1, 1_000_000);
-      "frames": run_stream_case(1'b0, 800_000);
+      "frames": begin
+        run_stream_case(1'b0, 800_000);
+        run_frame_cases();
+      end
       "mid_frame": run_stream_case(1'b0, 450_000);
       "no_preamble": run_stream_case(1'b0, 200_000);
       "lqe": begin
