@@ -272,8 +272,10 @@ set place(density) 0.60
 set place(max_utilization_pct) 70
 set place(setup_margin) 0.0
 
-# spare groups: one tie cell serves at most seven inputs, below the kit's fanout limit of eight
-set spares(pitch) 150.0
+# Spare groups: one tie cell serves at most seven inputs, below the kit's fanout limit of eight.
+# A 170 um grid gives about 1.7% of cell area in spares and leaves every cell within 150 um of a
+# group; at 150 um the spares took 2.2%, which the utilization target no longer allows.
+set spares(pitch) 170.0
 set spares(min_area_pct) 1.5
 set spares(max_distance) 150.0
 set spares(cover_distance) 130.0
