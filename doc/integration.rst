@@ -182,15 +182,6 @@ No test patterns are delivered. The scan shift through every chain is simulated 
 netlist, and patterns must be generated from that netlist. ``scan_mode``, ``scan_enable`` and
 ``bist_enable`` must be tied low in the application.
 
-Release 1.2 adds the band hold register (``LQE_CONFIG`` bit 25) in metal alone, as a spare
-flop of release 1.1's layout. The spare flops have no scan input, so it is on no chain and
-the chain lengths above are unchanged. During shift it is clocked by ``clk`` and loads its
-functional next state, and while ``scan_mode`` is high its reset follows ``rst_n`` like every
-other core register. Scan can neither set nor observe it, so pattern generation must treat
-it as a non-scan flop of unknown state. The captures of the preferred band, the decision
-event and reply bit 25, which it feeds, then depend on it, and faults on the flop, its write
-multiplexer and the band change and bit 25 read gates are covered only by functional tests.
-
 Power and IR drop
 -----------------
 

@@ -695,8 +695,6 @@ Eight chains share functional pins. Chains 0 to 6 shift on ``clk``, chain 7 hold
 host-domain registers and shifts on ``host_rx_clk``. The scan-out pins are functional outputs
 behind a multiplexer that ``scan_mode`` selects. The RTL connects each scan input to its
 scan output through that multiplexer, and scan insertion places the chain between them.
-The band hold register that release 1.2 adds in metal is on no chain (see Metal change of
-release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -844,49 +842,3 @@ global routing (run r3), which is why the second upper bank moved into the east 
 arm ends. The core ring on TopMetal1 and TopMetal2 follows the six edges of the L, straps on
 TopMetal1 (vertical) and TopMetal2 (horizontal) cover it, and signals route on Metal1 to
 Metal5.
-
-Metal change of release 1.2
----------------------------
-
-Band hold and the ID revision are added to release 1.1's layout in Metal1 to Metal5 and
-their vias alone, with cells of the spare groups that the layout already holds. No cell is
-added, moved, resized or removed. ``flow/eco_patch.tcl`` finds every net below by a query on
-release 1.1's final database and writes each cell that it uses into the run's report.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Cells
-     - Logic
-   * - band hold register
-     - spare flop (``sg13g2_dfrbp_1``) and multiplexer
-     - the flop is already on the core clock tree. Its reset joins the net that resets
-       ``LQE_CONFIG.enable``, and its multiplexer takes write data bit 25 while the enable's
-       write select is active and its own output otherwise
-   * - band change
-     - NOR2 and inverter
-     - the inverted band switch, which drives the preferred band's XNOR and the decision
-       event's NAND, is replaced by NOT (switch AND NOT hold)
-   * - ``LQE_CONFIG`` bit 25 read
-     - NAND2 and multiplexer
-     - one AND input of reply bit 25's load gate is gated by NOT (LQE_CONFIG select AND
-       hold), with the multiplexer's other input on a tie cell
-   * - ``ID`` bit 0
-     - none
-     - the ID select's OR input in reply bit 0's multiplexer moves to a spare tie cell
-   * - ``ID`` bit 1
-     - inverter and NOR2
-     - one AND input of reply bit 1's load gate is gated by NOT (ID select)
-
-A reply bit's load gate computes ``~((~q & ~load) | (b1 & b2))``, where ``b1 & b2`` is the
-inverted read data while the reply loads and 0 otherwise, so clearing ``b1`` while a term is
-true sets the bit in a loaded reply and leaves a held reply alone. The equivalence check
-compares the patched netlist with the synthesis of the changed RTL register by register.
-
-The band hold register has no scan cell, since the spare flops have none, so it is outside
-the eight chains. It still loads through its write multiplexer during shift, whenever the
-shifted register-file state selects an ``LQE_CONFIG`` write, and keeps that value into
-capture, so pattern generation must take it as a non-scan flop of unknown state. Its logic
-and the gates that it drives (the band change and the bit 25 read) are tested only
-functionally, by the testbench's band hold cases on the RTL and the gate-level runs.
