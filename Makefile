@@ -401,7 +401,7 @@ reset-paths-placed: $(BUILD)/5_global_place.odb
 	$(MAKE) reset-paths RESET_ODB=$(BUILD)/5_global_place.odb
 reset-paths:
 	for corner in $$(echo 'source flow/settings.tcl; puts $$corners(names)' | tclsh); do \
-	    spef=$$([ "$(RESET_ODB)" = "$(FINAL_ODB)" ] && echo SPEF=$(BUILD)/13_final_$$corner.spef); \
+	    spef=; if [ "$(RESET_ODB)" = "$(FINAL_ODB)" ]; then spef=SPEF=$(BUILD)/13_final_$$corner.spef; fi; \
 	    for mode in $(VIEW_MODES); do env $$spef MODE=$$mode CORNER=$$corner ODB=$(RESET_ODB) $(OPENROAD) scripts/reset_paths.tcl; done; \
 	done
 	if HOST_PERIOD=0.5 MODE=func CORNER=slow ODB=$(RESET_ODB) $(OPENROAD) scripts/reset_paths.tcl > build/reset_paths_self_test.log 2>&1; then \

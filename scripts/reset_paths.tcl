@@ -44,20 +44,21 @@ if {[llength $host_data] == 0 || [llength $core_clears] == 0 || [llength $reques
 }
 
 
-# The host side takes the core reset only as data through its synchronizer: no host register
-# may see a path from the core reset request through a core register's clear.
+# The host side takes the core reset only as data through synchronizers (its view of the core
+# reset and the FIFO pointers): no other host register may see a path from the core reset
+# request through a core register's clear.
 set leaks {}
 set synchronized 0
 foreach path_end [find_timing_paths -from $requests -through $core_clears -to $host_data \
         -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set endpoint [get_full_name [$path_end pin]]
-    if {[string match {*u_core_state_sync.stage1_reg/D} $endpoint]} {
+    if {[string match {*_sync.stage1_reg/D} $endpoint]} {
         incr synchronized
     } else {
         lappend leaks $endpoint
     }
 }
-puts "reset paths $mode $corner: core reset into host registers, [llength $leaks] outside the synchronizer, $synchronized into it"
+puts "reset paths $mode $corner: core reset into host registers, [llength $leaks] outside a synchronizer, $synchronized into one"
 if {[llength $leaks]} {
     puts [join [lrange [lsort $leaks] 0 19] "\n"]
     fail "$mode $corner: [llength $leaks] host-domain data pins see the core reset request through a clear"
@@ -74,6 +75,15 @@ foreach path_end $paths {
         set worst $slack
         set worst_pin [get_full_name [$path_end pin]]
     }
+}
+# In shift every clear follows rst_n, so the requests must reach none; in the other modes a
+# missing path means the check found nothing to time.
+if {$mode eq "shift"} {
+    if {$worst ne ""} {
+        fail "$mode $corner: [llength $paths] paths from a reset request through a clear, where the scan bypass should leave none"
+    }
+    puts "PASS reset paths $mode $corner: no path from a reset request through a clear"
+    exit 0
 }
 if {$worst eq ""} {
     fail "$mode $corner: no path from a reset request through a clear was found"
