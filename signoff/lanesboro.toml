@@ -56,13 +56,13 @@ reason = "rst_n is asynchronous at its pin. It clears the core, host and host po
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clock_reset.core_hold_reg"]
+from = ["u_core.core_hold_reg"]
 modes = ["func"]
 reason = "the core reset request is set and cleared by host link commands and asserts the core reset synchronizer, which releases on clk"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_clock_reset.core_hold_reg"]
+from = ["rst_n", "u_core.core_hold_reg"]
 modes = ["bist"]
 reason = "BIST holds scan_mode at 0, so every reset takes the same synchronizers as in functional mode"
 
