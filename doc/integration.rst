@@ -168,14 +168,14 @@ tester holds it high during shift.
      - 5
      - 6
      - 7
-   * - Flops (r10)
-     - 737
-     - 737
-     - 737
-     - 737
-     - 737
-     - 738
-     - 738
+   * - Flops (r13)
+     - 747
+     - 746
+     - 746
+     - 747
+     - 747
+     - 746
+     - 746
      - 697
 
 No test patterns are delivered. The scan shift through every chain is simulated on the final

@@ -130,3 +130,21 @@ Runs
      - DRC clean (sign-off)
      - as r10
      - 010_release_1_1_run.rst
+   * - r12 release 1.2, ``make signoff`` from a clean checkout of 0579a16
+     - release 1.1's flow through its first ECO round; stopped
+     - -0.11 (extraction ahead of the ECO)
+     - -0.11
+     - +0.09
+     - 0
+     - 0 router markers, 12 antenna nets ahead of the ECO
+     - 49.3% of the L at placement
+     - 012_release_1_2_run.rst
+   * - r13 receiver mends, new layout of main
+     - ECO rounds (running)
+     - -0.771 (extraction ahead of the ECO)
+     - not read
+     - +0.10
+     - 0
+     - 0 router markers, 12 antenna nets ahead of the ECO
+     - 1,344,692 cells and macros at placement (49.6% of the L)
+     - 013_receiver_layout.rst

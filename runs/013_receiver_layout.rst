@@ -1,0 +1,112 @@
+Run r13: receiver mends in a new layout
+=======================================
+
+Run r13 is ``make gds`` on main from commit 386b29e (the spare grid at 170 um), in the
+integration checkout's own ``build/`` on 12 threads. Every stage ran again, since synthesis
+changed. For its first two hours it shared the cores with run r12, which was then stopped.
+Later commits change only the reset path check, the crossing entries and documents, none of
+them an input of a flow stage.
+
+Receiver defects and the core-reset path
+----------------------------------------
+
+Each defect below was reported with its input and cause. Each mend comes with a testbench
+case that fails on the earlier RTL and passes after it, and the specification, reference model
+and RTL changed together where a rule changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Mend
+     - Test, on the earlier RTL
+   * - An FSK band lost its packets beside an SF9 search: transforms ran in completion order,
+       so band B's 512-point acquisition window went ahead of each tracking window of band A,
+       whose queue of four overflowed
+     - a band's tracking window is transformed ahead of the other band's acquisition window
+       (``engine_scheduler.v``); the specification's Scheduler rules and "Engine load" give the
+       tracking band's wait (about 2,912 cycles at SF9)
+     - ``fsk16_search`` and ``fsk32_search`` (in the ``fsk_sf9`` run): ``window queue overflow``
+       at chip 1,811 (FSK16)
+   * - A band synchronised without a preamble: three acquisition windows inside one payload
+       symbol agreed, and symbol 8 was accepted on its bin alone
+     - a detection needs candidates that agree over window ends at least 2N chips apart; the
+       hunt accepts the sync word only once the decimation phase is chosen; in tracking, symbol
+       8 needs at least four of the frame's eight preamble symbols at 0, 1 or N - 1
+     - ``mid_frame`` (run set at chip 1,790 of a payload): synchronised on payload, loaded
+       ``0d863a``, lost the next frame; ``no_preamble``: ``band 0 committed 2 words, at most 1
+       expected`` (both in the ``review`` run)
+   * - Symbol timing did not follow a transmitter's chip clock a few ppm off
+     - the peak search also keeps the largest magnitude outside the peak's pair and reports a
+       lean when it is in a neighbouring bin at 7/16 of the peak or more; two leans in a row to
+       one side step the timing half a chip at the next hand-over (``demod_timing.v``); after
+       the first sync a preamble bin within 15 of 0 corrects whole chips. The specification
+       states a tolerance of 50 ppm (``make timing-sweep`` on the model: rates 0 to 4, F = 18
+       and 255, every packet received at +-50 ppm)
+     - ``drift`` (in the ``frames`` run, SF7 at +100 and -100 ppm): ``band 0 packet of 3 bytes,
+       expected 7``
+   * - A tracking window command handed over before the return to acquisition was posted
+       later and missed its deadline
+     - the conditioning unit drops a held command while ``acquire`` is high and posts none then
+       (``cond_window.v``)
+     - ``foreign_frame`` (in the ``chirp_both`` run): ``deadline reached zero with the window
+       ending at chip 5719 unloaded``
+   * - With two butterflies a load met the second butterfly on the chirp table
+     - loads wait while a fused item can still read the chirp table (``engine.v``); the chip has
+       one butterfly, so its netlist is unchanged by this
+     - ``make engine-butterflies`` (one and two butterflies side by side, 100 windows a band,
+       seeds 1 to 4): ``load and second butterfly met on the chirp table`` on every seed
+   * - The core reset reached host registers through two clear-to-output arcs, which the
+       timer leaves out
+     - the host domain's view of the core reset is a synchronizer that only ``rst_n`` clears
+       and that samples the core reset as data, and ``core_ready`` falls with the request
+       register itself (``host.v``, ``clock_reset.v``)
+     - ``make reset-paths`` (OpenSTA with clear arcs on): 103 host data pins reached through a
+       clear on the placed database of the earlier RTL, 14 of them first stages of FIFO pointer
+       synchronizers, which the check allows. A zero-delay RTL simulation cannot show this path,
+       so the bench has no case for it
+
+Utilization
+-----------
+
+The mends add about 650 cells at synthesis (38,642 against 37,583 for release 1.2's RTL on
+this machine), most of them the peak search's second magnitude and bin and the two timing
+loops. A trial placement of the mended RTL before the preamble rule read 49.6% over the L,
+against 49.3% for release 1.2's RTL, and release 1.1's final database (r10) reached 51.75% from
+about the same start. So the spare groups moved from a 150 um to a 170 um grid: 105 groups,
+1.76% of the placed cell area (at least 1.5% is asked), farthest cell 123.8 um from a group
+(at most 150).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - synthesis
+     - 38,642 cells
+   * - detailed placement
+     - 1,344,692 um2 of cells and macros, 49.6% of the L
+   * - timing repair (``repair_1-func-slow``)
+     - setup +0.10 ns, hold +0.06 ns on the placement estimate (release 1.2's RTL: +0.01)
+   * - global routing
+     - no overflow (Metal2 29.3% used), setup -0.62 ns on the route estimate
+   * - detailed routing
+     - 0 router markers, 12 antenna nets by the flow's check ahead of the ECO's diode repair
+   * - extraction ahead of the ECO
+     - setup -0.771 ns, all on the receive FIFO's read multiplexer (``read_pointer[1]`` to
+       ``table_address[3]``, a NAND3 driving 0.157 pF of detoured wire), hold +0.10 ns
+
+Checks on the routed database
+-----------------------------
+
+Before the ECO, ``signoff run --only`` on a copy of the configuration whose final database is
+the detailed-routing one gave ``equiv`` 6 of 6, ``structure``, ``size``, ``rtl``, ``sdc``,
+``constrained``, ``exceptions`` and ``macros`` passed. ``crossings`` failed first, 8 of 12:
+the core reset request register is now named ``u_core.core_hold_reg`` in the flat netlist,
+since ``clock_reset`` drives it out as a port; with the entries renamed it passed 12 of 12.
+
+Not run yet
+-----------
+
+The ECO rounds, the final stage, the GDS, the sign-off and the own checks on the final
+database had not finished when this record was written.

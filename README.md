@@ -10,9 +10,23 @@ L-shaped core that leaves the northeast corner empty.
 
 <img src="runs/final_r10.png" width="320" alt="final GDS of run r10 with seal ring, fill not drawn">
 
-**Release 1.2 (band hold and ID revision 0x02 as a metal ECO on release 1.1) is not signed
-off yet.** No whole `make signoff` from a clean checkout, which rebuilds release 1.1 and patches
-it, has passed so far, so main is not a release.
+**Main is not signed off.** Since release 1.2 the RTL mends six receiver and reset defects,
+each with a testbench case that fails on the earlier RTL (`runs/013_receiver_layout.rst`). An FSK
+band's tracking windows go ahead of the other band's acquisition windows; a band synchronises
+only on a preamble; a timing loop follows a transmitter chip clock up to 50 ppm off; a window
+command handed over before a return to acquisition is dropped; with two butterflies a load
+waits for the chirp table; and the host domain takes the core reset through timed logic only.
+These changes reach a new layout through the whole flow (run r13), whose sign-off has not run
+yet. The figures in the table below that need a layout are release 1.1's.
+
+**Release 1.2 (commit 0579a16) is not signed off.** It adds band hold (`LQE_CONFIG` bit 25) and
+ID revision 0x02 to release 1.1 as a metal ECO: eight spare cells connected in Metal1 to
+Metal5 and their vias, no cell added, moved, resized or removed. Its scripts
+(`flow/eco_patch.tcl`, `flow/patch_final.tcl`, `flow/patch_timing.tcl`) run from that commit's
+Makefile, `make base final gds signoff`, where `make base` rebuilds release 1.1 from commit
+a65beca's own files. No whole run of that sequence has passed: run r12 rebuilt release 1.1's
+flow to its first ECO round and was stopped so that r13 had the cores
+(`runs/012_release_1_2_run.rst`).
 
 **Release 1.1 is commit a65beca, signed off: SIGNOFF PASS.** Run r10, `make gds` and `make
 signoff` from a clean checkout (an empty `build/`, brought forward three times between ECO stages,
@@ -27,7 +41,7 @@ out of the halo in front of those pins so that every route leaves them upward; t
 in a new order (electrical, setup, diodes, setup, port clock, hold, electrical); a port clock
 round that balances the registers on port paths; and Liberty models whose forwarded host clock
 and port arcs match the netlist. The table gives each target of the specification with run
-r10's figure.
+r10's figure. Release 1.1 is rebuilt by checking out a65beca and running `make gds signoff`.
 
 **Release 1.0 is commit e9d5e66, signed off: SIGNOFF PASS.** Run r7, `make signoff` from a
 clean checkout, gave SIGNOFF PASS with every own check of that commit passing, setup +0.0965 ns
@@ -35,7 +49,8 @@ and hold +0.0341 ns (`runs/007_release_run.rst`), and `signoff run --release` on
 SIGNOFF PASS with 30 checks passed (`runs/008_release_1_0.rst`). On its GDS the stricter
 antenna deck, added later, marks five nets into the two sine SRAMs at 209 to 253 against 200.
 Run r9 (`runs/009_diode_stage_run.rst`), main after release 1.0, passed sign-off but
-not that deck (one net at 200.5).
+not that deck (one net at 200.5). Release 1.0 is rebuilt by checking out e9d5e66 and running
+`make signoff`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -46,6 +61,7 @@ not that deck (one net at 200.5).
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
+| Transmitter chip-clock offset | 50 ppm either way (specification, Clock tolerance) | every packet received at +-50 ppm by the model over rates 0 to 4, F = 18 and 255 (`make timing-sweep`); the bench's `drift` case at +-100 ppm, SF7 | model, bench |
 | Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r10 |
 | Cells | about 38,700 with one butterfly, as corrected after the first synthesis (first estimate about 31,000, before the host FIFOs of flip-flops and the complex multiply were counted) | 37,687 after synthesis, one butterfly | r10 |
 | Utilization over the L | 52% on the final database | 51.75% on the final database (1.404 of 2.714 mm2), own check | r10 |
@@ -54,14 +70,40 @@ not that deck (one net at 200.5).
 | Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r10 |
 | Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck and its stricter copy 0 markers each; SRAM control inputs at most 113.2 by the per-layer reading (own checks) | r10 |
 | DRC | clean | clean: no marker that sign-off counts (markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r10 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.5% lines, 94.4% branches; mutants 26 of 30 and 15 of 20 (9 survivors) | r10 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.6% lines, 94.6% branches; mutants 26 of 30 and 16 of 20 (8 survivors) | `make bench` on main |
 
 Runs are described in `runs/runs.rst`.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty: the last whole sign-off run (r10) found no item open. The
-weaknesses that stay listed:
+`signoff/pending` is empty: the last whole sign-off run (r10, release 1.1) found no item open,
+and main's layout (r13) has not been through sign-off. The weaknesses that stay listed:
+
+- The mends since release 1.2 and the testbench cases that show them were written by the same
+  engineer for each defect, from the defect's report and the specification, so those cases are
+  less independent of the RTL than the rest of the bench.
+- The bench's twelve runs take about 56 s against its 40 s budget, because the new cases run
+  inside existing runs (the command allows twelve). Sign-off notes that this slows its
+  gate-level and mutant checks, and `make ci` takes about 35 minutes against the 20 it aims at.
+- Preamble detection needs candidates over 2N chips. At SF7 beside an SF9 search the windows
+  come about 49 chips apart, which leaves about 30 chips before a preamble is detected too
+  late for its sync word. A preamble whose windows fall below the detection threshold restarts
+  the count, so a weak preamble can be missed sooner than with the earlier three-candidate
+  rule. Tracking takes symbol 8 after at least four of eight preamble symbols at 0, 1 or N - 1,
+  a chosen figure. The `no_preamble` case's band B part (another network's frames) passes on
+  the earlier RTL too, so it guards against a regression only.
+- The timing loop starts at symbol 10 of the first frame after a detection, so that frame
+  drifts for about 14 symbols after the hunt chose the phase. At SF9 the model lost it once at
+  70 ppm, so the 50 ppm tolerance has a thin margin there. The lean cannot tell a carrier
+  offset from a timing error, so a carrier offset uses part of the timing range.
+- The reference model does not compute the hunt's skipped, mixed-phase windows, and applies a
+  hunt correction to the next window where the RTL applies it to the one after. No case
+  reaches either difference.
+- With two butterflies, `make engine-butterflies` finds the load and the second butterfly
+  meeting on the chirp table through the engine's assertion: with the assertion removed from
+  the earlier engine, the collisions in that bench changed no result.
+- The untimed core-reset path cannot be shown in a zero-delay RTL simulation, so its test is
+  `make reset-paths` (OpenSTA with clear arcs on), not a bench case.
 
 - The port clock round corrects the port registers' skew on the routed database, not in the
   clock tree script: the tree's placement estimate put the four late registers 0.19 ns past
@@ -146,7 +188,9 @@ specification changed for release 1.2: `LQE_CONFIG` bit 25 (band hold) and the I
 0x02. Release 1.2 reached the layout as a metal ECO on release 1.1. Its scripts
 (`flow/eco_patch.tcl`, `flow/patch_final.tcl`, `flow/patch_timing.tcl`) stay in the tree but
 are outside the build and CI, and they run from the Makefile of commit 0579a16 (`make base
-final gds signoff` there). On main, `make final` builds a new layout of the RTL.
+final gds signoff` there). On main, `make final` builds a new layout of the RTL. The receiver
+and reset mends since then (commits 0d050e4, 5170138, 1316ea6 and 3601a04) each
+name their failing case in the commit message.
 
 ## Tools
 
@@ -163,11 +207,11 @@ Liberty and layer files, never run):
     bash .ci/run
 
 `.ci/run` checks the tools and runs `make ci`: `signoff run` on the lock, the design
-description and the testbench, the engine bench with two butterflies against one, the
-four-state check, the band hold bench of the register
-file and estimator with its failing case, the fill check, the flow through global placement
-with its constraint, macro and supply checks and the floorplan check, and `signoff run
---early` on the placed database.
+description, the testbench, coverage and mutants, the band hold mutants, the engine bench with
+two butterflies against one, the four-state check, the band hold bench of the register file
+and estimator with its failing case, the fill check, the flow through global placement with its
+constraint, macro and supply checks and the floorplan check, the reset path check on the placed
+database, and `signoff run --early` on it.
 
 ## Building
 
@@ -178,6 +222,9 @@ with its constraint, macro and supply checks and the floorplan check, and `signo
     make antenna-report ODB=... BEFORE=...                    # antenna ratios by region and the diodes by stage
     make sram-pin-ratios ROUTED_ODB=...                       # per-layer antenna ratios of the SRAM control inputs
     make bench                                                # testbench on the RTL through sign-off
+    make engine-butterflies                                   # engine with two butterflies against one, bit for bit
+    make reset-paths RESET_ODB=...                            # reset requests through clears, with clear arcs timed
+    make timing-sweep                                         # the model's packets against the chip-clock offset
     make cases                                                # regenerates tests/cases from the model
 
 Every stage writes its database under `build/flow/` and runs again only when the content
