@@ -26,7 +26,7 @@ clock_tree: $(BUILD)/9_clock_tree.odb
 repair: $(BUILD)/10_repair.odb
 global_route: $(BUILD)/11_global_route.odb
 detail_route: $(BUILD)/12_detail_route.odb
-eco: $(BUILD)/12_eco_last.odb
+eco: $(BUILD)/12_eco_spares.odb
 final: $(BUILD)/13_final.odb
 gds: $(BUILD)/13_final.gds
 picture: $(REPORTS)/final.png
@@ -201,8 +201,16 @@ $(BUILD)/12_eco_last.odb: $(BUILD)/12_eco_last.digest
 	ROUND=electrical MODE=func CORNER=slow INDEX=2 INPUT=$(BUILD)/12_eco_hold.odb SPEF=$(BUILD)/12_eco_hold_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_last.log
 
-$(BUILD)/13_final.digest: $(BUILD)/12_eco_last.odb FORCE
-	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_last.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
+# The spare round on the last round's result: a group beside every cell that repair put out of a
+# group's reach (flow/eco_spares.tcl)
+$(BUILD)/12_eco_spares.digest: $(BUILD)/12_eco_last.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair spares spare_round,$(BUILD)/12_eco_last.odb $(BUILD)/12_eco_last.spef flow/eco.tcl flow/eco_spares.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_spares.odb: $(BUILD)/12_eco_spares.digest
+	ROUND=spares MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_last.odb SPEF=$(BUILD)/12_eco_last_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco_spares.tcl | tee $(BUILD)/12_eco_spares.log
+
+$(BUILD)/13_final.digest: $(BUILD)/12_eco_spares.odb FORCE
+	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_spares.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
 
@@ -240,7 +248,7 @@ check-floorplan:
 # also the nets that failed there and what changed on them.
 ANTENNA_STAGES = 11_global_route 12_detail_route 12_eco_electrical \
     $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) 12_eco_setup 12_eco_diodes \
-    12_eco_diode_setup 12_eco_port_clock 12_eco_hold_func 12_eco_hold 12_eco_last
+    12_eco_diode_setup 12_eco_port_clock 12_eco_hold_func 12_eco_hold 12_eco_last 12_eco_spares
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)

@@ -217,6 +217,8 @@ set eco(capacitance_scale) {slow 1.12 fast 0.88}
 set eco(setup_margin) 0.3
 set eco(setup_target) 0.2
 set eco(setup_rounds) 3
+# the spare round stops rather than add more groups than a local gap in the grid can need
+set spare_round(max_groups) 6
 set eco(max_slew) 2.0
 set eco(hold_margin) 0.03
 # The electrical round: a net gets a buffer where its extracted slew is over eco(max_slew), or its
