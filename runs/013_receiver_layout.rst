@@ -105,8 +105,54 @@ the detailed-routing one gave ``equiv`` 6 of 6, ``structure``, ``size``, ``rtl``
 the core reset request register is now named ``u_core.core_hold_reg`` in the flat netlist,
 since ``clock_reset`` drives it out as a port; with the entries renamed it passed 12 of 12.
 
-Not run yet
------------
+ECO rounds
+----------
 
-The ECO rounds, the final stage, the GDS, the sign-off and the own checks on the final
-database had not finished when this record was written.
+Each round is judged on a fresh extraction (``eco_*_round.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - After
+   * - electrical (func, slow)
+     - setup -0.771 ns, hold +0.097 ns, 216 pins over the bounds
+     - setup +0.038 ns, hold +0.116 ns, 131 pins over (pad pins counted); 191 nets touched
+   * - setup 1 (func, slow)
+     - setup +0.038 ns
+     - setup +0.316 ns, 6 nets touched; no further round needed
+   * - diodes and the setup round after them
+     - setup +0.326 ns, hold +0.170 ns
+     - unchanged, 0 nets touched by the setup round
+   * - port clock
+     - 40 port registers, largest distance from their mean 0.545 ns
+     - 0.171 ns (limit 0.5); setup +0.326 ns, hold +0.067 ns
+   * - hold, func at the fast corner
+     - hold -0.024 ns
+     - hold +0.051 ns, 31 nets touched
+
+After the func hold round the own utilization script read 51.90% over the L (781,497 um2 of
+cells and 626,785 of SRAM), spares 1.58% of the cell area, and 36 cells farther than 150 um
+from a spare group, the farthest 253.3 um (``wire7705`` at 2124.0, 1421.3, above band B's
+capture memory, under the empty corner). The spare stage samples one row segment at each
+height, so the rows east of that memory, at heights already sampled further west, were never
+covered. The 150 um grid of the earlier runs left no such gap by chance. The ECO's new spare
+round (``flow/eco_spares.tcl``, stage ``12_eco_spares``) adds a group at the farthest cell
+until every cell is within 130 um of one. On the func hold round's database, as a trial
+outside the flow, it added four groups (at 2130.0, 1423.2; 1909.2, 1423.2; 1441.7, 2133.8;
+2133.4, 1192.6) and left the farthest cell at 128.5 um. The spare stage itself is unchanged,
+so that the stages before the ECO keep their results; its sampling should take every row
+segment in the next layout that reruns it.
+
+The shift hold round stopped at its end with a Tcl error (``eco.tcl, 360 invalid command name
+"}"``): the session read ``flow/eco.tcl`` while the working tree held a draft of the spare
+round in that file, which was moved to a file of its own before the round was started again.
+
+Not run
+-------
+
+When this record was written the shift hold round was running again, and the last electrical
+round, the spare round, the final stage, the GDS, the sign-off and the own checks on the final
+database had not run. The run's build is kept outside the repository, and ``make gds`` and
+``make signoff`` go on from the stage that it reached.

@@ -140,11 +140,11 @@ Runs
      - 49.3% of the L at placement
      - 012_release_1_2_run.rst
    * - r13 receiver mends, new layout of main
-     - ECO rounds (running)
-     - -0.771 (extraction ahead of the ECO)
-     - not read
-     - +0.10
+     - ECO through the func hold round; not signed off
+     - +0.326 (own extraction, after the port clock round)
+     - 0
+     - +0.051 (func, fast, own extraction)
      - 0
      - 0 router markers, 12 antenna nets ahead of the ECO
-     - 1,344,692 cells and macros at placement (49.6% of the L)
+     - 1,408,282 cells and macros after the func hold round (51.90% of the L)
      - 013_receiver_layout.rst

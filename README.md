@@ -16,8 +16,11 @@ band's tracking windows go ahead of the other band's acquisition windows; a band
 only on a preamble; a timing loop follows a transmitter chip clock up to 50 ppm off; a window
 command handed over before a return to acquisition is dropped; with two butterflies a load
 waits for the chirp table; and the host domain takes the core reset through timed logic only.
-These changes reach a new layout through the whole flow (run r13), whose sign-off has not run
-yet. The figures in the table below that need a layout are release 1.1's.
+These changes reach a new layout through the whole flow (run r13). It reached the ECO's
+hold rounds with setup +0.326 ns and hold +0.051 ns on its own extraction and 51.90% of the L,
+but its last rounds, GDS and sign-off have not run, so the figures in the table below that need
+a layout are release 1.1's. A spare round added to the ECO covers 36 cells that the spare
+stage had left farther than 150 um from a group (own check).
 
 **Release 1.2 (commit 0579a16) is not signed off.** It adds band hold (`LQE_CONFIG` bit 25) and
 ID revision 0x02 to release 1.1 as a metal ECO: eight spare cells connected in Metal1 to
@@ -79,6 +82,10 @@ Runs are described in `runs/runs.rst`.
 `signoff/pending` is empty: the last whole sign-off run (r10, release 1.1) found no item open,
 and main's layout (r13) has not been through sign-off. The weaknesses that stay listed:
 
+- The spare stage samples one row segment at each height, so rows beside a macro at a height
+  already sampled further west get no group of their own (r13: 36 cells up to 253 um from a
+  group above band B's capture memory). The ECO's spare round adds groups there; the stage's
+  sampling is unchanged until a layout reruns it.
 - The mends since release 1.2 and the testbench cases that show them were written by the same
   engineer for each defect, from the defect's report and the specification, so those cases are
   less independent of the RTL than the rest of the bench.
