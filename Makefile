@@ -26,7 +26,7 @@ clock_tree: $(BUILD)/9_clock_tree.odb
 repair: $(BUILD)/10_repair.odb
 global_route: $(BUILD)/11_global_route.odb
 detail_route: $(BUILD)/12_detail_route.odb
-eco: $(BUILD)/12_eco_spares.odb
+eco: $(BUILD)/12_eco_pads.odb
 final: $(BUILD)/13_final.odb
 gds: $(BUILD)/13_final.gds
 picture: $(REPORTS)/final.png
@@ -120,6 +120,7 @@ CAPACITANCE_SCALE = $(shell echo 'source flow/settings.tcl; puts $$eco(capacitan
 $(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/extract.tcl | tee $(BUILD)/$*_extract.log
 	grep -q '^\*C_UNIT 1 PF' $@
+	sed -i '0,/^\*DATE .*/s//*DATE "written by flow\/extract.tcl"/' $@
 	set -- $(CAPACITANCE_SCALE); while [ $$# -gt 0 ]; do \
 	    sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$2 PF/" $@ > $(BUILD)/$*_$$1.spef; shift 2; \
 	done
@@ -209,8 +210,16 @@ $(BUILD)/12_eco_spares.odb: $(BUILD)/12_eco_spares.digest
 	ROUND=spares MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_last.odb SPEF=$(BUILD)/12_eco_last_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco_spares.tcl | tee $(BUILD)/12_eco_spares.log
 
-$(BUILD)/13_final.digest: $(BUILD)/12_eco_spares.odb FORCE
-	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_spares.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
+# The pad round on the spare round's result: a buffer beside each input pad whose core-side output
+# is over its Liberty limits, which the electrical round leaves alone (flow/eco_pads.tcl)
+$(BUILD)/12_eco_pads.digest: $(BUILD)/12_eco_spares.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair pad_round,$(BUILD)/12_eco_spares.odb $(BUILD)/12_eco_spares.spef flow/eco.tcl flow/eco_pads.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_pads.odb: $(BUILD)/12_eco_pads.digest
+	ROUND=pads MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_spares.odb SPEF=$(BUILD)/12_eco_spares_slow.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/eco_pads.tcl | tee $(BUILD)/12_eco_pads.log
+
+$(BUILD)/13_final.digest: $(BUILD)/12_eco_pads.odb FORCE
+	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_pads.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
 
@@ -248,7 +257,7 @@ check-floorplan:
 # also the nets that failed there and what changed on them.
 ANTENNA_STAGES = 11_global_route 12_detail_route 12_eco_electrical \
     $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) 12_eco_setup 12_eco_diodes \
-    12_eco_diode_setup 12_eco_port_clock 12_eco_hold_func 12_eco_hold 12_eco_last 12_eco_spares
+    12_eco_diode_setup 12_eco_port_clock 12_eco_hold_func 12_eco_hold 12_eco_last 12_eco_spares 12_eco_pads
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)

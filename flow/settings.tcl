@@ -219,6 +219,10 @@ set eco(setup_target) 0.2
 set eco(setup_rounds) 3
 # the spare round stops rather than add more groups than a local gap in the grid can need
 set spare_round(max_groups) 6
+# The pad round: a buffer of this cell, this far inside the core's edge beside each input pad whose
+# core-side output is over its Liberty limits (flow/eco_pads.tcl)
+set pad_round(buffer) sg13g2_buf_16
+set pad_round(inset) 5.0
 set eco(max_slew) 2.0
 set eco(hold_margin) 0.03
 # The electrical round: a net gets a buffer where its extracted slew is over eco(max_slew), or its
