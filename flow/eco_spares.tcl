@@ -118,6 +118,19 @@ proc add_spare_groups {} {
             lappend untouchable $tie
             incr tie_count
         }
+        # global_connect skips a cell that is marked do-not-touch (ODB-0383), so the group takes its
+        # supplies first (run r13: 64 supply pins of four groups on no net, sign-off's grid check)
+        connect_supplies
+        foreach inst [$::block getInsts] {
+            if {![string match spare_${group}_* [$inst getName]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                    error "spare round: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+                }
+            }
+        }
         foreach inst $untouchable {
             $inst setDoNotTouch 1
         }
