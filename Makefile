@@ -7,6 +7,9 @@ REPORTS := $(BUILD)/reports
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 OPENROAD := openroad -no_init -exit
 PYTHON ?= $(or $(PYTHON_EXE),python3)
+# Recipes call make through this copy: make runs every recipe line that names $(MAKE) even under
+# -n, which ran the ECO setup stage's rounds during a dry run
+SUBMAKE := $(MAKE)
 
 # yosys-abc stalls where TMPDIR is long
 export TMPDIR := /tmp
@@ -148,7 +151,7 @@ $(BUILD)/12_eco_setup.odb: $(BUILD)/12_eco_setup.digest
 	        $(OPENROAD) flow/eco.tcl | tee $(BUILD)/12_eco_setup_round$$index.log; \
 	    input=$$output; \
 	    grep -q '^next: again' $(REPORTS)/eco_setup_func_$${index}_round.txt || break; \
-	    $(MAKE) $(BUILD)/12_eco_setup_round$$index.spef; \
+	    $(SUBMAKE) $(BUILD)/12_eco_setup_round$$index.spef; \
 	    spef=$(BUILD)/12_eco_setup_round$${index}_slow.spef; \
 	done; \
 	cp $$input $@
@@ -267,8 +270,8 @@ antenna-report:
 
 # the flow through global placement, with its checks
 ci-flow: $(BUILD)/5_global_place.odb
-	$(MAKE) check-design ODB=$(BUILD)/5_global_place.odb
-	$(MAKE) check-floorplan ODB=$(BUILD)/5_global_place.odb
+	$(SUBMAKE) check-design ODB=$(BUILD)/5_global_place.odb
+	$(SUBMAKE) check-floorplan ODB=$(BUILD)/5_global_place.odb
 
 # constraints and placement before routing, in every mode and corner
 early: $(BUILD)/5_global_place.odb
@@ -403,7 +406,7 @@ pinout:
 signoff: $(BUILD)/1_synth.v $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 	failed=0; \
 	signoff run signoff/lanesboro.toml --record --out build/signoff-full > build/signoff-full.log 2>&1 & command=$$!; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed=1; done; \
+	for check in $(SIGNOFF_CHECKS); do $(SUBMAKE) $$check || failed=1; done; \
 	wait $$command || failed=1; \
 	cat build/signoff-full.log; \
 	exit $$failed
@@ -415,7 +418,7 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/13_final.gds $(BUILD)/13_final.spef
 RESET_ODB ?= $(FINAL_ODB)
 .PHONY: reset-paths reset-paths-placed
 reset-paths-placed: $(BUILD)/5_global_place.odb
-	$(MAKE) reset-paths RESET_ODB=$(BUILD)/5_global_place.odb
+	$(SUBMAKE) reset-paths RESET_ODB=$(BUILD)/5_global_place.odb
 reset-paths:
 	for corner in $$(echo 'source flow/settings.tcl; puts $$corners(names)' | tclsh); do \
 	    spef=; if [ "$(RESET_ODB)" = "$(FINAL_ODB)" ]; then spef=SPEF=$(BUILD)/13_final_$$corner.spef; fi; \
