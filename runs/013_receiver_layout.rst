@@ -1,11 +1,13 @@
 Run r13: receiver mends in a new layout
 =======================================
 
-Run r13 is ``make gds`` on main from commit 386b29e (the spare grid at 170 um), in the
-integration checkout's own ``build/`` on 12 threads. Every stage ran again, since synthesis
-changed. For its first two hours it shared the cores with run r12, which was then stopped.
-Later commits change only the reset path check, the crossing entries and documents, none of
-them an input of a flow stage.
+Run r13 is ``make gds`` and then ``make signoff`` on main, in the integration checkout's own
+``build/`` on 12 threads, from commit 386b29e (the spare grid at 170 um) through the ECO's hold
+rounds, and then from a3f284e (the ECO spare round) and 0425548 (the ECO pad round) for the
+stages that those commits add. Every stage ran again, since synthesis changed. For much of its
+time it shared the cores with run r12, which ran at the lowest priority. The other commits
+after 386b29e change the reset path check, the crossing entries and documents, none of them an
+input of a flow stage.
 
 Receiver defects and the core-reset path
 ----------------------------------------
@@ -131,6 +133,21 @@ Each round is judged on a fresh extraction (``eco_*_round.txt``).
    * - hold, func at the fast corner
      - hold -0.024 ns
      - hold +0.051 ns, 31 nets touched
+   * - hold, shift at the fast corner
+     - hold +0.051 ns
+     - hold +0.051 ns, 34 nets touched (the pads' delay cells)
+   * - electrical, second (func, slow)
+     - setup +0.326 ns, hold +0.172 ns, 54 pins over the bounds
+     - setup +0.331 ns, hold +0.190 ns, 111 pins over (pad pins counted: most of them the diodes
+       on ``core_scan_mode``, below); 25 nets touched
+   * - spares (func, slow)
+     - 36 cells farther than 150 um from a group
+     - four groups added, farthest cell 128.5 um; 27 nets touched, setup +0.331 ns, hold
+       +0.190 ns
+   * - pads (func, slow)
+     - ``u_pad_scan_mode/p2c`` 2.017 ns (limit 1.2)
+     - one buffer, ``eco_pad_1`` at (885.0, 364.1); 2 nets touched, setup +0.331 ns, hold
+       +0.171 ns, no input pad over its limits
 
 After the func hold round the own utilization script read 51.90% over the L (781,497 um2 of
 cells and 626,785 of SRAM), spares 1.58% of the cell area, and 36 cells farther than 150 um
@@ -148,11 +165,79 @@ segment in the next layout that reruns it.
 The shift hold round stopped at its end with a Tcl error (``eco.tcl, 360 invalid command name
 "}"``): the session read ``flow/eco.tcl`` while the working tree held a draft of the spare
 round in that file, which was moved to a file of its own before the round was started again.
+That second start was stopped by the end of a session during the round's antenna repair, and
+``make gds`` was started a third time from the func hold round's database; the shift hold round
+then ran to its end.
 
-Not run
--------
+The pad round
+-------------
 
-When this record was written the shift hold round was running again, and the last electrical
-round, the spare round, the final stage, the GDS, the sign-off and the own checks on the final
-database had not run. The run's build is kept outside the repository, and ``make gds`` and
-``make signoff`` go on from the stage that it reached.
+Before the final stage, ``signoff run --only`` on a copy of the configuration whose final
+database was the last electrical round's (``12_eco_last``) gave ``clocks`` 24 of 24 and
+``slack`` 63 of 63 (setup +0.33144 ns, hold +0.051584 ns), and failed ``electrical``::
+
+    FAIL  electrical   25 of 28 items passed, 253 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_pad_scan_mode/p2c 2.017 ns (at most 1.2)
+
+(the same pin in shift and bist). Cause: ``core_scan_mode`` runs from the south pad to the
+eight copies of the memory collars' clock gate across the die, about 4 mm of wire (0.614 pF in
+the extraction), and global routing's antenna repair put 84 of its 183 diodes on that net (0.11
+pF of pins in all). The input pad's core-side output has a 1.2 ns limit at the slow corner,
+lower than the electrical round's bound, and the electrical round leaves every pad net alone
+because the board-facing pins of the output pads are judged by their tables' range. The ECO's
+pad round (``flow/eco_pads.tcl``, stage ``12_eco_pads``) puts a buffer (``sg13g2_buf_16``)
+inside the core beside each input pad whose ``p2c`` pin is over its slew or capacitance limit
+on the extraction, routes it as every round does, and fails unless no such pin is left on its
+own extraction. On the unbuffered database the round's selection lists ``u_pad_scan_mode/p2c``
+alone (``reports/eco_pads.txt``).
+
+Stage dates after ``make -n``
+-----------------------------
+
+``make -n eco`` and ``make -n gds``, run to read the new stage's commands, executed the setup
+stage's recipe, since it calls ``$(MAKE)`` and make runs such lines even with ``-n``. The setup
+round ran again from the unchanged electrical database on 12 threads and gave the same round
+report (6 nets touched, +0.038 to +0.316 ns) and a database of the same size, but its SPEF was
+extracted again and carried a new ``*DATE`` line, so the diode stage's digest changed and the
+next ``make gds`` started the diode round again. That was stopped four minutes in, once its
+diode list matched the kept diode database (219 diodes, same names and nets). The diode stage's
+database and SPEF then got file dates after its digest, set outside make, so that the stages after it
+kept their results. A clean rebuild runs every stage. Extracted SPEF files now get a fixed
+``*DATE`` line (``Makefile``), so that a second extraction of an unchanged database no longer
+changes a digest.
+
+
+Sign-off of r13
+---------------
+
+``make signoff`` ran on r13's filled GDS, built before the spare round's supply fix (b4f59f6).
+It was not run to its end: the session stopped while ``drc`` and the own checks were running,
+and the machine that held r13's ``build/`` was then replaced, so r13's databases are gone and
+the next layout (r14) is built from synthesis. What the run printed before it stopped:
+
+- passed: lock, design, size, structure, antenna, placement, bench, equiv (6 of 6), crossings
+  (12 of 12), parasitics, electrical (28 of 28), slack (63 of 63), corners, coverage,
+  constrained, clocks (24 of 24), exceptions, sdc, power, macros, mutants, lvs (24 of 24),
+  routing (6 of 6), rtl (6 of 6);
+- failed ``grid``: 64 supply pins of the spare groups that the spare round added
+  (``spare_105`` to ``spare_108``) were on no net; ``ir`` could not be counted for the same
+  reason. The spare round's supply fix (b4f59f6) mends this and checks it;
+- failed ``gatesim``, 22 of 24: on the final netlist with random initial state, the ``review``
+  test on seed 1 missed band B's packet and its third commit in the "table rewrite" restart
+  (``expected results missing``, cycle 945,253), and the ``lqe`` test with a stuck cell in the
+  working memory read link-quality packet ``010403000d`` where ``0003030400`` was expected.
+  Rerun outside sign-off with Verilator's random initial state, the ``review`` test failed on
+  seeds 1 and 10 and passed on seeds 2 to 9 and 11; the RTL passed on 12 seeds of 12 and the
+  synthesis netlist on every seed tried. The cause was not found in r13;
+- ``drc`` had not ended.
+
+Own checks that ended before the stop and passed: review-band-hold, reset-paths, utilization
+(51.93% of the L, 109 spare groups, spares 1.64% of the cell area, farthest cell 128.5 um,
+46,925 cells), clock report, scan (chains of 747, 746, 746, 747, 747, 746, 746 and 697 cells),
+BIST, four-state and fill. Not run: antenna-deck, sram-pin-ratios, multicycle-self-test,
+band-hold-mutants, engine-butterflies, views and pinout.
+
+With random initial state the RTL's assertions ``working bank read and written in one cycle``
+(``engine.v``) and the capture phase check (``cond.v``) fire at 4 ns, before reset is
+released: they are not gated by reset, so a bench run with random initial state stops on them
+unless they are off. This is a weakness of the assertions, not of the design, and is left as it is.
