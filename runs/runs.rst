@@ -140,11 +140,13 @@ Runs
      - 49.3% of the L at placement
      - 012_release_1_2_run.rst
    * - r13 receiver mends, new layout of main
-     - ECO through the func hold round; not signed off
-     - +0.326 (own extraction, after the port clock round)
+     - flow to the filled GDS; sign-off not run to its end (grid and gatesim failed, drc
+       unfinished); build lost with the machine
+     - +0.33144 (sign-off, on the last electrical round's database)
      - 0
-     - +0.051 (func, fast, own extraction)
+     - +0.051584 (sign-off, same database)
      - 0
-     - 0 router markers, 12 antenna nets ahead of the ECO
-     - 1,408,282 cells and macros after the func hold round (51.90% of the L)
+     - 0 router markers, 12 antenna nets ahead of the ECO; routing 6 of 6, antenna, LVS 24 of 24
+       (sign-off)
+     - 51.93% of the L on the final database (own check)
      - 013_receiver_layout.rst

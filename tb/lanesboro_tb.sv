@@ -490,9 +490,19 @@ module lanesboro_tb;
     if (!u_host.ready_seen) fail($sformatf("host_rx_ready low %0d cycles after %s", bound_cycles, after));
   endtask
 
+  // From a random start a reset net can begin low and never fall. In a zero-delay simulation an
+  // asynchronous reset acts on its falling edge or at a clock edge, so a register whose clock is
+  // gated off during reset (the memory collars, the flat netlist's clock-gated registers) then
+  // keeps its random start, where the silicon's level-sensitive reset clears it. A first reset
+  // and release bring the core, host and host power-on resets high, so that the reset that
+  // follows reaches every register through a falling edge.
   task automatic power_on(input bit use_stream, input int noise = 40);
-    rst_n = 1'b0;
     hold_checks();
+    rst_n = 1'b0;
+    wait_host_cycles(3);
+    rst_n = 1'b1;
+    wait_host_cycles(4);
+    rst_n = 1'b0;
     u_front_a.restart(use_stream, noise);
     u_front_b.restart(use_stream, noise);
     wait_cycles(24);

@@ -84,8 +84,27 @@ and main's layout (r13) has not been through sign-off. The weaknesses that stay 
 
 - The spare stage samples one row segment at each height, so rows beside a macro at a height
   already sampled further west get no group of their own (r13: 36 cells up to 253 um from a
-  group above band B's capture memory). The ECO's spare round adds groups there; the stage's
-  sampling is unchanged until a layout reruns it.
+  group above band B's capture memory). The ECO's spare round adds groups there, and since
+  b4f59f6 it joins each new group to the supplies before marking its cells do-not-touch (r13's
+  four new groups were on no supply net, which failed sign-off's grid check); the stage's
+  sampling is unchanged.
+- No stage before the ECO buffers the core-side net of an input pad: the placement-stage repair
+  and the ECO's electrical round leave pad nets alone. `core_scan_mode` reaches eight clock
+  gate copies over about 4 mm and carried 84 antenna diodes in r13, 2.0 ns of slew at the
+  pad's output against 1.2. The ECO's pad round buffers such a net beside its pad, after
+  routing, and fails if any input pad is left over its limits.
+- The bench's `power_on` gives a first reset and release before the reset that it checks.
+  From a random start a reset net can begin low and never fall, and in a zero-delay simulation
+  a register whose clock is gated off during reset then keeps its random start (r13's gate
+  simulation failed on one such start; the record of run r14 gives the cause). The silicon's
+  reset is level-sensitive and does not need the first pulse, so the bench does not show how
+  the chip leaves a power-on reset that never rose.
+- The RTL's assertions in `engine.v` and `cond.v` are gated by the core reset, which starts
+  high on some random starts, so an RTL run from a random start stops on them at 4 ns, before
+  reset has acted (13 of 60 seeds of `review`). Sign-off's gate simulation runs netlists,
+  which carry no assertions, and the bench starts from zero.
+- A dry run of make (`make -n`) on a commit before 9fccf41 runs the recipes that call make
+  and so starts stages for real.
 - The mends since release 1.2 and the testbench cases that show them were written by the same
   engineer for each defect, from the defect's report and the specification, so those cases are
   less independent of the RTL than the rest of the bench.
