@@ -150,3 +150,14 @@ Runs
        (sign-off)
      - 51.93% of the L on the final database (own check)
      - 013_receiver_layout.rst
+   * - r14 receiver mends, main rebuilt from a clean checkout; ``make gds`` and the whole
+       sign-off with the bench's first reset pulse
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed); every own check passes but
+       ``antenna-deck`` (strict copy: two chirp table inputs at 218.0 and 201.2)
+     - +0.33144 (sign-off; own extraction +0.331)
+     - 0
+     - +0.051058 (func and bist, fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets, DRC clean, LVS 24 of 24 (sign-off)
+     - 1,409,062 cells and macros (51.93% of the L)
+     - 014_receiver_signoff.rst

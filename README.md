@@ -8,19 +8,23 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/final_r10.png" width="320" alt="final GDS of run r10 with seal ring, fill not drawn">
+<img src="runs/final_r14.png" width="320" alt="final GDS of run r14 with seal ring, fill not drawn">
 
-**Main is not signed off.** Since release 1.2 the RTL mends six receiver and reset defects,
-each with a testbench case that fails on the earlier RTL (`runs/013_receiver_layout.rst`). An FSK
-band's tracking windows go ahead of the other band's acquisition windows; a band synchronises
-only on a preamble; a timing loop follows a transmitter chip clock up to 50 ppm off; a window
-command handed over before a return to acquisition is dropped; with two butterflies a load
-waits for the chirp table; and the host domain takes the core reset through timed logic only.
-These changes reach a new layout through the whole flow (run r13). It reached the ECO's
-hold rounds with setup +0.326 ns and hold +0.051 ns on its own extraction and 51.90% of the L,
-but its last rounds, GDS and sign-off have not run, so the figures in the table below that need
-a layout are release 1.1's. A spare round added to the ECO covers 36 cells that the spare
-stage had left farther than 150 um from a group (own check).
+**Main is signed off: SIGNOFF PASS (run r14), with one own check failing; it is not a release.**
+Since release 1.2 the RTL mends six receiver and reset defects, each with a testbench case that
+fails on the earlier RTL (`runs/013_receiver_layout.rst`). An FSK band's tracking windows go
+ahead of the other band's acquisition windows; a band synchronises only on a preamble; a timing
+loop follows a transmitter chip clock up to 50 ppm off; a window command handed over before a
+return to acquisition is dropped; with two butterflies a load waits for the chirp table; and
+the host domain takes the core reset through timed logic only. Run r14
+(`runs/014_receiver_signoff.rst`) built these changes from synthesis to the filled GDS on a
+clean checkout of commit 9fccf41, and ran the whole sign-off and every own check on commit
+c87523e, whose later changes are the bench's power-on reset and documents: SIGNOFF PASS with 29 checks passed in every mode
+and corner, figures in `runs/signoff.csv` and in the table below. Every own check passed except
+`antenna-deck`: the kit's antenna deck finds 0 markers, and its stricter copy finds two inputs of
+the chirp sine table, `A_BIST_CLK` at a cumulative ratio of 218.0 and `A_DIN[22]` at 201.2,
+against 200 (see the open items). No `--release` run was made on main, so it is not marked a
+release.
 
 **Release 1.2 (commit 0579a16) is not signed off.** It adds band hold (`LQE_CONFIG` bit 25) and
 ID revision 0x02 to release 1.1 as a metal ECO: eight spare cells connected in Metal1 to
@@ -43,8 +47,8 @@ to release 1.0 a diode of its own beside every SRAM address and control input, w
 out of the halo in front of those pins so that every route leaves them upward; the ECO's rounds
 in a new order (electrical, setup, diodes, setup, port clock, hold, electrical); a port clock
 round that balances the registers on port paths; and Liberty models whose forwarded host clock
-and port arcs match the netlist. The table gives each target of the specification with run
-r10's figure. Release 1.1 is rebuilt by checking out a65beca and running `make gds signoff`.
+and port arcs match the netlist. Its figures are in `runs/010_release_1_1_run.rst`. Release
+1.1 is rebuilt by checking out a65beca and running `make gds signoff`.
 
 **Release 1.0 is commit e9d5e66, signed off: SIGNOFF PASS.** Run r7, `make signoff` from a
 clean checkout, gave SIGNOFF PASS with every own check of that commit passing, setup +0.0965 ns
@@ -55,33 +59,46 @@ Run r9 (`runs/009_diode_stage_run.rst`), main after release 1.0, passed sign-off
 not that deck (one net at 200.5). Release 1.0 is rebuilt by checking out e9d5e66 and running
 `make signoff`.
 
+The table gives each target of the specification with main's figure from run r14.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.3208 ns (sign-off, func and bist; the flow's own extraction read +0.321) | r10 |
-| Hold at slow, typical and fast | no violation | +0.0325 ns (sign-off, func and shift at the fast corner); removal +0.248 ns, recovery met | r10 |
-| Clock slew at typical | at most 150 ps | 90.9 ps, 0 of 6,004 pins over; port skew 0.212 ns against 0.5 (func and bist, slow), 0.540 against 1.2 (shift) | r10 |
-| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the pad pins that face the board are judged by their tables' range) | r10 |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.33144 ns (sign-off, func and bist; the flow's own extraction read +0.331) | r14 |
+| Hold at slow, typical and fast | no violation | +0.051058 ns (sign-off, func and bist at the fast corner; shift +0.051086); removal +0.261 ns, recovery met | r14 |
+| Clock slew at typical | at most 150 ps | 89.3 ps, 0 of 6,031 pins over; port skew 0.206 ns against 0.5 (func and bist, slow), 0.591 against 1.2 (shift) | r14 |
+| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the pad pins that face the board are judged by their tables' range) | r14 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
 | Transmitter chip-clock offset | 50 ppm either way (specification, Clock tolerance) | every packet received at +-50 ppm by the model over rates 0 to 4, F = 18 and 255 (`make timing-sweep`); the bench's `drift` case at +-100 ppm, SF7 | model, bench |
-| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r10 |
-| Cells | about 38,700 with one butterfly, as corrected after the first synthesis (first estimate about 31,000, before the host FIFOs of flip-flops and the complex multiply were counted) | 37,687 after synthesis, one butterfly | r10 |
-| Utilization over the L | 52% on the final database | 51.75% on the final database (1.404 of 2.714 mm2), own check | r10 |
-| Spare cells | at least 1.5% of cell area, every cell within 150 um | 2.21%; farthest cell 112.7 um | r10 |
-| IR drop | 1.6% at the workload's power | 0.60% on VDD, 0.51% on VSS (68.7 mW) | r10 |
-| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass | r10 |
-| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck and its stricter copy 0 markers each; SRAM control inputs at most 113.2 by the per-layer reading (own checks) | r10 |
-| DRC | clean | clean: no marker that sign-off counts (markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r10 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.6% lines, 94.6% branches; mutants 26 of 30 and 16 of 20 (8 survivors) | `make bench` on main |
+| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r14 |
+| Cells | about 38,700 with one butterfly, as corrected after the first synthesis (first estimate about 31,000, before the host FIFOs of flip-flops and the complex multiply were counted) | 38,611 after synthesis, one butterfly | r14 |
+| Utilization over the L | 52% on the final database | 51.93% on the final database (782,277 um2 of cells and 626,785 of SRAM, of 2.714 mm2), own check | r14 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 1.64% in 109 groups; farthest cell 128.5 um | r14 |
+| IR drop | 1.6% at the workload's power | 0.657% on VDD, 0.504% on VSS (68.0 mW) | r14 |
+| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass (gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6) | r14 |
+| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck 0 markers; its stricter copy 16 markers on two inputs of the chirp sine table (218.0 and 201.2, an own check that fails); SRAM address and control inputs at most 138.4 by the per-layer reading (own check) | r14 |
+| DRC | clean | clean: no marker that sign-off counts (markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r14 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.6% lines, 94.6% branches; mutants 26 of 30 and 16 of 20 (8 survivors) | r14 |
 
 Runs are described in `runs/runs.rst`.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty: the last whole sign-off run (r10, release 1.1) found no item open,
-and main's layout (r13) has not been through sign-off. The weaknesses that stay listed:
+`signoff/pending` is empty: the last whole sign-off run (r14, main) found no item open. One own
+check fails on r14, and the weaknesses below stay listed:
 
+- `make antenna-deck` fails on r14's GDS. The kit's deck finds 0 markers; its stricter copy
+  (signoff's help gives it, and says that a ratio up to 220 may stand) finds 16 markers, the
+  same two places on Metal4, Metal5, TopMetal1 and TopMetal2: the input gates of `A_BIST_CLK`
+  of the chirp sine table (`u_core.u_engine.u_sine_chirp.u_sram`) at a cumulative ratio of
+  218.0, and those of its `A_DIN[22]` at 201.2, against 200. The ECO's diode round puts a
+  diode beside each SRAM address and control input only, and `make sram-pin-ratios` reads only
+  those inputs (worst 138.4 in r14), so neither covers an SRAM's data or clock inputs. The
+  mend, not made here, is a diode beside those two inputs in a routed ECO round (or the diode
+  round and the per-layer reading widened to every SRAM input), then the GDS and the whole
+  sign-off again. `make signoff`, which runs the own checks beside sign-off, would therefore end
+  with status 1 on r14, for this check alone.
 - The spare stage samples one row segment at each height, so rows beside a macro at a height
   already sampled further west get no group of their own (r13: 36 cells up to 253 um from a
   group above band B's capture memory). The ECO's spare round adds groups there, and since
@@ -95,8 +112,9 @@ and main's layout (r13) has not been through sign-off. The weaknesses that stay 
   routing, and fails if any input pad is left over its limits.
 - The bench's `power_on` gives a first reset and release before the reset that it checks.
   From a random start a reset net can begin low and never fall, and in a zero-delay simulation
-  a register whose clock is gated off during reset then keeps its random start (r13's gate
-  simulation failed on one such start; the record of run r14 gives the cause). The silicon's
+  a register whose clock is gated off during reset then keeps its random start. The RTL missed
+  packets for this reason on 3 of 60 random starts of `review`, as r13's final netlist did on
+  one (that netlist was not traced); the record of run r14 gives the cause. The silicon's
   reset is level-sensitive and does not need the first pulse, so the bench does not show how
   the chip leaves a power-on reset that never rose.
 - The RTL's assertions in `engine.v` and `cond.v` are gated by the core reset, which starts
@@ -105,12 +123,13 @@ and main's layout (r13) has not been through sign-off. The weaknesses that stay 
   which carry no assertions, and the bench starts from zero.
 - A dry run of make (`make -n`) on a commit before 9fccf41 runs the recipes that call make
   and so starts stages for real.
-- The mends since release 1.2 and the testbench cases that show them were written by the same
-  engineer for each defect, from the defect's report and the specification, so those cases are
-  less independent of the RTL than the rest of the bench.
-- The bench's twelve runs take about 56 s against its 40 s budget, because the new cases run
-  inside existing runs (the command allows twelve). Sign-off notes that this slows its
-  gate-level and mutant checks, and `make ci` takes about 35 minutes against the 20 it aims at.
+- The mends since release 1.2 and the testbench cases that show them were written together for
+  each defect, from the defect's report and the specification, so those cases are less
+  independent of the RTL than the rest of the bench.
+- The bench's twelve runs took 47 s in r14's sign-off against its 40 s budget, because the new
+  cases run inside existing runs (the command allows twelve). Sign-off notes that this slows
+  its gate-level and mutant checks; `.ci/run` took 23.5 minutes on commit c87523e, sharing the
+  cores with r14's sign-off, against the 20 it aims at.
 - Preamble detection needs candidates over 2N chips. At SF7 beside an SF9 search the windows
   come about 49 chips apart, which leaves about 30 chips before a preamble is detected too
   late for its sync word. A preamble whose windows fall below the detection threshold restarts
@@ -152,7 +171,8 @@ and main's layout (r13) has not been through sign-off. The weaknesses that stay 
   testbench's independence from the RTL.
 - A half-bin carrier offset still gives adjacent-bin errors on many payloads, and the
   specification does not yet state the tolerated carrier offset.
-- Nine mutant survivors remain (26 of 30 and 15 of 20 caught in r10, against 85% and 70%).
+- Eight mutant survivors remain (26 of 30 and 16 of 20 caught in r14's sign-off, against 85%
+  and 70%).
 - The estimate ahead of extraction matches the extraction in total but not path by path
   (0.4 ns either way on single endpoints of run r5), so repair at global routing keeps a
   0.2 ns margin.
@@ -165,9 +185,9 @@ and main's layout (r13) has not been through sign-off. The weaknesses that stay 
   comparison uses. That search is checked against the writer's arcs without derates only.
   A Liberty timing group holds one delay table, so each delay arc in the models is the latest
   path with the late derate, and the next level reads it as the earliest delay too. On
-  release 1.1's final database (run r10) the netlist's earliest change at an output comes up
-  to 1.674 ns sooner than the model's delay at slow, 1.023 ns at typical and 0.679 ns at fast
-  (`band_a_ctl_load` at 15 pF), most of it the gap between the early and late derates. Hold
+  main's final database (run r14) the netlist's earliest change at an output comes up
+  to 1.700 ns sooner than the model's delay at slow, 1.046 ns at typical and 0.684 ns at fast
+  (`band_b_ctl_load` at 15 pF), most of it the gap between the early and late derates. Hold
   at the next level on paths from these outputs should therefore be timed on the netlist
   with the SDC and SPEF views.
 
@@ -194,9 +214,9 @@ included. Transition tables stay as written, since a derate does not scale a sle
 that reads a model must give its instance a cell derate of 1.0, or the derate is counted twice.
 
 Each model is then compared arc by arc, at every load, with the derated netlist, and the model
-as written with the netlist without derates. On release 1.1's final database (run r10) all 168
+as written with the netlist without derates. On main's final database (run r14) all 168
 arcs of each corner agree within 0.00001 ns both ways, and the derates move the written arcs
-by up to 0.761 ns at slow, 0.468 ns at typical and 0.313 ns at fast. An arc more than 1 ps
+by up to 0.736 ns at slow, 0.451 ns at typical and 0.302 ns at fast. An arc more than 1 ps
 off, a missing arc or a line that the comparison cannot read fails the target. Two cases under
 `tests/cases/views/` must fail it. One moves a delay by 0.5 ns, and the other puts back one
 hold arc as written without the derates.
