@@ -10,7 +10,8 @@ L-shaped core that leaves the northeast corner empty.
 
 <img src="runs/final_r14.png" width="320" alt="final GDS of run r14 with seal ring, fill not drawn">
 
-**Main is signed off: SIGNOFF PASS (run r14), with one own check failing; it is not a release.**
+**Main is not signed off.** Its whole sign-off gave SIGNOFF PASS (run r14), but the own check
+`antenna-deck` fails on r14's GDS and stands in `signoff/pending`; main is not a release.
 Since release 1.2 the RTL mends six receiver and reset defects, each with a testbench case that
 fails on the earlier RTL (`runs/013_receiver_layout.rst`). An FSK band's tracking windows go
 ahead of the other band's acquisition windows; a band synchronises only on a preamble; a timing
@@ -19,12 +20,8 @@ return to acquisition is dropped; with two butterflies a load waits for the chir
 the host domain takes the core reset through timed logic only. Run r14
 (`runs/014_receiver_signoff.rst`) built these changes from synthesis to the filled GDS on a
 clean checkout of commit 9fccf41, and ran the whole sign-off and every own check on commit
-c87523e, whose later changes are the bench's power-on reset and documents: SIGNOFF PASS with 29 checks passed in every mode
-and corner, figures in `runs/signoff.csv` and in the table below. Every own check passed except
-`antenna-deck`: the kit's antenna deck finds 0 markers, and its stricter copy finds two inputs of
-the chirp sine table, `A_BIST_CLK` at a cumulative ratio of 218.0 and `A_DIN[22]` at 201.2,
-against 200 (see the open items). No `--release` run was made on main, so it is not marked a
-release.
+c87523e, whose later changes are the bench's power-on reset and documents: SIGNOFF PASS with 29
+checks passed in every mode and corner, figures in `runs/signoff.csv` and in the table below.
 
 **Release 1.2 (commit 0579a16) is not signed off.** It adds band hold (`LQE_CONFIG` bit 25) and
 ID revision 0x02 to release 1.1 as a metal ECO: eight spare cells connected in Metal1 to
@@ -85,8 +82,8 @@ Runs are described in `runs/runs.rst`.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty: the last whole sign-off run (r14, main) found no item open. One own
-check fails on r14, and the weaknesses below stay listed:
+`signoff/pending` holds one row, `antenna-deck`, the own check that fails on r14. The weaknesses
+below stay listed:
 
 - `make antenna-deck` fails on r14's GDS. The kit's deck finds 0 markers; its stricter copy
   (signoff's help gives it, and says that a ratio up to 220 may stand) finds 16 markers, the
