@@ -29,7 +29,7 @@ clock_tree: $(BUILD)/9_clock_tree.odb
 repair: $(BUILD)/10_repair.odb
 global_route: $(BUILD)/11_global_route.odb
 detail_route: $(BUILD)/12_detail_route.odb
-eco: $(BUILD)/12_eco_pads.odb
+eco: $(BUILD)/12_eco_sram_diodes.odb
 final: $(BUILD)/13_final.odb
 gds: $(BUILD)/13_final.gds
 picture: $(REPORTS)/final.png
@@ -221,8 +221,21 @@ $(BUILD)/12_eco_pads.odb: $(BUILD)/12_eco_pads.digest
 	ROUND=pads MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_spares.odb SPEF=$(BUILD)/12_eco_spares_slow.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/eco_pads.tcl | tee $(BUILD)/12_eco_pads.log
 
-$(BUILD)/13_final.digest: $(BUILD)/12_eco_pads.odb FORCE
-	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_pads.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
+# The measured diode round on the pad round's result: the per-layer reading of every SRAM input
+# on that database, then a diode beside each input over sram_diode(ratio) (flow/eco_sram_diodes.tcl).
+# The stage fails if the reading of its own result finds an SRAM input over 200.
+SRAM_DIODE_SCRIPTS := flow/eco_sram_diodes.tcl scripts/sram_pin_routes.tcl scripts/sram_pin_ratios.py scripts/sram_antenna.py
+$(BUILD)/12_eco_sram_diodes.digest: $(BUILD)/12_eco_pads.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair macro_diode sram_diode,$(BUILD)/12_eco_pads.odb $(BUILD)/12_eco_pads.spef flow/eco.tcl $(SRAM_DIODE_SCRIPTS) flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_sram_diodes.odb: $(BUILD)/12_eco_sram_diodes.digest
+	$(SUBMAKE) sram-pin-ratios ROUTED_ODB=$(BUILD)/12_eco_pads.odb SRAM_PINS_DIR=$(BUILD)/12_eco_sram_diodes_input SRAM_RATIO_FLAGS=--table-only
+	ROUND=sram_diodes MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_pads.odb SPEF=$(BUILD)/12_eco_pads_slow.spef \
+	    RATIOS=$(BUILD)/12_eco_sram_diodes_input/ratios.txt OUTPUT=$@ \
+	    $(OPENROAD) flow/eco_sram_diodes.tcl | tee $(BUILD)/12_eco_sram_diodes.log
+	$(SUBMAKE) sram-pin-ratios ROUTED_ODB=$@ SRAM_PINS_DIR=$(BUILD)/12_eco_sram_diodes_output
+
+$(BUILD)/13_final.digest: $(BUILD)/12_eco_sram_diodes.odb FORCE
+	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_sram_diodes.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
 
@@ -260,7 +273,7 @@ check-floorplan:
 # also the nets that failed there and what changed on them.
 ANTENNA_STAGES = 11_global_route 12_detail_route 12_eco_electrical \
     $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) 12_eco_setup 12_eco_diodes \
-    12_eco_diode_setup 12_eco_port_clock 12_eco_hold_func 12_eco_hold 12_eco_last 12_eco_spares 12_eco_pads
+    12_eco_diode_setup 12_eco_port_clock 12_eco_hold_func 12_eco_hold 12_eco_last 12_eco_spares 12_eco_pads 12_eco_sram_diodes
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)
@@ -308,23 +321,26 @@ antenna-deck: $(BUILD)/13_final.gds
 	$(PYTHON) scripts/antenna_deck.py --gds $(BUILD)/13_final.gds --top lanesboro --out build/checks/antenna \
 	    --threads $(ANTENNA_THREADS)
 
-# Per-layer cumulative antenna ratios of the SRAM address and control inputs on a routed database:
-# the SRAM's own gates and metal from its GDS, the routes and diodes from the database; fails on a
-# pin over 200 (scripts/sram_pin_ratios.py)
+# Per-layer cumulative antenna ratios of every SRAM signal input on a routed database: the SRAM's
+# own gates and metal from its GDS, the routes and every terminal of each net (gates, drains and
+# diodes) from the database; fails on a pin over 200 (scripts/sram_pin_ratios.py)
 SRAM_MASTERS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ROUTED_ODB ?= $(FINAL_ODB)
+SRAM_PINS_DIR ?= build/checks/sram_pins
+SRAM_RATIO_FLAGS ?=
 sram-pin-ratios:
-	mkdir -p build/checks/sram_pins
+	mkdir -p $(SRAM_PINS_DIR)
 	for master in $(SRAM_MASTERS); do \
 	    $(PYTHON) scripts/sram_antenna.py --gds $(SRAM_KIT)/gds/$$master.gds --lef $(SRAM_KIT)/lef/$$master.lef \
-	        --cell $$master --out build/checks/sram_pins/$$master.txt; \
+	        --cell $$master --out $(SRAM_PINS_DIR)/$$master.txt; \
 	done
-	ODB=$(ROUTED_ODB) PINS=build/checks/sram_pins/pins.txt DEF=build/checks/sram_pins/routed.def \
+	ODB=$(ROUTED_ODB) PINS=$(SRAM_PINS_DIR)/pins.txt DEF=$(SRAM_PINS_DIR)/routed.def \
 	    $(OPENROAD) scripts/sram_pin_routes.tcl
-	$(PYTHON) scripts/sram_pin_ratios.py --def build/checks/sram_pins/routed.def --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	    --pins build/checks/sram_pins/pins.txt --out build/checks/sram_pins/ratios.txt \
-	    --inside $(foreach master,$(SRAM_MASTERS),$(master)=build/checks/sram_pins/$(master).txt)
+	$(PYTHON) scripts/sram_pin_ratios.py --def $(SRAM_PINS_DIR)/routed.def --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    --cell-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    --pins $(SRAM_PINS_DIR)/pins.txt --out $(SRAM_PINS_DIR)/ratios.txt $(SRAM_RATIO_FLAGS) \
+	    --inside $(foreach master,$(SRAM_MASTERS),$(master)=$(SRAM_PINS_DIR)/$(master).txt)
 
 check-fill:
 	$(PYTHON) scripts/check_fill.py --window build/checks/fill

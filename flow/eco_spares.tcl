@@ -1,11 +1,11 @@
-# The ECO's spare round (ROUND=spares), the last round: this file adds the round's edits and then
-# runs flow/eco.tcl, which reads the database, places and routes the edits and judges the result as
-# for every other round.
+# The ECO's spare round (ROUND=spares), after the last electrical round: this file adds the
+# round's edits and then runs flow/eco.tcl, which reads the database, places and routes the edits
+# and judges the result as for every other round.
 source flow/settings.tcl
 
-# A spare round on the last round's result. The spare stage samples one row segment at each
-# height, so rows beside a macro at a height already sampled further west were never covered, and
-# repair later put cells there (run r13: 36 cells up to 253 um from a group, above band B's
+# A spare round on the last electrical round's result. The spare stage samples one row segment at
+# each height, so rows beside a macro at a height already sampled further west were never covered,
+# and repair later put cells there (run r13: 36 cells up to 253 um from a group, above band B's
 # capture memory). Each cell farther than the cover distance from every group gets a new group
 # at its place, until none is left. The new flop takes the leaf clock net of the nearest
 # register on the main tree.

@@ -223,6 +223,12 @@ set spare_round(max_groups) 6
 # core-side output is over its Liberty limits (flow/eco_pads.tcl)
 set pad_round(buffer) sg13g2_buf_16
 set pad_round(inset) 5.0
+# The measured diode round (flow/eco_sram_diodes.tcl), the last: a diode beside each SRAM input
+# whose cumulative ratio in the per-layer reading of the round's input (scripts/sram_pin_ratios.py)
+# is over this figure, 10% below the kit's limit of 200 as in the router's antenna repair
+# (antenna(ratio_margin)). The reading gave run r14's two pins over the limit at 217.9 and 201.1,
+# where the stricter copy of the kit's deck gave 218.0 and 201.2.
+set sram_diode(ratio) 180
 set eco(max_slew) 2.0
 set eco(hold_margin) 0.03
 # The electrical round: a net gets a buffer where its extracted slew is over eco(max_slew), or its

@@ -6,6 +6,8 @@ LEVELS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 METALS = ["Metal1"] + LEVELS
 WIDTH = {"Metal1": 0.16, "Metal2": 0.20, "Metal3": 0.20, "Metal4": 0.20, "Metal5": 0.20}
 KEYWORDS = {"(", ")"}
+# a drain joined to a gate protects it over this area, as in the kit's deck
+DIODE_AREA = 0.16
 
 
 def fail(message):
@@ -193,71 +195,137 @@ def tcl_list(text):
     return items
 
 
+def cell_antenna(path):
+    """ANTENNAGATEAREA and ANTENNADIFFAREA of each cell pin in a cell LEF, summed over layers."""
+    cells = {}
+    macro = pin = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro, pin = words[1], None
+            cells[macro] = {}
+        elif words[0] == "PIN" and macro:
+            pin = words[1]
+            cells[macro][pin] = {"gate": 0.0, "diff": 0.0}
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and macro and pin:
+            cells[macro][pin]["gate" if words[0] == "ANTENNAGATEAREA" else "diff"] += float(words[1])
+    if not cells:
+        fail(f"no cell in {path}")
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser(description="per-layer cumulative antenna ratios of SRAM inputs")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", required=True, help="the standard cells' LEF, for their gate and drain areas")
     parser.add_argument("--pins", required=True)
     parser.add_argument("--inside", nargs="+", required=True, help="MASTER=TABLE from scripts/sram_antenna.py")
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=float, default=200.0)
+    parser.add_argument("--table-only", action="store_true",
+                        help="write the table and exit 0 with pins over the limit (the ECO's measured diode round reads it)")
     args = parser.parse_args()
 
     inside = {}
     for item in args.inside:
         master, path = item.split("=", 1)
         inside[master] = inside_table(path)
+    cells = cell_antenna(args.cell_lef)
     text = open(args.def_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     vias = lef_vias(args.tech_lef)
     vias.update(def_vias(text, units))
     nets = def_nets(text)
 
-    lines = ["%-44s %-16s %8s %8s %8s %8s  %-7s %7s %7s %7s %7s" % (
-        "instance", "pin", "out_M2", "out_M3", "out_M4", "out_M5", "diode", "cum_M2", "cum_M3", "cum_M4", "cum_M5")]
+    # The SRAM inputs, and every terminal of their nets. A terminal joins the net's metal at its pin
+    # shapes: an SRAM input brings its gates and the SRAM's own metal (--inside), a cell input its
+    # gate area, and a cell output or a diode its drain area, which protects the gates joined to it
+    # where it is over DIODE_AREA, as a diode does in the deck.
+    pins, terms = [], {}
+    for line in open(args.pins):
+        fields = tcl_list(line.strip())
+        if fields[:1] == ["pin"] and len(fields) == 6:
+            pins.append(fields[1:])
+        elif fields[:1] == ["term"] and len(fields) == 7:
+            net, inst, master, pin, direction, boxes = fields[1:]
+            boxes = [tuple(map(float, b.split())) for b in tcl_list(boxes)]
+            if master in inside:
+                if direction != "INPUT" or pin not in inside[master]:
+                    fail(f"no inside figures for {master} {pin} ({direction}) on {net}")
+                figures = inside[master][pin]
+                term = {"sram": figures, "layer": "Metal2", "gate": 0.0, "diff": 0.0}
+            elif master in cells and pin in cells[master]:
+                term = {"sram": None, "layer": "Metal1", **cells[master][pin]}
+                if term["gate"] == 0.0 and term["diff"] == 0.0:
+                    fail(f"{master}/{pin} on {net} has neither gate nor drain area in {args.cell_lef}")
+            else:
+                fail(f"no antenna figures for {master}/{pin} on {net}")
+            term.update(name=f"{inst}/{pin}", boxes=boxes)
+            terms.setdefault(net, []).append(term)
+        else:
+            fail(f"unread line in {args.pins}: {line.strip()}")
+    if not pins:
+        fail(f"no pin in {args.pins}")
+
+    lines = ["%-44s %-16s %8s %8s %8s %8s  %-9s %7s %7s %7s %7s" % (
+        "instance", "pin", "out_M2", "out_M3", "out_M4", "out_M5", "protected", "cum_M2", "cum_M3", "cum_M4", "cum_M5")]
     worst = {}
     joined = {}
     over = []
-    for line in open(args.pins):
-        fields = tcl_list(line.strip())
-        if len(fields) != 6:
-            fail(f"unread line in {args.pins}: {line.strip()}")
-        net, inst, master, pin, box, diodes = fields
+    shapes_of = {}
+    for net, inst, master, pin, box in pins:
         if master not in inside or pin not in inside[master]:
             fail(f"no inside figures for {master} {pin}")
         box = tuple(map(float, box.split()))
-        diode_boxes = [tuple(map(float, d.split())) for d in tcl_list(diodes)]
         if net.replace("\\", "") not in nets:
             fail(f"net {net} is not in the DEF")
-        shapes = net_shapes(nets[net.replace("\\", "")], units, vias)
-        figures = inside[master][pin]
-        cumulative = figures["ratio1"]
+        if net not in terms or f"{inst}/{pin}" not in [t["name"] for t in terms[net]]:
+            fail(f"{inst}/{pin} is not among the terminals of {net}")
+        if net not in shapes_of:
+            shapes_of[net] = net_shapes(nets[net.replace("\\", "")], units, vias)
+        shapes = shapes_of[net]
+        cumulative = inside[master][pin]["ratio1"]
         outside, protected, sums = [], [], []
         for level in LEVELS:
             found = component(shapes, box, level)
+            joined_terms = [t for t in terms[net] if t["name"] == f"{inst}/{pin}" or any(
+                touches((t["layer"],) + b, s) for b in t["boxes"] for s in found if s[0] == t["layer"])]
             metal = [s for s in found if s[0] == level]
             value = area(metal) if metal else 0.0
-            if level == "Metal2":
-                # the pin square is counted inside
-                value = max(0.0, value - (box[2] - box[0]) * (box[3] - box[1]))
-            diode = any(touches(("Metal1",) + d, s) for d in diode_boxes for s in found if s[0] == "Metal1")
-            gate = figures["gate2"] if level == "Metal2" else figures["gate"]
-            if gate is not None and not diode:
-                cumulative += (figures.get(level, 0.0) + value) / gate
+            gate, inner = 0.0, 0.0
+            for t in joined_terms:
+                if t["sram"]:
+                    if level == "Metal2":
+                        # the pin square is counted inside
+                        b = t["boxes"][0]
+                        value -= (b[2] - b[0]) * (b[3] - b[1])
+                    inner += t["sram"].get(level, 0.0)
+                    gate += (t["sram"]["gate2"] or 0.0) if level == "Metal2" else t["sram"]["gate"]
+                else:
+                    gate += t["gate"]
+            value = max(0.0, value)
+            diode = sum(t["diff"] for t in joined_terms) > DIODE_AREA
+            if gate > 0.0 and not diode:
+                cumulative += (inner + value) / gate
             outside.append(value)
             protected.append(diode)
             sums.append(cumulative)
         first = next((level for level, diode in zip(LEVELS, protected) if diode), "none")
         joined[first] = joined.get(first, 0) + 1
-        lines.append("%-44s %-16s %8.2f %8.2f %8.2f %8.2f  %-7s %7.1f %7.1f %7.1f %7.1f" % (
-            inst[:44], pin, *outside, first, *sums))
+        lines.append("%-44s %-16s %8.2f %8.2f %8.2f %8.2f  %-9s %7.1f %7.1f %7.1f %7.1f" % (
+            inst, pin, *outside, first, *sums))
         if max(sums) > args.limit:
             over.append((f"{inst}/{pin}", max(sums)))
         for level, value in zip(LEVELS, sums):
             if value >= worst.get(level, (-1.0,))[0]:
                 worst[level] = (value, f"{inst}/{pin}")
     lines.append("")
-    lines.append("diodes joined first at: " + ", ".join(f"{level} {count}" for level, count in sorted(joined.items())))
+    lines.append("a drain or diode joined first at: " + ", ".join(f"{level} {count}" for level, count in sorted(joined.items())))
     for level in LEVELS:
         value, where = worst[level]
         lines.append(f"worst cumulative ratio at {level}: {value:.1f} ({where})")
@@ -265,8 +333,8 @@ def main():
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines[len(lines) - len(over) - 5:]))
-    print(("FAIL" if over else "PASS") + f" SRAM input ratios by layer, {len(over)} pins over {args.limit:.0f}")
-    return 1 if over else 0
+    print(("FAIL" if over else "PASS") + f" SRAM input ratios by layer, {len(pins)} pins read, {len(over)} over {args.limit:.0f}")
+    return 1 if over and not args.table_only else 0
 
 
 if __name__ == "__main__":
