@@ -229,6 +229,11 @@ set pad_round(inset) 5.0
 # (antenna(ratio_margin)). The reading gave run r14's two pins over the limit at 217.9 and 201.1,
 # where the stricter copy of the kit's deck gave 218.0 and 201.2.
 set sram_diode(ratio) 180
+# SRAM inputs that the same round gives a buffer of this cell ahead of them (flow/eco_sram_diodes.tcl
+# gives the reason): the twiddle table's A_BIST_ADDR[6], with 7.6 ns of setup slack at the slow
+# corner; the next endpoint's hold stood at +0.0518 ns in every mode
+set sram_diode(hold_pins) {u_core.u_engine.u_sine_twiddle.u_sram/A_BIST_ADDR[6]}
+set sram_diode(hold_buffer) sg13g2_buf_2
 set eco(max_slew) 2.0
 set eco(hold_margin) 0.03
 # The electrical round: a net gets a buffer where its extracted slew is over eco(max_slew), or its
