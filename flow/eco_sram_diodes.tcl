@@ -138,9 +138,39 @@ proc hold_buffers {} {
     }
     write_report $::reports/eco_${::tag}_${::index}_hold_buffers.txt [join $lines "\n"]
 }
+
+# The same routes change the coupling of nets nearby, and the host's nets that detour around the
+# sine tables carry the worst setup path: with the two steps above it went from +0.331442 to
+# +0.331419 ns in sign-off (run r15, the round without this step), 83 ps below the next endpoint.
+# Repair then takes every endpoint under the input's worst setup slack plus sram_diode(setup_margin)
+# at this corner; a cell that it resizes is freed to move.
+proc keep_setup {} {
+    set masters {}
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set_max_transition $::eco(max_slew) [current_design]
+    estimate_parasitics -placement
+    read_spef $::env(SPEF)
+    set margin [expr {[lindex $::before 0] + $::sram_diode(setup_margin)}]
+    repair_timing -setup -setup_margin $margin -repair_tns 100
+    set lines [list [format "setup margin %.6f ns" $margin]]
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+            dict set ::placement_status $name PLACED
+            lappend lines "$name resized from [dict get $masters $name] to [[$inst getMaster] getName]"
+        } elseif {![dict exists $masters $name]} {
+            lappend lines "$name added ([[$inst getMaster] getName])"
+        }
+    }
+    write_report $::reports/eco_${::tag}_${::index}_setup.txt [join $lines "\n"]
+}
 set edits(sram_diodes) {
     measured_diodes
     hold_buffers
+    keep_setup
 }
 
 source flow/eco.tcl

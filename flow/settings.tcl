@@ -234,6 +234,8 @@ set sram_diode(ratio) 180
 # corner; the next endpoint's hold stood at +0.0518 ns in every mode
 set sram_diode(hold_pins) {u_core.u_engine.u_sine_twiddle.u_sram/A_BIST_ADDR[6]}
 set sram_diode(hold_buffer) sg13g2_buf_2
+# and repairs setup up to the round's input worst slack plus this (ns)
+set sram_diode(setup_margin) 0.005
 set eco(max_slew) 2.0
 set eco(hold_margin) 0.03
 # The electrical round: a net gets a buffer where its extracted slew is over eco(max_slew), or its
