@@ -116,10 +116,10 @@ In scan shift every input, ``rst_n`` and the test pins included, is held to the 
 budgets above. Otherwise ``rst_n`` is asynchronous, and ``scan_mode``, ``scan_enable`` and
 ``bist_enable`` are static and carry no budget.
 
-In run r14 sign-off measured a worst setup slack of +0.33144 ns and a worst hold
-slack of +0.051058 ns over all modes and corners, with the registers on port paths
+In run r15 sign-off measured a worst setup slack of +0.34072 ns and a worst hold
+slack of +0.051756 ns over all modes and corners, with the registers on port paths
 at most 0.206 ns from their mean clock arrival in func and bist (against 0.5) and
-0.591 ns in shift (against 1.2).
+0.5915 ns in shift (against 1.2).
 
 Start-up
 --------
@@ -168,7 +168,7 @@ tester holds it high during shift.
      - 5
      - 6
      - 7
-   * - Flops (r14)
+   * - Flops (r15)
      - 747
      - 746
      - 746
@@ -185,7 +185,7 @@ netlist, and patterns must be generated from that netlist. ``scan_mode``, ``scan
 Power and IR drop
 -----------------
 
-The workload for power keeps both bands acquiring with back-to-back transforms. In run r14
+The workload for power keeps both bands acquiring with back-to-back transforms. In run r15
 it draws an estimated 68.0 mW at the typical corner (1.2 V, 25 C), 2.7
 mW of it in the pads. The estimated static IR drop at that power, fed from the six VDD and
 six VSS pads, is 0.66 percent on VDD and 0.50 percent on
@@ -196,8 +196,7 @@ Estimates
 ---------
 
 * The SRAMs are seen only through the kit's Liberty and LEF views, except for the antenna
-  figures at their address and control pins, which ``make sram-pin-ratios`` takes from the
-  SRAM's GDS. Their read timing and power rest on those views, and the fast view is
+  figures at their inputs, which ``make sram-pin-ratios`` takes from the SRAM's GDS. Their read timing and power rest on those views, and the fast view is
   characterized at -55 C where the cells are at -40 C.
 * Power is computed at the typical corner only, from activity without cell delays, so glitch
   power is left out. No figure is given for the slow or fast corner or for peak current.

@@ -161,3 +161,13 @@ Runs
      - 0 router markers, 0 antenna nets, DRC clean, LVS 24 of 24 (sign-off)
      - 1,409,062 cells and macros (51.93% of the L)
      - 014_receiver_signoff.rst
+   * - r15 measured diode round on r14's database; the whole sign-off
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed); every own check passes, the strict
+       antenna deck 0 markers
+     - +0.34072 (sign-off; own extraction +0.341)
+     - 0
+     - +0.051756 (shift, fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets, DRC clean, LVS 24 of 24 (sign-off)
+     - 1,409,082 cells and macros (51.93% of the L)
+     - 015_sram_input_diodes.rst

@@ -8,20 +8,23 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/final_r14.png" width="320" alt="final GDS of run r14 with seal ring, fill not drawn">
+<img src="runs/final_r15.png" width="320" alt="final GDS of run r15 with seal ring, fill not drawn">
 
-**Main is not signed off.** Its whole sign-off gave SIGNOFF PASS (run r14), but the own check
-`antenna-deck` fails on r14's GDS and stands in `signoff/pending`; main is not a release.
+**Main is signed off: SIGNOFF PASS (run r15), and every own check passes; it is not a release.**
 Since release 1.2 the RTL mends six receiver and reset defects, each with a testbench case that
 fails on the earlier RTL (`runs/013_receiver_layout.rst`). An FSK band's tracking windows go
 ahead of the other band's acquisition windows; a band synchronises only on a preamble; a timing
 loop follows a transmitter chip clock up to 50 ppm off; a window command handed over before a
 return to acquisition is dropped; with two butterflies a load waits for the chirp table; and
 the host domain takes the core reset through timed logic only. Run r14
-(`runs/014_receiver_signoff.rst`) built these changes from synthesis to the filled GDS on a
-clean checkout of commit 9fccf41, and ran the whole sign-off and every own check on commit
-c87523e, whose later changes are the bench's power-on reset and documents: SIGNOFF PASS with 29
-checks passed in every mode and corner, figures in `runs/signoff.csv` and in the table below.
+(`runs/014_receiver_signoff.rst`) built these changes from synthesis to the pad round of the
+ECO on a clean checkout of commit 9fccf41. Run r15 (`runs/015_sram_input_diodes.rst`) resumed
+that build on commit 9b5dace, where make found every stage through the pad round unchanged by
+content, ran the ECO's measured diode round, which protects every SRAM input that the
+per-layer antenna reading finds over 180, and then `make signoff`: SIGNOFF PASS with 29 checks
+passed in every mode and corner and every own check passing (`antenna-deck` in a make run of its
+own beside it), figures in `runs/signoff.csv` and in the table below. No `--release` run was
+made on main, so it is not marked a release.
 
 **Release 1.2 (commit 0579a16) is not signed off.** It adds band hold (`LQE_CONFIG` bit 25) and
 ID revision 0x02 to release 1.1 as a metal ECO: eight spare cells connected in Metal1 to
@@ -56,46 +59,35 @@ Run r9 (`runs/009_diode_stage_run.rst`), main after release 1.0, passed sign-off
 not that deck (one net at 200.5). Release 1.0 is rebuilt by checking out e9d5e66 and running
 `make signoff`.
 
-The table gives each target of the specification with main's figure from run r14.
+The table gives each target of the specification with main's figure from run r15.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.33144 ns (sign-off, func and bist; the flow's own extraction read +0.331) | r14 |
-| Hold at slow, typical and fast | no violation | +0.051058 ns (sign-off, func and bist at the fast corner; shift +0.051086); removal +0.261 ns, recovery met | r14 |
-| Clock slew at typical | at most 150 ps | 89.3 ps, 0 of 6,031 pins over; port skew 0.206 ns against 0.5 (func and bist, slow), 0.591 against 1.2 (shift) | r14 |
-| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the pad pins that face the board are judged by their tables' range) | r14 |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.34072 ns (sign-off, func and bist; the flow's own extraction read +0.341) | r15 |
+| Hold at slow, typical and fast | no violation | +0.051756 ns (sign-off, shift at the fast corner; func and bist +0.051774); removal +0.261 ns, recovery met | r15 |
+| Clock slew at typical | at most 150 ps | 89.3 ps, 0 of 6,031 pins over; port skew 0.206 ns against 0.5 (func and bist, slow), 0.5915 against 1.2 (shift) | r15 |
+| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the pad pins that face the board are judged by their tables' range) | r15 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
 | Transmitter chip-clock offset | 50 ppm either way (specification, Clock tolerance) | every packet received at +-50 ppm by the model over rates 0 to 4, F = 18 and 255 (`make timing-sweep`); the bench's `drift` case at +-100 ppm, SF7 | model, bench |
-| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r14 |
-| Cells | about 38,700 with one butterfly, as corrected after the first synthesis (first estimate about 31,000, before the host FIFOs of flip-flops and the complex multiply were counted) | 38,611 after synthesis, one butterfly | r14 |
-| Utilization over the L | 52% on the final database | 51.93% on the final database (782,277 um2 of cells and 626,785 of SRAM, of 2.714 mm2), own check | r14 |
-| Spare cells | at least 1.5% of cell area, every cell within 150 um | 1.64% in 109 groups; farthest cell 128.5 um | r14 |
-| IR drop | 1.6% at the workload's power | 0.657% on VDD, 0.504% on VSS (68.0 mW) | r14 |
-| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass (gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6) | r14 |
-| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck 0 markers; its stricter copy 16 markers on two inputs of the chirp sine table (218.0 and 201.2, an own check that fails); SRAM address and control inputs at most 138.4 by the per-layer reading (own check) | r14 |
-| DRC | clean | clean: no marker that sign-off counts (markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r14 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.6% lines, 94.6% branches; mutants 26 of 30 and 16 of 20 (8 survivors) | r14 |
+| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r15 |
+| Cells | about 38,700 with one butterfly, as corrected after the first synthesis (first estimate about 31,000, before the host FIFOs of flip-flops and the complex multiply were counted) | 38,611 after synthesis, one butterfly | r15 |
+| Utilization over the L | 52% on the final database | 51.93% on the final database (782,297 um2 of cells and 626,785 of SRAM, of 2.714 mm2), own check | r15 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 1.64% in 109 groups; farthest cell 128.5 um | r15 |
+| IR drop | 1.6% at the workload's power | 0.657% on VDD, 0.504% on VSS (68.0 mW) | r15 |
+| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass (gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6) | r15 |
+| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck and its stricter copy 0 markers each; every SRAM input at most 175.1 by the per-layer reading (own checks) | r15 |
+| DRC | clean | clean: no marker that sign-off counts (markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r15 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.6% lines, 94.6% branches; mutants 26 of 30 and 16 of 20 (8 survivors) | r15 |
 
 Runs are described in `runs/runs.rst`.
 
 ## Open items and weaknesses
 
-`signoff/pending` holds one row, `antenna-deck`, the own check that fails on r14. The weaknesses
-below stay listed:
+`signoff/pending` is empty: run r15's whole sign-off passed and every own check passed. The
+weaknesses below stay listed:
 
-- `make antenna-deck` fails on r14's GDS. The kit's deck finds 0 markers; its stricter copy
-  (signoff's help gives it, and says that a ratio up to 220 may stand) finds 16 markers, the
-  same two places on Metal4, Metal5, TopMetal1 and TopMetal2: the input gates of `A_BIST_CLK`
-  of the chirp sine table (`u_core.u_engine.u_sine_chirp.u_sram`) at a cumulative ratio of
-  218.0, and those of its `A_DIN[22]` at 201.2, against 200. The ECO's diode round puts a
-  diode beside each SRAM address and control input only, and `make sram-pin-ratios` reads only
-  those inputs (worst 138.4 in r14), so neither covers an SRAM's data or clock inputs. The
-  mend, not made here, is a diode beside those two inputs in a routed ECO round (or the diode
-  round and the per-layer reading widened to every SRAM input), then the GDS and the whole
-  sign-off again. `make signoff`, which runs the own checks beside sign-off, would therefore end
-  with status 1 on r14, for this check alone.
 - The spare stage samples one row segment at each height, so rows beside a macro at a height
   already sampled further west get no group of their own (r13: 36 cells up to 253 um from a
   group above band B's capture memory). The ECO's spare round adds groups there, and since
@@ -154,11 +146,19 @@ below stay listed:
 - The host's logic is placed on both sides of the turned sine tables, so nets of its FIFO read
   multiplexer detour around them (about 1 mm of wire for a load 174 um away in r10). The ECO's
   electrical and setup rounds buffer and size those nets; placement was not changed.
-- `make sram-pin-ratios` is the project's own per-layer reading of the SRAM control inputs from
-  the database's routes and the SRAM's GDS. It was seen to fail on a database without the
-  diode round's keep-outs (17 pins over 200) and on the old diode round's result (one pin at
-  369.3), but it was not compared with the stricter KLayout deck on a chip that the deck marks;
-  where it finds no diode on a pin's side it counts none, so it errs high.
+- `make sram-pin-ratios` is the project's own per-layer reading of every SRAM input from the
+  database's routes, the cells' LEF and the SRAM's GDS. It counts the SRAM's own Metal1 and each
+  layer's wires from Metal2 to Metal5; it leaves out the routes' Metal1 and the cumulative via
+  ratios, which the deck also checks. On run r14's final database it found the two inputs that
+  the stricter KLayout deck marked, at 217.9 and 201.1 where the deck gave 218.0 and 201.2, and
+  no other; on run r15's both find none. It has been compared with the deck on these two
+  layouts only. The ECO's measured diode round acts on it, with a margin of 20 below the limit.
+- The measured diode round's buffer ahead of the twiddle table's `A_BIST_ADDR[6]` is named in
+  `flow/settings.tcl` from run r15's timing, not chosen by the round: on another layout it
+  still goes in, whether that input is near the worst hold or not.
+- The measured diode round places its diodes with the diode round's code, copied into
+  `flow/eco_sram_diodes.tcl`, since a shared procedure would change the diode round's script
+  and so every round after it.
 - The Metal2 keep-outs of the diode round leave a 2 um strip along each SRAM's edge inside the
   pin group, where Metal2 can still run (5.7 um2 at worst in r10, against budgets of 26 um2
   and more).
@@ -168,7 +168,7 @@ below stay listed:
   testbench's independence from the RTL.
 - A half-bin carrier offset still gives adjacent-bin errors on many payloads, and the
   specification does not yet state the tolerated carrier offset.
-- Eight mutant survivors remain (26 of 30 and 16 of 20 caught in r14's sign-off, against 85%
+- Eight mutant survivors remain (26 of 30 and 16 of 20 caught in r15's sign-off, against 85%
   and 70%).
 - The estimate ahead of extraction matches the extraction in total but not path by path
   (0.4 ns either way on single endpoints of run r5), so repair at global routing keeps a
@@ -182,7 +182,7 @@ below stay listed:
   comparison uses. That search is checked against the writer's arcs without derates only.
   A Liberty timing group holds one delay table, so each delay arc in the models is the latest
   path with the late derate, and the next level reads it as the earliest delay too. On
-  main's final database (run r14) the netlist's earliest change at an output comes up
+  main's final database (run r15) the netlist's earliest change at an output comes up
   to 1.700 ns sooner than the model's delay at slow, 1.046 ns at typical and 0.684 ns at fast
   (`band_b_ctl_load` at 15 pF), most of it the gap between the early and late derates. Hold
   at the next level on paths from these outputs should therefore be timed on the netlist
@@ -211,7 +211,7 @@ included. Transition tables stay as written, since a derate does not scale a sle
 that reads a model must give its instance a cell derate of 1.0, or the derate is counted twice.
 
 Each model is then compared arc by arc, at every load, with the derated netlist, and the model
-as written with the netlist without derates. On main's final database (run r14) all 168
+as written with the netlist without derates. On main's final database (run r15) all 168
 arcs of each corner agree within 0.00001 ns both ways, and the derates move the written arcs
 by up to 0.736 ns at slow, 0.451 ns at typical and 0.302 ns at fast. An arc more than 1 ps
 off, a missing arc or a line that the comparison cannot read fails the target. Two cases under
@@ -263,7 +263,7 @@ database, and `signoff run --early` on it.
     make scan_chains clock_tree repair global_route detail_route eco final gds picture
     make antenna-deck                                         # the kit's KLayout antenna deck and a stricter copy on the GDS
     make antenna-report ODB=... BEFORE=...                    # antenna ratios by region and the diodes by stage
-    make sram-pin-ratios ROUTED_ODB=...                       # per-layer antenna ratios of the SRAM control inputs
+    make sram-pin-ratios ROUTED_ODB=...                       # per-layer antenna ratios of every SRAM input
     make bench                                                # testbench on the RTL through sign-off
     make engine-butterflies                                   # engine with two butterflies against one, bit for bit
     make reset-paths RESET_ODB=...                            # reset requests through clears, with clear arcs timed
