@@ -117,8 +117,8 @@ weaknesses below stay listed:
   independent of the RTL than the rest of the bench.
 - The bench's twelve runs took 47 s in r14's sign-off against its 40 s budget, because the new
   cases run inside existing runs (the command allows twelve). Sign-off notes that this slows
-  its gate-level and mutant checks. `.ci/run` took 15.4 minutes on commit b77f9a3 with the
-  machine otherwise idle, and 23.5 on c87523e beside r14's sign-off.
+  its gate-level and mutant checks. `.ci/run` took 13.0 minutes on commit ed543b1 from a clean
+  clone with an empty HOME and the machine otherwise idle.
 - Preamble detection needs candidates over 2N chips. At SF7 beside an SF9 search the windows
   come about 49 chips apart, which leaves about 30 chips before a preamble is detected too
   late for its sync word. A preamble whose windows fall below the detection threshold restarts
