@@ -15,7 +15,7 @@ SUBMAKE := $(MAKE)
 export TMPDIR := /tmp
 export BUILD RTL_FILES
 
-.PHONY: timing-sweep band-hold-mutants sram-pin-ratios synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck views pinout clean-flow
+.PHONY: timing-sweep band-hold-mutants sram-pin-ratios synth scan floorplan pdn global_place spares place scan_chains clock_tree repair global_route detail_route eco final gds picture check-floorplan check-design ci-flow early bench multicycle-self-test four-state cases ci signoff check-utilization clock-report check-scan check-bist antenna-deck top-metal-spacing views pinout clean-flow
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -293,7 +293,7 @@ early: $(BUILD)/5_global_place.odb
 # Sign-off: the whole flow to GDS, the signoff command in every mode and corner, then the
 # project's own checks, each a make target that fails on a miss. All run, and the target fails if
 # any of them failed.
-SIGNOFF_CHECKS ?= review-band-hold reset-paths check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck sram-pin-ratios multicycle-self-test band-hold-mutants engine-butterflies views pinout
+SIGNOFF_CHECKS ?= review-band-hold reset-paths check-utilization clock-report check-scan check-bist four-state check-fill antenna-deck top-metal-spacing sram-pin-ratios multicycle-self-test band-hold-mutants engine-butterflies views pinout
 FINAL_ODB := $(BUILD)/13_final.odb
 NETLIST ?= $(BUILD)/13_final.v
 
@@ -341,6 +341,21 @@ sram-pin-ratios:
 	    --cell-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	    --pins $(SRAM_PINS_DIR)/pins.txt --out $(SRAM_PINS_DIR)/ratios.txt $(SRAM_RATIO_FLAGS) \
 	    --inside $(foreach master,$(SRAM_MASTERS),$(master)=$(SRAM_PINS_DIR)/$(master).txt)
+
+# TopMetal2 space beside lines wider than 5 um (the kit's recommended rule TM2.bR, which the
+# sign-off deck leaves out and the kit's deck states in a form that finds nothing), on the final GDS
+# and, in CI, on the power grid stage streamed with its pads; each run checks the script's own cases
+# first
+.PHONY: top-metal-spacing top-metal-spacing-pdn
+top-metal-spacing: $(BUILD)/13_final.gds
+	$(PYTHON) scripts/top_metal_spacing.py --gds $(BUILD)/13_final.gds --top lanesboro --out build/checks/top_metal_spacing
+top-metal-spacing-pdn: $(BUILD)/4_pdn.odb
+	mkdir -p build/checks/top_metal_spacing_pdn
+	ODB=$< DEF=build/checks/top_metal_spacing_pdn/4_pdn.def $(OPENROAD) scripts/write_def.tcl
+	$(PYTHON) flow/stream_gds.py --def build/checks/top_metal_spacing_pdn/4_pdn.def --top lanesboro $(GDS_SETTINGS) \
+	    --allow_empty '$(GDS_ALLOW_EMPTY)' --out build/checks/top_metal_spacing_pdn/4_pdn.gds
+	$(PYTHON) scripts/top_metal_spacing.py --gds build/checks/top_metal_spacing_pdn/4_pdn.gds --top lanesboro \
+	    --out build/checks/top_metal_spacing_pdn
 
 check-fill:
 	$(PYTHON) scripts/check_fill.py --window build/checks/fill
@@ -508,7 +523,7 @@ four-state:
 	bash scripts/four_state_check.sh
 	bash scripts/four_state_check.sh --self-test
 
-ci: bench band-hold-mutants engine-butterflies four-state review-band-hold check-fill ci-flow reset-paths-placed early
+ci: bench band-hold-mutants engine-butterflies four-state review-band-hold check-fill top-metal-spacing-pdn ci-flow reset-paths-placed early
 
 clean-flow:
 	rm -rf $(BUILD)

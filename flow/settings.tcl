@@ -78,10 +78,11 @@ set floorplan(tracks) {
     {TopMetal1 2.28 2.28} {TopMetal2 4.0 4.0}
 }
 
-# Power grid. The two 10 um rings with their offset take 26.5 um of the 40 um between the core box
-# and the pads; straps repeat every 20 rows.
+# Power grid. The two 10 um rings stand 5 um apart, since a TopMetal2 line wider than 5 um needs 5 um
+# of space over a parallel run of more than 50 um (the kit's TM2.bR). With their offset they take
+# 29.5 um of the 40 um between the core box and the pads; straps repeat every 20 rows.
 set pdn(ring_width) 10.0
-set pdn(ring_spacing) 2.0
+set pdn(ring_spacing) 5.0
 set pdn(ring_core_offset) 4.5
 set pdn(rail_width) 0.44
 set pdn(strap_width) 3.0
