@@ -342,10 +342,9 @@ sram-pin-ratios:
 	    --pins $(SRAM_PINS_DIR)/pins.txt --out $(SRAM_PINS_DIR)/ratios.txt $(SRAM_RATIO_FLAGS) \
 	    --inside $(foreach master,$(SRAM_MASTERS),$(master)=$(SRAM_PINS_DIR)/$(master).txt)
 
-# TopMetal2 space beside lines wider than 5 um (the kit's recommended rule TM2.bR, which the
-# sign-off deck leaves out and the kit's deck states in a form that finds nothing), on the final GDS
-# and, in CI, on the power grid stage streamed with its pads; each run checks the script's own cases
-# first
+# TopMetal2 space beside lines wider than 5 um (the kit's recommended rule TM2.bR, which the kit's
+# deck states in a form that finds nothing), on the final GDS and, in CI, on the power grid stage
+# streamed with its pads; each run checks the script's own cases first
 .PHONY: top-metal-spacing top-metal-spacing-pdn
 top-metal-spacing: $(BUILD)/13_final.gds
 	$(PYTHON) scripts/top_metal_spacing.py --gds $(BUILD)/13_final.gds --top lanesboro --out build/checks/top_metal_spacing

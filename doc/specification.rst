@@ -840,4 +840,6 @@ global routing (run r3), which is why the second upper bank moved into the east 
 ``clk`` pad to a distribution point near the inside corner, with matched branches to both
 arm ends. The core ring on TopMetal1 and TopMetal2 follows the six edges of the L, straps on
 TopMetal1 (vertical) and TopMetal2 (horizontal) cover it, and signals route on Metal1 to
-Metal5.
+Metal5. The ring is a VSS ring 4.5 um outside the core box and a VDD ring outside it, each
+10 um wide and 5 um apart, since the kit's recommended rule TM2.bR asks for 5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um.

@@ -4,9 +4,8 @@
 A TopMetal2 line wider than 5.0 um needs 5.0 um of space to any TopMetal2 shape that runs beside
 it for more than 50.0 um, outside inductor regions. The kit's KLayout deck states the rule as a
 separation between TopMetal2 and its own wide part, which finds no marker even on two 10 um
-lines 2 um apart (KLayout does not separate a layer from shapes that it contains), and the
-sign-off deck leaves the recommended rules out. Here the edges that bound the wide part are
-checked against every TopMetal2 edge instead. The run first checks its own cases, each of which
+lines 2 um apart (KLayout 0.30.8). Here the edges that bound the wide part are checked against
+every TopMetal2 edge instead. The run first checks its own cases, each of which
 must give its stated count, and fails on any marker, on a missing GDS or top cell, and on a
 top cell with no TopMetal2.
 

@@ -164,6 +164,13 @@ weaknesses below stay listed:
   and more).
 - The hold rounds and the last electrical round judge only their own corner; sign-off then
   checked every mode and corner.
+- Sign-off's DRC runs the kit's deck, whose statement of the recommended rule TM2.bR (5 um
+  beside a TopMetal2 line wider than 5 um over a run of more than 50 um) finds nothing even on
+  two 10 um lines 2 um apart (KLayout 0.30.8, both deep and flat); it states the rule as a
+  separation of TopMetal2 from its own wide part. `make
+  top-metal-spacing` checks that rule instead, on drawn TopMetal2 only as the kit's deck does,
+  so the kit's TopMetal2 fill is not judged by it. The kit's other rules were not examined for
+  the same kind of fault.
 - Several RTL units were written after reading the reference model, which reduces the
   testbench's independence from the RTL.
 - A half-bin carrier offset still gives adjacent-bin errors on many payloads, and the
@@ -252,7 +259,8 @@ Liberty and layer files, never run):
 `.ci/run` checks the tools and runs `make ci`: `signoff run` on the lock, the design
 description, the testbench, coverage and mutants, the band hold mutants, the engine bench with
 two butterflies against one, the four-state check, the band hold bench of the register file
-and estimator with its failing case, the fill check, the flow through global placement with its
+and estimator with its failing case, the fill check, the TopMetal2 space check on the power grid
+stage with its own cases, the flow through global placement with its
 constraint, macro and supply checks and the floorplan check, the reset path check on the placed
 database, and `signoff run --early` on it.
 
@@ -262,6 +270,7 @@ database, and `signoff run --early` on it.
     make synth scan floorplan pdn global_place spares place   # a new layout of the RTL, stage by stage
     make scan_chains clock_tree repair global_route detail_route eco final gds picture
     make antenna-deck                                         # the kit's KLayout antenna deck and a stricter copy on the GDS
+    make top-metal-spacing                                    # TopMetal2 space beside lines wider than 5 um (TM2.bR) on the GDS
     make antenna-report ODB=... BEFORE=...                    # antenna ratios by region and the diodes by stage
     make sram-pin-ratios ROUTED_ODB=...                       # per-layer antenna ratios of every SRAM input
     make bench                                                # testbench on the RTL through sign-off
