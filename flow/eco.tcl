@@ -140,8 +140,14 @@ set edits(setup) {
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
     repair_timing -hold -hold_margin $eco(hold_margin)
 }
+# A buffer that mends a macro input's slew shortens that input's hold at this corner too (run r16:
+# the chirp table's A_BIST_WEN, from the collar's gated clock, at -0.04 ns), so hold is repaired
+# after the buffers.
 set edits(electrical) {
     buffer_violators
+    estimate_parasitics -placement
+    read_spef $::env(SPEF)
+    repair_timing -hold -hold_margin $eco(hold_margin)
 }
 proc electrical_count {} {
     set count 0
