@@ -133,11 +133,13 @@ proc repair_new_antennas {name} {
 # a fresh extraction while setup is short of eco(setup_target) and improves. A hold round at the
 # fast corner, one mode a session: the pads' delay cells and hold. Antennas that the new wires make
 # follow each round.
+# Setup repair sizes, swaps and clones only. Its rebuffering builds each net from the incremental
+# global route, which on run r16 found 1 of a net's 8 pins and stopped the round (RSZ-0074).
 set edits(setup) {
     set_max_transition $eco(max_slew) [current_design]
     estimate_parasitics -placement
     read_spef $::env(SPEF)
-    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering
     repair_timing -hold -hold_margin $eco(hold_margin)
 }
 # A buffer that mends a macro input's slew shortens that input's hold at this corner too (run r16:

@@ -153,7 +153,7 @@ proc keep_setup {} {
     estimate_parasitics -placement
     read_spef $::env(SPEF)
     set margin [expr {[lindex $::before 0] + $::sram_diode(setup_margin)}]
-    repair_timing -setup -setup_margin $margin -repair_tns 100
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
     set lines [list [format "setup margin %.6f ns" $margin]]
     foreach inst [$::block getInsts] {
         set name [$inst getName]
