@@ -128,18 +128,19 @@ proc repair_new_antennas {name} {
 
 # A setup round at the slow corner: setup, and hold, which the gated clock at the memory collars
 # can miss at this corner too. The electrical round ahead of the first setup round has buffered
-# every net over its bound, so this round changes only what setup needs, and every net that it
-# does not change keeps its extracted parasitics. The Makefile repeats it, one round a session, on
+# every net over its bound, so this round changes only what setup needs, and hold repair then reads
+# the extraction on every net that it does not change. The Makefile repeats it, one round a session, on
 # a fresh extraction while setup is short of eco(setup_target) and improves. A hold round at the
 # fast corner, one mode a session: the pads' delay cells and hold. Antennas that the new wires make
 # follow each round.
-# Setup repair sizes, swaps and clones only. Its rebuffering builds each net from the incremental
-# global route, which on run r16 found 1 of a net's 8 pins and stopped the round (RSZ-0074).
+# Setup repair reads the placement estimate on every net and sizes, swaps and clones only. With the
+# extraction read in, its first move on run r16 stopped on a net that the incremental global route
+# found to reach 1 of its 8 pins (RSZ-0074), with rebuffering skipped or not.
 set edits(setup) {
     set_max_transition $eco(max_slew) [current_design]
     estimate_parasitics -placement
-    read_spef $::env(SPEF)
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering
+    read_spef $::env(SPEF)
     repair_timing -hold -hold_margin $eco(hold_margin)
 }
 # A buffer that mends a macro input's slew shortens that input's hold at this corner too (run r16:

@@ -143,7 +143,8 @@ proc hold_buffers {} {
 # sine tables carry the worst setup path: with the two steps above it went from +0.331442 to
 # +0.331419 ns in sign-off (run r15, the round without this step), 83 ps below the next endpoint.
 # Repair then takes every endpoint under the input's worst setup slack plus sram_diode(setup_margin)
-# at this corner; a cell that it resizes is freed to move.
+# at this corner, on the placement estimate as in the setup rounds; a cell that it resizes is freed
+# to move.
 proc keep_setup {} {
     set masters {}
     foreach inst [$::block getInsts] {
@@ -151,9 +152,9 @@ proc keep_setup {} {
     }
     set_max_transition $::eco(max_slew) [current_design]
     estimate_parasitics -placement
-    read_spef $::env(SPEF)
     set margin [expr {[lindex $::before 0] + $::sram_diode(setup_margin)}]
     repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+    read_spef $::env(SPEF)
     set lines [list [format "setup margin %.6f ns" $margin]]
     foreach inst [$::block getInsts] {
         set name [$inst getName]
