@@ -3,9 +3,9 @@ import sys
 
 from lanesboro_model import (
     REGISTER_BAND_BASE, REGISTER_BAND_FRAME, REGISTER_BAND_HOP, REGISTER_BAND_RATE,
-    REGISTER_BAND_SPACING, REGISTER_LQE_CONFIG, REGISTER_LQE_STATUS, REGISTER_PACKET_COUNT,
-    RATE_SIZES, REGISTERS, BandReceiver, Conditioner, LinkQuality, SkipCount, frame_packet, hop_word, sine_table,
-    table_packets,
+    REGISTER_BAND_SPACING, REGISTER_CONTROL, REGISTER_LQE_CONFIG, REGISTER_LQE_STATUS, REGISTER_PACKET_COUNT,
+    REGISTER_STATUS, RATE_SIZES, REGISTERS, BandReceiver, Conditioner, LinkQuality, SkipCount, frame_packet,
+    hop_word, sine_table, table_packets,
 )
 from transmitter import Frame, build_stream, chip_scale, frame_starts
 
@@ -121,7 +121,7 @@ def receive(plan, table, run_chip):
 class Case:
     def __init__(self, name, bands, lqe_config=None, run_chip=200, minimum_frames=(0, 0),
                  snr_dont_care=(False, False), registers=(), writes=(), checks=(), decision_writes=(),
-                 run_word=None, hold=False, shift_counts=False):
+                 run_word=None, hold=False, shift_counts=False, run_cleared=None):
         self.name = name
         self.bands = bands
         self.lqe_config = lqe_config
@@ -137,6 +137,8 @@ class Case:
         self.run_word = run_word
         self.hold = hold
         self.shift_counts = shift_counts
+        # run cleared at run_cleared[2] chips into frame run_cleared[1] of band run_cleared[0]
+        self.run_cleared = run_cleared
         self.records = []
 
     def config(self):
@@ -161,6 +163,12 @@ class Case:
         results = [receive(plan, table, self.run_chip) if plan.frames and not plan.foreign
                    else (None, [], SkipCount(0, []))
                    for plan in self.bands]
+        cleared_word = None
+        if self.run_cleared is not None:
+            band, number, chips = self.run_cleared
+            conditioner, frames, skips = results[band]
+            chip = frames[number]["start"] + chips
+            cleared_word = conditioner.last_word_index(chip, skips.at(chip))
         sizes = [plan_sizes(plan) for plan in self.bands]
         other_words = [max(engine_words(size, False) for size in sizes[1 - band]) for band in range(2)]
         events = []
@@ -179,6 +187,9 @@ class Case:
                 expected_rate = plan.rate_for_frame(number)
                 if frame["rate"] != expected_rate:
                     raise RuntimeError("frame rate differs from the plan")
+                start = conditioner.last_word_index(frame["start"], skips.at(frame["start"]))
+                if cleared_word is not None and start >= cleared_word:
+                    break
                 if frame["sync"]:
                     index = frame["hop_index"]
                     shifts[band] += 1
@@ -198,6 +209,10 @@ class Case:
                 latest = earliest + engine_words(last.size, True) + other_words[band] + 30
                 if transmitted is None:
                     earliest -= 8
+                if cleared_word is not None and earliest >= cleared_word:
+                    self.clear_inside(band, number, frame, transmitted, conditioner, skips, cleared_word, events)
+                    counts[band + 2] += 1
+                    break
                 commits[band].append((hop_word((index + 1) % 128, plan.hop, plan.base, plan.spacing),
                                       earliest, latest))
                 shifts[band] += 1
@@ -235,6 +250,8 @@ class Case:
                             raise RuntimeError("%s: register access at word %d too close to a packet's end"
                                                % (self.name, word))
                 accesses.append((word, band, kind, (address, value)))
+        if cleared_word is not None:
+            accesses.append((cleared_word, self.run_cleared[0], "write", (REGISTER_CONTROL, 0)))
         accesses.sort(key=lambda e: e[0])
         timeline = sorted(events + accesses, key=lambda e: (e[0], e[1]))
 
@@ -317,6 +334,8 @@ class Case:
                 if timed and address == REGISTER_LQE_CONFIG:
                     quality.configure(data)
                     config = data
+                if address == REGISTER_CONTROL and not data & 1:
+                    quality.rate = [plan.rate for plan in self.bands]
             elif kind == "check":
                 seen.append(self.read(timeline, word, quality, config, *value))
             else:
@@ -344,6 +363,24 @@ class Case:
                 ordinal[band] += 1
                 outcomes.append((word, band, number, average, good, payload, quality.rate[band]))
         return quality, decisions, seen, outcomes
+
+    # Run falls inside a received packet, which then fails and is counted but not decided. Its
+    # symbols before the clear enter the SNR average, and no load follows at the frame's end.
+    def clear_inside(self, band, number, frame, transmitted, conditioner, skips, cleared_word, events):
+        packet = frame_packet(frame)
+        if not frame["sync"] or transmitted is None or transmitted.payload is None or packet is None:
+            raise RuntimeError("%s band %d frame %d: run cleared outside a packet" % (self.name, band, number))
+        words = [conditioner.last_word_index(r.end - 1, skips.at(r.end - 1)) for r in packet["results"]]
+        if words[0] + ACCESS_MARGIN > cleared_word or words[-1] - ACCESS_MARGIN < cleared_word:
+            raise RuntimeError("%s: run cleared at word %d, too close to the packet's ends %d and %d"
+                               % (self.name, cleared_word, words[0], words[-1]))
+        for result, word in zip(packet["results"], words):
+            # a symbol spans 4 x size sample words, so this keeps a quarter of a symbol clear
+            if abs(word - cleared_word) < result.size:
+                raise RuntimeError("%s: run cleared at word %d, too close to a symbol's end"
+                                   % (self.name, cleared_word))
+            if word < cleared_word:
+                events.append((word, band, "symbol", result.snr))
 
     # a timed read: the averages are left out while symbols reach them
     def read(self, timeline, word, quality, config, address, mask):
@@ -610,9 +647,19 @@ def case_no_preamble():
     return Case("no_preamble", bands, hold=True, shift_counts=True)
 
 
+# Run is cleared at FSK-16 payload symbol 20 of a 4-byte packet on band A, after two blocks have
+# written bytes to the packet buffer, with the estimator enabled
+def case_run_cleared():
+    a = [Frame(4, 44, SYNC[0], 25, payload=[0x5E, 0xA1, 0x3C, 0xD7])]
+    bands = [plan(0, 4, 44, a, 420, noise=5.0, offset=0.1, seed=121, tail=200), quiet(1, 2, 2400)]
+    config = REGISTERS[REGISTER_LQE_CONFIG][0] | (1 << 24)
+    return Case("run_cleared", bands, lqe_config=config, registers=[(REGISTER_STATUS, 0x4, 0x7)], hold=True,
+                shift_counts=True, run_cleared=(0, 0, 10 * 128 + 20 * 16 + 8))
+
+
 CASES = [case_workload, case_chirp_both, case_fsk_sf9, case_frames, case_boot, case_host_link, case_lqe,
          case_band_hold, case_reset_core, case_reset_link, case_review, case_drift, case_fsk16_search,
-         case_fsk32_search, case_foreign_frame, case_mid_frame, case_no_preamble]
+         case_fsk32_search, case_foreign_frame, case_mid_frame, case_no_preamble, case_run_cleared]
 
 
 def main():

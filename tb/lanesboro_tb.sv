@@ -673,7 +673,11 @@ module lanesboro_tb;
   endtask
 
   task automatic check_registers();
-    foreach (check_address[k]) expect_register(check_address[k], check_value[k], check_mask[k]);
+    foreach (check_address[k]) begin
+      expect_register(check_address[k], check_value[k], check_mask[k]);
+      if (!failed) $display("register %h reads %h under mask %h as the model expects", check_address[k], check_value[k],
+               check_mask[k]);
+    end
   endtask
 
   task automatic report_figures(input bit transform);
@@ -1158,7 +1162,8 @@ module lanesboro_tb;
       "mid_frame": watchdog_cycles = 700_000;
       "no_preamble": watchdog_cycles = 300_000;
       "boot": watchdog_cycles = 150_000;
-      "host_link": watchdog_cycles = 700_000;
+      "host_link": watchdog_cycles = 1_000_000;
+      "run_cleared": watchdog_cycles = 300_000;
       "lqe": watchdog_cycles = 1_500_000;
       "band_hold": watchdog_cycles = 600_000;
       "reset_core", "reset_link": watchdog_cycles = 600_000;
@@ -1200,7 +1205,11 @@ module lanesboro_tb;
         run_frame_cases();
       end
       "boot": test_boot();
-      "host_link": test_host_link();
+      "host_link": begin
+        test_host_link();
+        test_stream_case("run_cleared", 1'b0, 250_000);
+      end
+      "run_cleared": run_stream_case(1'b0, 250_000, 1'b0);
       "reset_core": test_reset_core();
       "reset_link": test_reset_link();
       "bist", "bist_fault": test_bist();
