@@ -46,7 +46,8 @@ with_output_to_variable paths {
 }
 write_report $reports/eco_${tag}_${index}_before_paths.txt $paths
 
-# each net's pins with their cells' places, to find the nets that the edits touch
+# each net's pins with their cells' masters and places, to find the nets that the edits touch (a cell
+# resized in place changes its pins' shapes)
 proc net_pins {} {
     set pins {}
     foreach net [$::block getNets] {
@@ -56,7 +57,7 @@ proc net_pins {} {
         set list {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+            lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
         }
         dict set pins [$net getName] [lsort $list]
     }
