@@ -29,7 +29,7 @@ clock_tree: $(BUILD)/9_clock_tree.odb
 repair: $(BUILD)/10_repair.odb
 global_route: $(BUILD)/11_global_route.odb
 detail_route: $(BUILD)/12_detail_route.odb
-eco: $(BUILD)/12_eco_sram_diodes.odb
+eco: $(BUILD)/12_eco_setup_last.odb
 final: $(BUILD)/13_final.odb
 gds: $(BUILD)/13_final.gds
 picture: $(REPORTS)/final.png
@@ -234,8 +234,18 @@ $(BUILD)/12_eco_sram_diodes.odb: $(BUILD)/12_eco_sram_diodes.digest
 	    $(OPENROAD) flow/eco_sram_diodes.tcl | tee $(BUILD)/12_eco_sram_diodes.log
 	$(SUBMAKE) sram-pin-ratios ROUTED_ODB=$@ SRAM_PINS_DIR=$(BUILD)/12_eco_sram_diodes_output
 
-$(BUILD)/13_final.digest: $(BUILD)/12_eco_sram_diodes.odb FORCE
-	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_sram_diodes.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
+# The last setup round on the measured diode round's result, repairing on the extraction by sizing
+# and pin swaps (flow/eco_setup_last.tcl). Its routes may pass SRAM inputs, so its result is read
+# for antennas as the measured diode round's is.
+$(BUILD)/12_eco_setup_last.digest: $(BUILD)/12_eco_sram_diodes.spef FORCE
+	$(call digest,kit corners route groute droute antenna decap eco repair,$(BUILD)/12_eco_sram_diodes.odb $(BUILD)/12_eco_sram_diodes.spef flow/eco.tcl flow/eco_setup_last.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC))
+$(BUILD)/12_eco_setup_last.odb: $(BUILD)/12_eco_setup_last.digest
+	ROUND=setup_last MODE=func CORNER=slow INPUT=$(BUILD)/12_eco_sram_diodes.odb SPEF=$(BUILD)/12_eco_sram_diodes_slow.spef \
+	    OUTPUT=$@ $(OPENROAD) flow/eco_setup_last.tcl | tee $(BUILD)/12_eco_setup_last.log
+	$(SUBMAKE) sram-pin-ratios ROUTED_ODB=$@ SRAM_PINS_DIR=$(BUILD)/12_eco_setup_last_output
+
+$(BUILD)/13_final.digest: $(BUILD)/12_eco_setup_last.odb FORCE
+	$(call digest,kit floorplan route droute decap macro_diode,$(BUILD)/12_eco_setup_last.odb flow/final.tcl flow/terminals.tcl flow/common.tcl)
 $(BUILD)/13_final.odb $(BUILD)/13_final.def $(BUILD)/13_final.v &: $(BUILD)/13_final.digest
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/13_final.log
 
@@ -273,7 +283,7 @@ check-floorplan:
 # also the nets that failed there and what changed on them.
 ANTENNA_STAGES = 11_global_route 12_detail_route 12_eco_electrical \
     $(sort $(basename $(notdir $(wildcard $(dir $(ODB))12_eco_setup_round*.odb)))) 12_eco_setup 12_eco_diodes \
-    12_eco_diode_setup 12_eco_port_clock 12_eco_hold_func 12_eco_hold 12_eco_last 12_eco_spares 12_eco_pads 12_eco_sram_diodes
+    12_eco_diode_setup 12_eco_port_clock 12_eco_hold_func 12_eco_hold 12_eco_last 12_eco_spares 12_eco_pads 12_eco_sram_diodes 12_eco_setup_last
 .PHONY: antenna-report
 antenna-report:
 	mkdir -p $(REPORTS)

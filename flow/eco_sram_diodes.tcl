@@ -1,6 +1,6 @@
-# The ECO's measured diode round (ROUND=sram_diodes), the last round: this file adds the round's
-# edits and then runs flow/eco.tcl, which reads the database, places and routes the edits and
-# judges the result as for every other round.
+# The ECO's measured diode round (ROUND=sram_diodes), ahead of the last setup round: this file adds
+# the round's edits and then runs flow/eco.tcl, which reads the database, places and routes the
+# edits and judges the result as for every other round.
 source flow/settings.tcl
 
 # The diode round (flow/eco_diodes.tcl) protects each SRAM address and control input, whatever its

@@ -3,7 +3,7 @@ source flow/common.tcl
 set build $::env(BUILD)
 set reports $build/reports
 
-read_db $build/12_eco_sram_diodes.odb
+read_db $build/12_eco_setup_last.odb
 read_libraries
 set block [ord::get_db_block]
 
