@@ -171,3 +171,12 @@ Runs
      - 0 router markers, 0 antenna nets, DRC clean, LVS 24 of 24 (sign-off)
      - 1,409,082 cells and macros (51.93% of the L)
      - 015_sram_input_diodes.rst
+   * - r16 core rings 5 um apart (TM2.bR), main rebuilt from synthesis with the ECO's mends
+     - the ECO through the measured diode round
+     - +0.037 (own extraction, slow)
+     - 0
+     - +0.033 (own extraction, fast, hold rounds)
+     - 0
+     - 0 router markers, 16 antenna nets ahead of the ECO
+     - not measured
+     - 016_core_ring_space.rst

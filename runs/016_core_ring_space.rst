@@ -1,0 +1,136 @@
+Run r16: core rings 5 um apart, main rebuilt from synthesis
+===========================================================
+
+The two 10 um core rings stood 2 um apart. On TopMetal2, where the rings run east to west on the
+north and south sides and along the empty corner's south edge, that breaks the kit's recommended
+rule TM2.bR: 5 um of space beside a line wider than 5 um over a parallel run of more than 50 um.
+The sign-off deck runs the kit's recommended rules, but the kit states TM2.bR as a separation of
+TopMetal2 from its own wide part, and that finds no marker even on two 10 um lines 2 um apart
+(KLayout 0.30.8, deep and flat). ``pdn(ring_spacing)`` is now 5.0 um (commit 4363685), and the
+own check ``scripts/top_metal_spacing.py`` checks the edges that bound TopMetal2's wide part
+against every TopMetal2 edge, after nine cases of its own (three with one marker each, six with
+none). ``make top-metal-spacing`` runs it on the final GDS in ``make signoff``, and
+``make top-metal-spacing-pdn`` in CI on the power grid stage streamed with its pads.
+
+On the power grid stage of this build, streamed with its pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring space
+     - Markers
+   * - 2 um (commit f9625e4)
+     - 3: (1248.00, 343.60) 1814.17 um long, (937.20, 2151.20) 1192.57 um long, (1840.70,
+       1440.56) 628.77 um long, each 2.00 um wide
+   * - 5 um (commit 4363685)
+     - 0
+
+The VDD ring moved 3 um outwards, so the Metal1 rails' via stacks onto it moved too, and every
+stage from the power grid on ran again. The machine that held run r15's ``build/`` had been
+replaced, so the run started from synthesis, in a clean checkout of f9625e4 brought forward to
+each commit below between stages, on 12 threads.
+
+Through detailed routing
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r16
+     - r14 (same RTL, rings 2 um apart)
+   * - global routing
+     - no overflow, setup -1.21 ns on the route estimate (the host former's ``state[6]`` to
+       the transmit FIFO, through a ``sg13g2_nand3_1`` at 3.4 ns of slew)
+     - no overflow, -0.62 ns
+   * - detailed routing
+     - 0 router markers, 16 antenna nets by the flow's check
+     - 0, 12
+   * - extraction ahead of the ECO
+     - setup -1.109 ns, hold +0.134 ns
+     - -0.771 ns, +0.097 ns
+
+The ECO
+-------
+
+Three faults of the ECO showed on this layout and were mended in turn, each time restarting
+make from the round that changed:
+
+- The electrical round's buffer on the chirp table's ``A_BIST_WEN`` net (its slew 0.648 ns
+  against the SRAM's 0.595) left that input's hold at -0.039 ns at the slow corner, so the
+  round was refused (setup -1.109 to +0.045 ns, 138 to 37 pins over their bounds) and the setup
+  round began with the slow nets. The electrical round now repairs hold at its corner after its
+  buffers (b70e1d7): setup +0.048 ns, hold +0.131 ns, 278 nets touched, 37 pins left over their
+  bounds with the pad pins counted (of the 20 over their slew bound, 18 are pad pins).
+- The first setup round stopped in ``repair_timing -setup`` at its first move, on RSZ-0074
+  (net ``net3238``, then ``net443``: its route found to reach 1 of its 6 or 8 pins in the
+  incremental global route). Skipping rebuffering (2102a43) did not help. In a session of its
+  own on the electrical round's database, the same repair with the extraction read in stopped
+  the same way, and on the placement estimate alone it ran to its margin (estimated worst
+  +0.212 to +0.304 ns, one cell resized). The setup repairs now work on the placement estimate
+  (a9c10d9), and hold repair in the setup round still reads the extraction.
+- That setup round resized ``u_core.u_mbist.command_first_reg`` from ``sg13g2_sdfrbpq_1`` to
+  ``sg13g2_sdfrbpq_2`` where it stood. No net's pins moved, so the round counted 0 nets touched,
+  routed nothing and left the flop on the old wires, although the two cells' Q pins differ. The
+  rounds now count a cell's master in each net's pin list (f14fe21), so such nets are routed
+  again. Rounds of earlier runs that resized a cell in place would have left it the same way;
+  their layouts passed LVS, and none of their databases is left to look at.
+
+The rounds with these mends (``reports/eco_*_round.txt``; slow corner in func unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup after (ns)
+     - Hold after (ns)
+     - Nets touched
+   * - electrical
+     - +0.048 (from -1.109)
+     - +0.131
+     - 278
+   * - setup (one round; the resized flop's nets)
+     - +0.048
+     - +0.131
+     - 6
+   * - diodes
+     - +0.036
+     - +0.170
+     - 229
+   * - setup after the diodes
+     - +0.036
+     - +0.170
+     - 0
+   * - port clock
+     - +0.036
+     - +0.071
+     - 8
+   * - hold, func at the fast corner
+     - (met)
+     - +0.033 (from -0.001)
+     - 7
+   * - hold, shift at the fast corner
+     - (met)
+     - +0.033
+     - 27
+   * - electrical, second
+     - +0.035
+     - +0.182
+     - 40
+   * - spares
+     - +0.035
+     - +0.182
+     - 27
+   * - pads (``eco_pad_1`` on ``core_scan_mode`` at (885.0, 364.1))
+     - +0.035
+     - +0.182
+     - 2
+   * - measured diode round (``sram_diode_1`` for the chirp table's ``A_DIN[19]``, read at
+       183.1)
+     - +0.037
+     - +0.182
+     - 3
+
+The spare round added groups ``spare_105`` to ``spare_108`` at r13's places, and left the
+farthest cell 128.5 um from a group. The measured diode round's reading found 1 of the 1,398 SRAM
+inputs over 180. Its setup repair, on the placement estimate, changed no cell.

@@ -10,21 +10,24 @@ L-shaped core that leaves the northeast corner empty.
 
 <img src="runs/final_r15.png" width="320" alt="final GDS of run r15 with seal ring, fill not drawn">
 
-**Main is signed off: SIGNOFF PASS (run r15), and every own check passes; it is not a release.**
+**Main's layout is not signed off.** Since run r15 the two core rings stand 5 um apart, as the
+kit's recommended rule TM2.bR asks of TopMetal2 beside the 10 um rings, and the ECO repairs hold
+after its electrical round's buffers, repairs setup on the placement estimate and again, in a
+last round, on the extraction, and routes again a cell that it resizes in place
+(`runs/016_core_ring_space.rst`). Run r16 builds that layout from synthesis; its record gives the figures
+that it reached, and no sign-off of it is recorded.
+Run r15 (`runs/015_sram_input_diodes.rst`) signed off the layout before these changes, with the
+rings 2 um apart: SIGNOFF PASS with 29 checks passed and every own check passing, figures in
+`runs/signoff.csv` and in the table below. No `--release` run was made on main, so it is not
+marked a release.
+
 Since release 1.2 the RTL mends six receiver and reset defects, each with a testbench case that
 fails on the earlier RTL (`runs/013_receiver_layout.rst`). An FSK band's tracking windows go
 ahead of the other band's acquisition windows; a band synchronises only on a preamble; a timing
 loop follows a transmitter chip clock up to 50 ppm off; a window command handed over before a
 return to acquisition is dropped; with two butterflies a load waits for the chirp table; and
-the host domain takes the core reset through timed logic only. Run r14
-(`runs/014_receiver_signoff.rst`) built these changes from synthesis to the pad round of the
-ECO on a clean checkout of commit 9fccf41. Run r15 (`runs/015_sram_input_diodes.rst`) resumed
-that build on commit 9b5dace, where make found every stage through the pad round unchanged by
-content, ran the ECO's measured diode round, which protects every SRAM input that the
-per-layer antenna reading finds over 180, and then `make signoff`: SIGNOFF PASS with 29 checks
-passed in every mode and corner and every own check passing (`antenna-deck` in a make run of its
-own beside it), figures in `runs/signoff.csv` and in the table below. No `--release` run was
-made on main, so it is not marked a release.
+the host domain takes the core reset through timed logic only. The bench's `run_cleared` case
+clears run inside a received packet, which must then fail and be counted.
 
 **Release 1.2 (commit 0579a16) is not signed off.** It adds band hold (`LQE_CONFIG` bit 25) and
 ID revision 0x02 to release 1.1 as a metal ECO: eight spare cells connected in Metal1 to
@@ -59,7 +62,8 @@ Run r9 (`runs/009_diode_stage_run.rst`), main after release 1.0, passed sign-off
 not that deck (one net at 200.5). Release 1.0 is rebuilt by checking out e9d5e66 and running
 `make signoff`.
 
-The table gives each target of the specification with main's figure from run r15.
+The table gives each target of the specification with the figure of run r15, main's last layout
+signed off, with the core rings 2 um apart.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -85,8 +89,9 @@ Runs are described in `runs/runs.rst`.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty: run r15's whole sign-off passed and every own check passed. The
-weaknesses below stay listed:
+`signoff/pending` is empty. No sign-off of main's layout (run r16) is recorded; run r15's
+whole sign-off of the layout before it passed, with every own check. The weaknesses below stay
+listed:
 
 - The spare stage samples one row segment at each height, so rows beside a macro at a height
   already sampled further west get no group of their own (r13: 36 cells up to 253 um from a
@@ -164,6 +169,23 @@ weaknesses below stay listed:
   and more).
 - The hold rounds and the last electrical round judge only their own corner; sign-off then
   checked every mode and corner.
+- The ECO's setup rounds repair on the placement estimate. With the extraction read in,
+  OpenROAD's `repair_timing -setup` stopped at its first move on run r16's layout (RSZ-0074, a
+  net that the incremental global route found to reach 1 of its 8 pins), with or without
+  rebuffering. The estimate reads the host's detoured nets up to 0.25 ns better than the
+  extraction, so those rounds changed little on r16. The last setup round repairs on the
+  extraction but only sizes cells up and swaps pins, the moves that ran there without the stop.
+  The cause of RSZ-0074 was not found.
+- Until commit f14fe21 an ECO round did not count a cell resized where it stood as touching its
+  nets, so it kept the old wires on a cell whose pins could differ. Earlier runs' layouts passed
+  LVS, and their databases are gone, so whether any round did so there was not looked at.
+- The `run_cleared` case, the only one that clears run inside a received packet, was written
+  knowing which RTL line the fault that it catches sits on, though its expected values come from
+  the model. A mutant of the lost-timing abort in `demod_control.v` (a window late while a band
+  tracks) survives the bench, since no case makes a band lose timing inside a packet. The
+  interface specification names `PACKET_COUNT`'s failure fields CRC failures, while the
+  specification's Payload section counts every failed packet there, a packet cut by run
+  falling among them.
 - Sign-off's DRC runs the kit's deck, whose statement of the recommended rule TM2.bR (5 um
   beside a TopMetal2 line wider than 5 um over a run of more than 50 um) finds nothing even on
   two 10 um lines 2 um apart (KLayout 0.30.8, both deep and flat); it states the rule as a
