@@ -130,7 +130,17 @@ The rounds with these mends (``reports/eco_*_round.txt``; slow corner in func un
      - +0.037
      - +0.182
      - 3
+   * - last setup round (one cell sized up, three pin swaps, on the extraction; estimated
+       +0.306)
+     - +0.199
+     - +0.182
+     - 8
 
 The spare round added groups ``spare_105`` to ``spare_108`` at r13's places, and left the
 farthest cell 128.5 um from a group. The measured diode round's reading found 1 of the 1,398 SRAM
 inputs over 180. Its setup repair, on the placement estimate, changed no cell.
+The last setup round's result passed the SRAM input reading, as the stage requires: every SRAM
+input at most 164.4 (the chirp table's ``A_DIN[17]``).
+
+``make gds picture`` ended at 23:53 (``runs/final_r16.png``). ``make top-metal-spacing`` on the
+final GDS: its nine cases right, and 0 markers.
