@@ -144,3 +144,59 @@ input at most 164.4 (the chirp table's ``A_DIN[17]``).
 
 ``make gds picture`` ended at 23:53 (``runs/final_r16.png``). ``make top-metal-spacing`` on the
 final GDS: its nine cases right, and 0 markers.
+
+Sign-off
+--------
+
+``make signoff`` in the same checkout, brought to commit 86fcad4 (documents only since
+7124598), from 23:53. The signoff command ended::
+
+    PASS  lvs          24 of 24 items passed, 2082 s
+    SIGNOFF PASS lanesboro: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock is not applicable in that checkout, which has no lock beside it. Figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - r16
+     - r15 (rings 2 um apart)
+   * - setup, worst (func and bist, slow)
+     - +0.199075 ns
+     - +0.34072 ns
+   * - hold, worst (fast, every mode)
+     - +0.037031 ns
+     - +0.051756 ns
+   * - clock slew at typical
+     - 87.7 ps
+     - 89.3 ps
+   * - port skew
+     - 0.216 ns in func and bist (limit 0.5), 0.563 ns in shift (limit 1.2)
+     - 0.206 ns, 0.5915 ns
+   * - power (workload, typical), IR drop
+     - 68.05 mW; 0.663% on VDD, 0.505% on VSS
+     - 68.00 mW; 0.657%, 0.504%
+   * - DRC, LVS, routing, antenna
+     - 0 counted markers, 24 of 24, 6 of 6, 0 nets
+     - the same
+   * - coverage, mutants
+     - 96.76% lines, 94.70% branches; 26 of 30 and 16 of 20
+     - 96.6%, 94.6%; the same
+   * - cells, utilization over the L (own check)
+     - 782,621 um2, 51.94%
+     - 782,297 um2, 51.93%
+
+The own checks ran one after another beside it. When this was written, these had passed:
+``review-band-hold``, ``reset-paths`` (with its failing case), ``check-utilization`` (spares
+1.64%, farthest cell 128.5 um), ``clock-report``, ``check-scan``, ``check-bist``, ``four-state``,
+``check-fill``, ``antenna-deck`` (kit deck and strict copy 0 markers each),
+``top-metal-spacing`` (0 markers), ``sram-pin-ratios`` (1,398 inputs, 0 over 200, worst 164.4)
+and ``multicycle-self-test``; ``band-hold-mutants``, ``engine-butterflies``, ``views`` and
+``pinout`` had not ended.
+
+Setup and hold margins are smaller than r15's. The setup rounds on the placement estimate left
+the host's nets that detour round the sine tables as they were, and the last setup round took
+the worst setup from +0.037 to +0.199 ns. The worst hold is at the fast corner after the hold
+rounds, which repair to a 0.03 ns margin.

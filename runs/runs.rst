@@ -172,11 +172,11 @@ Runs
      - 1,409,082 cells and macros (51.93% of the L)
      - 015_sram_input_diodes.rst
    * - r16 core rings 5 um apart (TM2.bR), main rebuilt from synthesis with the ECO's mends
-     - the ECO through the measured diode round
-     - +0.037 (own extraction, slow)
+     - whole sign-off, recorded, SIGNOFF PASS (28 passed)
+     - +0.199075 (sign-off; own extraction +0.199)
      - 0
-     - +0.033 (own extraction, fast, hold rounds)
+     - +0.037031 (fast, sign-off)
      - 0
-     - 0 router markers, 16 antenna nets ahead of the ECO
-     - not measured
+     - 0 router markers, 0 antenna nets, DRC clean, TM2.bR 0 markers (own check), LVS 24 of 24
+     - 1,409,406 cells and macros (51.94% of the L)
      - 016_core_ring_space.rst

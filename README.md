@@ -8,17 +8,17 @@ and link-quality decisions over a 4-bit source-synchronous host link. The chip i
 level, `lanesboro`, with a 76-pad ring around the core `lanesboro_core`, nine SRAMs and an
 L-shaped core that leaves the northeast corner empty.
 
-<img src="runs/final_r15.png" width="320" alt="final GDS of run r15 with seal ring, fill not drawn">
+<img src="runs/final_r16.png" width="320" alt="final GDS of run r16 with seal ring, fill not drawn">
 
-**Main's layout is not signed off.** Since run r15 the two core rings stand 5 um apart, as the
-kit's recommended rule TM2.bR asks of TopMetal2 beside the 10 um rings, and the ECO repairs hold
-after its electrical round's buffers, repairs setup on the placement estimate and again, in a
-last round, on the extraction, and routes again a cell that it resizes in place
-(`runs/016_core_ring_space.rst`). Run r16 builds that layout from synthesis; its record gives the figures
-that it reached, and no sign-off of it is recorded.
-Run r15 (`runs/015_sram_input_diodes.rst`) signed off the layout before these changes, with the
-rings 2 um apart: SIGNOFF PASS with 29 checks passed and every own check passing, figures in
-`runs/signoff.csv` and in the table below. No `--release` run was made on main, so it is not
+**Main is signed off: SIGNOFF PASS (run r16); it is not a release.** Since run r15 the two core
+rings stand 5 um apart, as the kit's recommended rule TM2.bR asks of TopMetal2 beside the 10 um
+rings, and the ECO repairs hold after its electrical round's buffers, repairs setup on the
+placement estimate and again, in a last round, on the extraction, and routes again a cell that it
+resizes in place (`runs/016_core_ring_space.rst`). Run r16 built that layout from synthesis on
+commit 7124598 and ran `make signoff` on commit 86fcad4 (the commits between change documents
+only): SIGNOFF PASS with 28 checks passed in every mode and corner (the lock is not applicable
+in that checkout), figures in `runs/signoff.csv` and in the table below. Its record lists the own
+checks that had passed when it was written. No `--release` run was made on main, so it is not
 marked a release.
 
 Since release 1.2 the RTL mends six receiver and reset defects, each with a testbench case that
@@ -62,36 +62,33 @@ Run r9 (`runs/009_diode_stage_run.rst`), main after release 1.0, passed sign-off
 not that deck (one net at 200.5). Release 1.0 is rebuilt by checking out e9d5e66 and running
 `make signoff`.
 
-The table gives each target of the specification with the figure of run r15, main's last layout
-signed off, with the core rings 2 um apart.
+The table gives each target of the specification with main's figure from run r16.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.34072 ns (sign-off, func and bist; the flow's own extraction read +0.341) | r15 |
-| Hold at slow, typical and fast | no violation | +0.051756 ns (sign-off, shift at the fast corner; func and bist +0.051774); removal +0.261 ns, recovery met | r15 |
-| Clock slew at typical | at most 150 ps | 89.3 ps, 0 of 6,031 pins over; port skew 0.206 ns against 0.5 (func and bist, slow), 0.5915 against 1.2 (shift) | r15 |
-| Slew and capacitance | Liberty's limits | 0 pins over at every corner (the pad pins that face the board are judged by their tables' range) | r15 |
+| Core clock, setup at slow_1p08V_125C with OCV | 8.547 ns | +0.199075 ns (sign-off, func and bist; the flow's own extraction read +0.199) | r16 |
+| Hold at slow, typical and fast | no violation | +0.037031 ns (sign-off, fast, in every mode) | r16 |
+| Clock slew at typical | at most 150 ps | 87.7 ps; port skew 0.216 ns against 0.5 (func and bist, slow), 0.563 against 1.2 (shift) | r16 |
+| Slew and capacitance | Liberty's limits | electrical 28 of 28 (the pad pins that face the board are judged by their tables' range) | r16 |
 | 512-point transform | at most 2,600 cycles | 2,354 | bench `test=workload`, `FIGURE transform_cycles` |
 | Engine busy over the power workload | at least 90% | 97% | bench `test=workload`, `FIGURE engine_busy_pct` |
 | Retune, last bin to load pulse | at most 32 cycles | 6 | bench `test=frames`, `FIGURE retune_cycles` |
 | Transmitter chip-clock offset | 50 ppm either way (specification, Clock tolerance) | every packet received at +-50 ppm by the model over rates 0 to 4, F = 18 and 255 (`make timing-sweep`); the bench's `drift` case at +-100 ppm, SF7 | model, bench |
-| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r15 |
-| Cells | about 38,700 with one butterfly, as corrected after the first synthesis (first estimate about 31,000, before the host FIFOs of flip-flops and the complex multiply were counted) | 38,611 after synthesis, one butterfly | r15 |
-| Utilization over the L | 52% on the final database | 51.93% on the final database (782,297 um2 of cells and 626,785 of SRAM, of 2.714 mm2), own check | r15 |
-| Spare cells | at least 1.5% of cell area, every cell within 150 um | 1.64% in 109 groups; farthest cell 128.5 um | r15 |
-| IR drop | 1.6% at the workload's power | 0.657% on VDD, 0.504% on VSS (68.0 mW) | r15 |
-| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass (gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6) | r15 |
-| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck and its stricter copy 0 markers each; every SRAM input at most 175.1 by the per-layer reading (own checks) | r15 |
-| DRC | clean | clean: no marker that sign-off counts (markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted) | r15 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.6% lines, 94.6% branches; mutants 26 of 30 and 16 of 20 (8 survivors) | r15 |
+| Die | at most 6,250,000 um2 | 2,496 um square, 6,230,016 um2 | r16 |
+| Cells | about 38,700 with one butterfly, as corrected after the first synthesis (first estimate about 31,000, before the host FIFOs of flip-flops and the complex multiply were counted) | 38,611 after synthesis, one butterfly | r16 |
+| Utilization over the L | 52% on the final database | 51.94% on the final database (782,621 um2 of cells and 626,785 of SRAM, of 2.714 mm2), own check | r16 |
+| Spare cells | at least 1.5% of cell area, every cell within 150 um | 1.64% in 109 groups; farthest cell 128.5 um | r16 |
+| IR drop | 1.6% at the workload's power | 0.663% on VDD, 0.505% on VSS (68.0 mW) | r16 |
+| Gate-level simulation, equivalence, RTL match | every run on both netlists | pass (gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6) | r16 |
+| Routing and LVS | no marker, no antenna violation, ports on Metal1 to Metal5 | routing 6 of 6 (top layer Metal5 included), antenna 0 nets by sign-off, LVS 24 of 24; the kit's KLayout antenna deck and its stricter copy 0 markers each; every SRAM input at most 164.4 by the per-layer reading (own checks) | r16 |
+| DRC | clean | clean: no marker that sign-off counts (markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted); TM2.bR 0 markers by `make top-metal-spacing` (own check) | r16 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.8% lines, 94.7% branches; mutants 26 of 30 and 16 of 20 (8 survivors) | r16 |
 
 Runs are described in `runs/runs.rst`.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty. No sign-off of main's layout (run r16) is recorded; run r15's
-whole sign-off of the layout before it passed, with every own check. The weaknesses below stay
-listed:
+`signoff/pending` is empty: run r16's whole sign-off passed. The weaknesses below stay listed:
 
 - The spare stage samples one row segment at each height, so rows beside a macro at a height
   already sampled further west get no group of their own (r13: 36 cells up to 253 um from a
@@ -169,6 +166,9 @@ listed:
   and more).
 - The hold rounds and the last electrical round judge only their own corner; sign-off then
   checked every mode and corner.
+- Run r16's margins are smaller than run r15's, on the layout with the rings 2 um apart: setup
+  +0.199 ns against +0.341 and hold +0.037 ns against +0.052. The `views` figures below are
+  still run r15's.
 - The ECO's setup rounds repair on the placement estimate. With the extraction read in,
   OpenROAD's `repair_timing -setup` stopped at its first move on run r16's layout (RSZ-0074, a
   net that the incremental global route found to reach 1 of its 8 pins), with or without
@@ -197,7 +197,7 @@ listed:
   testbench's independence from the RTL.
 - A half-bin carrier offset still gives adjacent-bin errors on many payloads, and the
   specification does not yet state the tolerated carrier offset.
-- Eight mutant survivors remain (26 of 30 and 16 of 20 caught in r15's sign-off, against 85%
+- Eight mutant survivors remain (26 of 30 and 16 of 20 caught in r16's sign-off, against 85%
   and 70%).
 - The estimate ahead of extraction matches the extraction in total but not path by path
   (0.4 ns either way on single endpoints of run r5), so repair at global routing keeps a
@@ -211,7 +211,7 @@ listed:
   comparison uses. That search is checked against the writer's arcs without derates only.
   A Liberty timing group holds one delay table, so each delay arc in the models is the latest
   path with the late derate, and the next level reads it as the earliest delay too. On
-  main's final database (run r15) the netlist's earliest change at an output comes up
+  run r15's final database the netlist's earliest change at an output comes up
   to 1.700 ns sooner than the model's delay at slow, 1.046 ns at typical and 0.684 ns at fast
   (`band_b_ctl_load` at 15 pF), most of it the gap between the early and late derates. Hold
   at the next level on paths from these outputs should therefore be timed on the netlist
@@ -240,7 +240,7 @@ included. Transition tables stay as written, since a derate does not scale a sle
 that reads a model must give its instance a cell derate of 1.0, or the derate is counted twice.
 
 Each model is then compared arc by arc, at every load, with the derated netlist, and the model
-as written with the netlist without derates. On main's final database (run r15) all 168
+as written with the netlist without derates. On run r15's final database all 168
 arcs of each corner agree within 0.00001 ns both ways, and the derates move the written arcs
 by up to 0.736 ns at slow, 0.451 ns at typical and 0.302 ns at fast. An arc more than 1 ps
 off, a missing arc or a line that the comparison cannot read fails the target. Two cases under
