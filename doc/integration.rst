@@ -116,10 +116,10 @@ In scan shift every input, ``rst_n`` and the test pins included, is held to the 
 budgets above. Otherwise ``rst_n`` is asynchronous, and ``scan_mode``, ``scan_enable`` and
 ``bist_enable`` are static and carry no budget.
 
-In run r15 sign-off measured a worst setup slack of +0.34072 ns and a worst hold
-slack of +0.051756 ns over all modes and corners, with the registers on port paths
-at most 0.206 ns from their mean clock arrival in func and bist (against 0.5) and
-0.5915 ns in shift (against 1.2).
+In run r16 sign-off measured a worst setup slack of +0.199075 ns and a worst hold
+slack of +0.037031 ns over all modes and corners, with the registers on port paths
+at most 0.216 ns from their mean clock arrival in func and bist (against 0.5) and
+0.563 ns in shift (against 1.2).
 
 Start-up
 --------
@@ -168,7 +168,7 @@ tester holds it high during shift.
      - 5
      - 6
      - 7
-   * - Flops (r15)
+   * - Flops (r16)
      - 747
      - 746
      - 746
@@ -185,7 +185,7 @@ netlist, and patterns must be generated from that netlist. ``scan_mode``, ``scan
 Power and IR drop
 -----------------
 
-The workload for power keeps both bands acquiring with back-to-back transforms. In run r15
+The workload for power keeps both bands acquiring with back-to-back transforms. In run r16
 it draws an estimated 68.0 mW at the typical corner (1.2 V, 25 C), 2.7
 mW of it in the pads. The estimated static IR drop at that power, fed from the six VDD and
 six VSS pads, is 0.66 percent on VDD and 0.50 percent on

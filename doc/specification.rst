@@ -801,8 +801,8 @@ grid) is outside the core, so the L is 2,713,508 um2 of the box's 3,155,242 um2.
 repair and the pads' delay cells brought it to 1.415 mm2 (52.2%) at global routing. Of that,
 17,752 um2 were 2,446 tie cells, one beside each register input without a reset, as
 ``repair_tie_fanout`` leaves them; the scan-chain stage now merges ties within 30 um up to the
-fanout limit of 8 (556 left in run r7). Run r15's final database holds 782,297 um2 of cells
-and 626,785 um2 of SRAM, 1.409 mm2 or 51.93% of the L (spares included, fill and decap aside).
+fanout limit of 8 (556 left in run r7). Run r16's final database holds 782,621 um2 of cells
+and 626,785 um2 of SRAM, 1.409 mm2 or 51.94% of the L (spares included, fill and decap aside).
 
 Macro positions. The floorplan script derives every SRAM's position from the core box, the
 empty corner and three channel widths (80 um between macros side by side, 338 um between the
