@@ -188,13 +188,15 @@ The lock is not applicable in that checkout, which has no lock beside it. Figure
      - 782,621 um2, 51.94%
      - 782,297 um2, 51.93%
 
-The own checks ran one after another beside it. When this was written, these had passed:
+The own checks ran one after another beside it, and all passed:
 ``review-band-hold``, ``reset-paths`` (with its failing case), ``check-utilization`` (spares
 1.64%, farthest cell 128.5 um), ``clock-report``, ``check-scan``, ``check-bist``, ``four-state``,
 ``check-fill``, ``antenna-deck`` (kit deck and strict copy 0 markers each),
 ``top-metal-spacing`` (0 markers), ``sram-pin-ratios`` (1,398 inputs, 0 over 200, worst 164.4)
-and ``multicycle-self-test``; ``band-hold-mutants``, ``engine-butterflies``, ``views`` and
-``pinout`` had not ended.
+``multicycle-self-test``, ``band-hold-mutants`` (9 of 9), ``engine-butterflies`` (4 seeds, 0
+results differ), ``views`` (the models' arcs at most 1.708 ns later than the netlist's earliest
+change, at slow) and ``pinout`` (``doc/pinout.rst`` unchanged). ``make signoff`` ended at 01:45
+with status 0.
 
 Setup and hold margins are smaller than r15's. The setup rounds on the placement estimate left
 the host's nets that detour round the sine tables as they were, and the last setup round took

@@ -17,8 +17,8 @@ placement estimate and again, in a last round, on the extraction, and routes aga
 resizes in place (`runs/016_core_ring_space.rst`). Run r16 built that layout from synthesis on
 commit 7124598 and ran `make signoff` on commit 86fcad4 (the commits between change documents
 only): SIGNOFF PASS with 28 checks passed in every mode and corner (the lock is not applicable
-in that checkout), figures in `runs/signoff.csv` and in the table below. Its record lists the own
-checks that had passed when it was written. No `--release` run was made on main, so it is not
+in that checkout), figures in `runs/signoff.csv` and in the table below, and every own check
+beside it passed. No `--release` run was made on main, so it is not
 marked a release.
 
 Since release 1.2 the RTL mends six receiver and reset defects, each with a testbench case that
@@ -167,8 +167,7 @@ Runs are described in `runs/runs.rst`.
 - The hold rounds and the last electrical round judge only their own corner; sign-off then
   checked every mode and corner.
 - Run r16's margins are smaller than run r15's, on the layout with the rings 2 um apart: setup
-  +0.199 ns against +0.341 and hold +0.037 ns against +0.052. The `views` figures below are
-  still run r15's.
+  +0.199 ns against +0.341 and hold +0.037 ns against +0.052.
 - The ECO's setup rounds repair on the placement estimate. With the extraction read in,
   OpenROAD's `repair_timing -setup` stopped at its first move on run r16's layout (RSZ-0074, a
   net that the incremental global route found to reach 1 of its 8 pins), with or without
@@ -211,8 +210,8 @@ Runs are described in `runs/runs.rst`.
   comparison uses. That search is checked against the writer's arcs without derates only.
   A Liberty timing group holds one delay table, so each delay arc in the models is the latest
   path with the late derate, and the next level reads it as the earliest delay too. On
-  run r15's final database the netlist's earliest change at an output comes up
-  to 1.700 ns sooner than the model's delay at slow, 1.046 ns at typical and 0.684 ns at fast
+  run r16's final database the netlist's earliest change at an output comes up
+  to 1.708 ns sooner than the model's delay at slow, 1.045 ns at typical and 0.682 ns at fast
   (`band_b_ctl_load` at 15 pF), most of it the gap between the early and late derates. Hold
   at the next level on paths from these outputs should therefore be timed on the netlist
   with the SDC and SPEF views.
